@@ -1,0 +1,234 @@
+Dushanbe-TEQ specification
+==========================
+
+Dushanbe-TEQ equalizes and aligns the two readers of a hard-disk sector and iterates with the LLR decoder. Samples from two readers (A and B) are captured into one of two slots while the block runs outer passes over the other slot. In every pass each reader is interpolated to its adapted delay and scaled by its adapted gain, the two readers are combined in a two-input FIR to the partial-response target, and four 8-bit equalized samples leave the block per cycle. From the second pass on, the extrinsic LLRs that the decoder returned for the previous pass give a reference signal, and gain, delay and taps adapt by LMS on one sample in four.
+
+The block is one flat level, ``teq``, on ASAP7 with RVT and LVT cells only, at 850 MHz (``clk``, 1.176 ns) with a register file on ``axi_clk`` (2.352 ns, ``clk`` divided by two). Ports and registers are specified in the interface notes (doc/interface.rst), and the integration notes cover what the SoC must provide.
+
+Notation
+--------
+
+Every quantity below is an integer. Signed values are two's complement.
+
+* ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)``, rounding half up.
+* ``v >>> s`` is ``floor(v / 2^s)``, an arithmetic shift.
+* ``sat_b(v)`` clamps ``v`` to ``[-2^(b-1), 2^(b-1) - 1]``.
+* ``clampu_b(v)`` clamps ``v`` to ``[0, 2^b - 1]``.
+* ``T`` is ``NUM_TAPS``, the FIR taps per reader (planned 6, legal 4 to 8).
+* ``L`` is the sector length in channel bits (SECTOR_LEN of the sector's own setting copy).
+* ``r`` is a reader, A or B. ``n`` is a sample index within the sector, 0 to ``L - 1``.
+
+Sectors and slots
+-----------------
+
+A sector is a run of ``smp_valid`` high. Each cycle of the run carries two samples of each reader, ``x_A[2m]``, ``x_A[2m+1]``, ``x_B[2m]`` and ``x_B[2m+1]`` in cycle ``m`` of the run (6-bit signed, bit fields in the interface notes). A run of at least ``L/2`` cycles gives a good sector: its first ``L/2`` cycles are stored and the rest of the run is ignored. A run that ends before ``L/2`` cycles is a short sector. It is discarded, its slot is freed, and the SHORT event is raised.
+
+A sector is taken only when CTRL.ENABLE is set at its first cycle. A sector that starts while no slot is free is dropped and the DROPPED event is raised. A sector that starts while ENABLE is clear is ignored without an event.
+
+Each slot keeps its own copy of the per-sector settings, taken at the first cycle of its fill: SECTOR_LEN, PASSES, the three adaptation enables of CTRL, and the pending coefficient reload request (which is cleared as it is copied). The copy governs the fill, the passes, the tags and the LLR counts of that sector, so configuration written during a sector applies to the next sector that starts. When both slots are free, slot 0 is used.
+
+Good sectors are numbered in the order in which their fills complete, from 0 after a core reset, modulo 16. The number is the ``eq_sector`` tag of every beat of that sector.
+
+Passes
+------
+
+Full slots are iterated in the order in which they were filled. A sector gets PASSES passes, ``p = 0`` to ``PASSES - 1``. Pass ``p`` sends ``L/4`` beats, beat ``h`` holding equalized samples ``4h`` to ``4h+3``. Every beat carries ``eq_sector``, ``eq_pass = p`` and ``eq_final = (p == PASSES - 1)``, and the last beat of the pass also carries ``eq_last``.
+
+For every pass with ``eq_final`` low, the decoder returns ``L/4`` LLR beats, beat ``h`` holding the LLRs of samples ``4h`` to ``4h+3`` of that pass, in order. Pass ``p + 1`` reads them back as ``llr_prev[n]``.
+
+* Pass ``p + 1`` is issued only after the last beat of pass ``p`` has entered the output FIFO and pass ``p`` has drained (see below). Only then does the LLR interlock apply.
+* Within a pass, group ``h`` enters the pipeline only when the LLR word that holds ``llr_prev[4h]`` has been written. A group never waits for an LLR of a later word.
+* If the pipeline waits on the interlock for more than LLR_WATCHDOG consecutive cycles, the pass is aborted. No further group of that sector enters the pipeline, the slot is freed, the TIMEOUT event is raised, and the sector sends no ``eq_last``. Beats already in the output FIFO are still sent. LLR beats that arrive later for the aborted pass are accepted and discarded.
+* The LLR store holds one pass. Pass ``p + 1`` of a sector writes its LLRs over those of pass ``p`` word by word, reading each word before it is overwritten.
+* After the last group of a pass, the pipeline advances through at least 12 empty groups before the next pass's group 0, so every coefficient update of a pass is applied before the next pass starts.
+
+With ``eq_ready`` high and the decoder returning LLR beat ``h`` within 9,200 cycles of taking equalized beat ``h``, a pass of a full-length sector takes at most 9,300 cycles. At the ports a pass is counted from the cycle after the previous pass's last beat was taken (for pass 0, the cycle after the sector's last sample or after the previous sector's last beat, whichever is later) to the cycle in which its own last beat is taken.
+
+Data path
+---------
+
+Pass pipeline
+~~~~~~~~~~~~~
+
+The pass pipeline (sample reader, interpolators, FIR, reference and LMS) advances as a whole or not at all. It advances in a cycle when the output FIFO has room for every beat in flight and, for a group that needs one, the interlock LLR word has been written. A stall freezes every stage, so equalized samples and coefficients depend only on the samples, the LLRs and the configuration, never on the timing of ``eq_ready`` or ``llr_valid``. In the formulas below a step is an advancing cycle.
+
+Group ``h`` of a pass (samples ``4h`` to ``4h+3``, lanes 0 to 3) enters the interpolator in step ``h`` of the pass. The steps of group ``h``:
+
+=====  =========================================================================================
+cycle  step
+=====  =========================================================================================
+1      window select by the integer offset, interpolator products compressed
+2      interpolator sum and rounding (``u``)
+3      gain product, rounding and saturation (``y``)
+4      FIR Booth products and the first tree levels
+5      rest of the FIR tree, final add, rounding, saturation (``eq``), partial sums ``q`` for lanes 3, 0 and 1
+6      error against the prefetched reference, skew regressors ``q_r[n+1] - q_r[n-1]``
+7      gradient products (taps, gains, delays)
+8      accumulators and coefficient registers (the update of group ``h`` is applied)
+9      delay to integer offset and phase, phase table lookup
+10     broadcast registers, one copy beside each lane group
+11     integer offset, phase, gain and taps of group ``h``'s update in use
+=====  =========================================================================================
+
+An update from group ``g`` is therefore in use 11 cycles after group ``g`` entered the interpolator, within the 12 that the loop allows. Because each coefficient is used at its own cycle, group ``h`` is computed with these coefficient states, where ``C_g`` is the state after the updates of groups 0 to ``g`` of the pass (``C_g`` for ``g < 0`` is the state at the start of the pass):
+
+* integer offset and phase (from the delay ``D_r``): ``C_(h-10)``
+* gain ``G_r``: ``C_(h-8)``
+* taps ``W_r[k]``: ``C_(h-7)``
+
+Samples and window
+~~~~~~~~~~~~~~~~~~
+
+``x_r[m]`` is the stored 6-bit sample for ``0 <= m < L`` and 0 for any other ``m``. The pipeline never reads past the sector's last word.
+
+Interpolator
+~~~~~~~~~~~~
+
+Each reader has a delay register ``D_r``, 16 bits unsigned, in units of 1/16384 sample (2 integer and 14 fractional bits). Its integer offset is ``i_r = D_r[15:14]`` and its phase ``phi_r = D_r[13:9]`` (32 phases).
+
+The interpolator is a 4-tap Lagrange fractional-delay filter. For phase ``phi`` and ``f = phi/32`` the coefficients (signed 8-bit, 64 is 1.0) are
+
+* ``c[-1] = round(64 * (-f (f-1) (f-2) / 6))``
+* ``c[0] = round(64 * ((f+1) (f-1) (f-2) / 2))``
+* ``c[1] = round(64 * (-(f+1) f (f-2) / 2))``
+* ``c[2] = round(64 * ((f+1) f (f-1) / 6))``
+
+where ``round`` rounds half away from zero. The 32-entry table is listed in the appendix and is what the RTL holds. For lane sample ``n``:
+
+``u_r[n] = rnd( sum_{k=-1..2} c_phi[k] * x_r[n - i - k], 4 )``
+
+with ``i`` and ``phi`` of reader ``r`` from ``C_(h-10)``. ``u`` has 2 fractional bits and fits 9 bits signed for every table entry, so it is not saturated. Group ``h`` reads samples ``4h - 5`` to ``4h + 4``.
+
+Gain
+~~~~
+
+Each reader has a gain register ``G_r``, 16 bits unsigned. Its gain in use is ``g_r = G_r[15:8]`` (unsigned, 64 is 1.0).
+
+``y_r[n] = sat_8( rnd( g_r * u_r[n], 7 ) )``
+
+``y`` has 1 fractional bit (a full-scale sample of 31 at unit gain gives 62). ``y_r[m] = 0`` for ``m < 0``, so the FIR history is clear at the start of every pass.
+
+FIR
+~~~
+
+Each reader has taps ``W_r[k]``, ``k = 0`` to ``T - 1``, each a 22-bit signed accumulator. The tap in use is ``w_r[k] = W_r[k][21:14]`` (signed 8-bit, 64 is 1.0).
+
+``P_r[n] = sum_{k=0..T-1} w_r[k] * y_r[n-k]``
+
+``eq[n] = sat_8( rnd( P_A[n] + P_B[n], 6 ) )``
+
+``q_r[n] = sat_8( rnd( P_r[n], 6 ) )``
+
+``eq[n]`` is the equalized sample sent to the decoder. ``q_r`` is the per-reader partial result that the gain and delay gradients use, kept for lanes 3, 0 and 1.
+
+Reference
+~~~~~~~~~
+
+The decoder returns 4-bit signed extrinsic LLRs, positive for a +1 symbol. A soft symbol is looked up from the previous pass's LLR:
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+LLR    -8   -7   -6   -5   -4   -3   -2   -1   0    1    2    3    4    5    6    7
+s      -15  -15  -14  -14  -12  -10  -7   -4   0    4    7    10   12   14   14   15
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+(``s = round(16 tanh(LLR/4))``, so 16 is a certain symbol.) ``s[m] = 0`` for ``m < 0``. The reference is the 3-tap partial-response target (1, 2, 1):
+
+``ref[n] = s[n] + 2 s[n-1] + s[n-2]``
+
+Error and LMS
+~~~~~~~~~~~~~
+
+Adaptation runs in passes ``p >= 1`` only, on lane 0 of every group (``n = 4h``), with one update per step:
+
+``e = eq[n] - ref[n]`` (9 bits signed)
+
+* Taps, when the slot's ADAPT_TAPS is set, for each ``r`` and ``k < T``:
+  ``W_r[k] <- sat_22( W_r[k] - ((e * y_r[n-k]) >>> MU.TAPS) )``
+* Gains, when ADAPT_GAIN is set:
+  ``G_r <- clampu_16( G_r - ((e * q_r[n]) >>> MU.GAIN) )``
+* Delays, when ADAPT_SKEW is set:
+  ``D_r <- clampu_16( D_r + ((e * (q_r[n+1] - q_r[n-1])) >>> MU.SKEW) )`` with ``q_r[-1] = 0``
+
+Both readers adapt with one error. All three right-hand sides use the values of ``y`` and ``q`` that group ``h`` produced, so they are exactly those that the pass sent. MU is read live, so software changes it only while no pass runs.
+
+Coefficient state carries over from pass to pass and from sector to sector. When a slot's copy holds a reload request, its pass 0 starts from the INIT registers: ``G_r = INIT_GAIN.r << 8``, ``D_r = INIT_DELAY_r``, ``W_r[k] = INIT_TAPS.r[k] << 14``. The INIT registers are read when pass 0 starts, so software changes them only while no sector is between the capture of a reload request and its pass 0. A core reset loads the coefficient state from the INIT registers.
+
+Memories
+--------
+
+Sample store
+~~~~~~~~~~~~
+
+Each reader has two slots of three 2048x39 macros. Sample word ``w`` of a reader's slot (``w = 0`` to 6,143) lies in macro ``w / 2048`` at address ``w mod 2048``. A word holds six samples, sample ``6w + j`` in bits ``6j + 5`` to ``6j``, and three even-parity bits: bit 36 over bits 11:0, bit 37 over 23:12 and bit 38 over 35:24. CTRL.PARITY_INVERT inverts the three parity bits as they are written. The last word of a sector is padded with zeros.
+
+A fill writes one word per reader every three cycles. A pass reads two words per reader in every three steps. It reads every word of the sector exactly once per reader and never reads past the sector's last word. A parity error on any read word sets the PARITY event. Writes and reads of one reader go to different slots, so they never meet on one macro.
+
+LLR store
+~~~~~~~~~
+
+Two macros hold one pass of LLRs, word ``w`` (0 to 4,088) in macro ``w mod 2`` at address ``w / 2``. A word holds nine LLRs, ``llr[9w + j]`` in bits ``4j + 3`` to ``4j``, and three even-parity bits, one over each group of three LLRs (bits 11:0, 23:12, 35:24). The last word of a pass is padded with zeros. A word is written once all of its LLRs have arrived (for the last word, at the pass's last LLR beat). Per macro the rate is at most two reads and two writes in nine cycles. Every pass after the first reads each word of the previous pass exactly once. When a read and a write want one macro in one cycle, the read goes first and the write waits in the return write buffer. A parity error on a read LLR word sets the PARITY event.
+
+Units
+-----
+
+==========================  ============================================================================================
+unit                        job
+==========================  ============================================================================================
+``teq_sample_writer``       sample port registers, sector detection, six samples a word per reader, writes the free slot
+``teq_sample_store``        the 12 sample macros with their address, data and enable registers and parity
+``teq_sample_reader``       reads on advancing cycles, return buffers, the window of each group, bubbles between passes
+``teq_interp`` (one each)   window select by integer offset, interpolator, gain, four lanes
+``teq_fir``                 two-input FIR, four lanes, per-reader partial results for lanes 3, 0 and 1
+``teq_llr_store``           the 2 LLR macros, return write buffer, read-ahead, interlock
+``teq_reference``           soft symbols and reference for lane 0
+``teq_lms``                 error, gradients, accumulators, coefficient registers, phase lookup, broadcast registers
+``teq_output``              output FIFO, tags, ``eq_valid``/``eq_ready``, registered advance signal
+``teq_sequencer``           slot states and setting copies, pass sequencing, LLR counts, watchdog, events, counters
+``teq_regfile``             AXI4-Lite slave and configuration registers on ``axi_clk``
+==========================  ============================================================================================
+
+The pass pipeline runs on ``pipe_clk``, the core clock behind the coarse gate whose enable is the registered advance signal, so every pipeline register moves exactly once per step. These signals cross between the memory side and the loop units, all registered on ``pipe_clk``:
+
+=================  =====  =========================================================================================
+signal             width  meaning
+=================  =====  =========================================================================================
+``grp_valid``      1      a group enters the interpolator in this step
+``grp_last``       1      it is the last group of the pass
+``win_a``          60     reader A samples ``x[4h-5]`` to ``x[4h+4]``, ``x[4h-5]`` in bits 5:0, zero outside the sector
+``win_b``          60     reader B, the same
+``ref_llr``        12     ``llr_prev[4h-2]`` in 3:0, ``llr_prev[4h-1]`` in 7:4, ``llr_prev[4h]`` in 11:8, zero below index 0
+``reload``         1      one step long: load the coefficient state from the INIT registers
+``eq_out_valid``   1      the equalized group of this step is valid (loop to output)
+``eq_out_data``    32     its four samples, lane 0 in bits 7:0
+``eq_out_last``    1      it is the last group of the pass
+=================  =====  =========================================================================================
+
+In a step without a group the window and ``ref_llr`` are all zero, so the drain steps clear the FIR and LMS history. ``reload`` comes at least 4 steps before group 0 of the pass, with no group in flight. The adaptation enables of the pass (already zero in pass 0) and MU are levels that hold through the pass and its drain. ``eq_out_valid`` follows ``grp_valid`` by at most 6 steps, so the output unit advances only while the FIFO has room for 8 more beats.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` is ``clk`` divided by two with rising edges aligned. Every path between the domains is timed in one ``clk`` cycle, and no synchronizer is used. Writes from the register file to core-domain state (W1C, counter clears, the reload request) are carried as a toggle per write, which the core compares with its own copy.
+
+Each reset input is registered at the port and distributed through ``teq_reset_pipe`` with a fixed number of stages. The sample input passes through the same number of stages, so a sector whose first sample meets the first rising edge of ``clk`` at which ``rst_n`` is sampled high is taken whole. Every clock-gate enable is forced on while its domain is in reset. A reset must last at least 8 cycles of its clock.
+
+* A core reset alone empties the slots, drops the pass in flight, clears status, events, counters, the pipeline, the coefficient state (to the INIT registers' values) and the LLR return count, holds ``eq_valid`` and ``llr_ready`` low and ignores samples. Configuration keeps its values. The register file holds ``awready`` and ``arready`` low for core-domain addresses until the core reset has ended in every core flop.
+* An AXI reset alone returns configuration to its reset values (CTRL.ENABLE clears) and holds ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq`` low. The core finishes the sectors it holds with their own setting copies, then takes no new sector until ENABLE is set again. The core's toggle copies follow the register file's toggles without acting while either domain is in reset.
+* An access in the first cycle after either reset ends is served normally.
+
+Clock gating
+------------
+
+The pass pipeline runs on one coarse clock gate whose enable is the registered advance signal. Further coarse gates next to the root serve each unit and each macro group, and fine gates in the RTL or inferred by synthesis serve registers with enables. Only the sector detector, the sequencer's slot state, the reset pipelines and the register file's handshake run ungated. At least 90% of flops sit behind a gate. Idle (both clocks, no sector) must draw at most 15% of full-load standard-cell power.
+
+Test
+----
+
+Full scan uses 16 chains, 15 on ``clk`` and one on ``axi_clk``. Every clock gate's test enable is ``scan_en``. While ``test_mode`` is high, no macro is enabled, so shift never disturbs a store.
+
+Appendix: interpolator table
+----------------------------
+
+The table is generated by ``model/teq_model.py`` from the formula above and is held in ``teq_interp``.
+
+.. include:: interp_table.rst
