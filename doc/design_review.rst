@@ -1,0 +1,109 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below gives the failing case they showed, its severity, the fix that is now part of the specification, and the bench run (``+test=NAME``) or flow run that covers it. The status of each covering run is in the README and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``eq_ready`` reaching only a port flop, beat n is taken twice, or lost when ready drops for one cycle. ``s_axi_rready`` and ``s_axi_bready`` give two responses the same way.
+     - serious
+     - The three ready inputs of sending channels drive their output register's load enable through one gate level (551 ps and 1,377 ps of budget).
+     - backpressure
+   * - R2
+     - One setting copy at sector start lands inside the previous sector's passes: a new SECTOR_LEN cuts the running sector short, or the next sector is discarded as short.
+     - serious
+     - A setting copy per slot, taken when its fill starts. A coefficient reload acts at that sector's pass 0.
+     - settings
+   * - R3
+     - A two-flop reset synchronizer drops one or two samples of a sector that starts right after reset, so the sector is discarded as short.
+     - serious
+     - Resets are synchronous inputs, registered and distributed by a fixed pipeline, with the sample input delayed by the same depth.
+     - core_reset
+   * - R4
+     - During a core reset alone, a tap reload written over AXI gets OKAY but is lost, and a counter read returns 0.
+     - serious
+     - The register file holds ``awready`` and ``arready`` low for core-domain addresses until the core reset ends.
+     - core_reset
+   * - R5
+     - Synchronous reset never reaches flops behind closed clock gates, so ``eq_valid`` and FIFO pointers stay unknown after power-up.
+     - serious
+     - Every gate enable is forced on while its domain is in reset, and a reset lasts at least 8 cycles.
+     - core_reset, four-state reset simulation
+   * - R6
+     - After a core reset the decoder's held beats shift every later sector's LLRs, and a decoder that returns one beat short hangs the block.
+     - serious
+     - The decoder's return side is reset with ``rst_n``. A programmable LLR watchdog aborts the pass, raises TIMEOUT and frees the slot.
+     - watchdog, core_reset
+   * - R7
+     - Pass 1's first reference read happens while pass 0's last groups are still in the gated pipeline, so the interlock freezes the pipeline and the decoder never gets pass 0's last beats.
+     - serious
+     - Pass p+1 is issued only after pass p's last beat has entered the output FIFO and the pipeline has drained. The interlock applies only within a pass.
+     - workload
+   * - R8
+     - During a stall the macro keeps running, so a one-cycle ``eq_ready`` drop loses one word and reads another twice.
+     - serious
+     - Reads issue only on advancing cycles, and the word read is caught in a two-word return buffer on the store's clock.
+     - backpressure
+   * - R9
+     - Gain and skew gradients had no datapath, because the FIR merged both readers' products.
+     - serious
+     - Per-reader partial results for lanes 3, 0 and 1, a skew regressor ``q_r[n+1] - q_r[n-1]`` and a gain regressor ``q_r[n]``.
+     - adapt
+   * - R10
+     - 49 Booth rows per lane take about 990 ps at SS, over the 960 ps left in one stage.
+     - serious
+     - The FIR tree is split over cycles 4 and 5, and the stage budget uses the kit's scan flop figures.
+     - placed timing at SS (runs/)
+   * - R11
+     - The integer skew changed one register before the phase, so one group was interpolated a whole sample off.
+     - minor
+     - The integer offset and the phase are derived together and select the window in interpolator cycle 1.
+     - adapt
+   * - R12
+     - ``eq_last`` alone cannot tell the decoder whether to return LLRs.
+     - minor
+     - ``eq_final`` marks a sector's last pass.
+     - passes, workload
+   * - R13
+     - The decoder's turnaround was not budgeted.
+     - minor
+     - The interface notes require LLR beat h within 9,200 cycles of equalized beat h for full rate.
+     - workload
+   * - R14
+     - Back-to-back AXI writes to one strobe merge.
+     - minor
+     - One toggle per write, re-seeded without acting during either reset.
+     - registers
+   * - R15
+     - An illegal SECTOR_LEN overruns a slot.
+     - minor
+     - Writes clamp to a multiple of 4 from 4 to 36,800.
+     - registers
+   * - R16
+     - Reads past a sector's end raise false parity errors.
+     - minor
+     - Reads stop at the last word and the window is zero outside the sector.
+     - sector_errors, parity
+   * - R17
+     - The IR figure mixed corners.
+     - minor
+     - Power and IR are judged at SS (3% is 18.9 mV).
+     - sign-off power corner (signoff/teq.limits.toml)
+   * - R18
+     - Stock synthesis infers no clock gates, and an inferred gate with its test enable tied low breaks shift.
+     - minor
+     - Fine gates in RTL or inferred by our synthesis script, with the test enable joined to ``scan_en``.
+     - scan stage of the flow, scan shift simulation
+   * - R19
+     - With about 450 flops on ``axi_clk``, 16 equal chains would mix clocks.
+     - minor
+     - 15 chains on ``clk`` and one on ``axi_clk``.
+     - floorplan and scan check in CI
