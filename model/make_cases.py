@@ -34,6 +34,11 @@ def slow_pass_cycles(length):
     return 2 * (length // 4) + 300
 
 
+def late_pass_cycles(length):
+    # full rate with a decoder that waits for the whole codeword
+    return length // 4 + 400
+
+
 @dataclass
 class Plan:
     length: int
@@ -44,6 +49,7 @@ class Plan:
     run: int = None              # cycles of smp_valid, length/2 unless given
     spacing: int = None          # fixed spacing, else the smallest that the rules allow
     dropped: bool = False        # expected to be dropped
+    settled: bool = False        # starts after every earlier sector has ended
 
 
 @dataclass
@@ -81,6 +87,8 @@ def problems(case, inputs, plans):
         for k, (plan, outcome) in enumerate(zip(plans, outcomes)):
             if (outcome.kind == "dropped") != plan.dropped:
                 found.append(f"sector {k}: {outcome.kind}")
+            if plan.settled and any(o.end is not None and o.end + MARGIN > inputs[k].start for o in outcomes[:k]):
+                found.append(f"sector {k}: starts before the earlier sectors have ended")
         good = [o for o in outcomes if o.kind in ("good", "long")]
         for previous, outcome in zip(good, good[1:]):
             if outcome.settings["reload"]:
@@ -224,10 +232,9 @@ def cases():
              timings=(full_rate_pass_cycles,)),
         Case("adapt", 12, Mu(4, 4, 4),
              [Plan(8000, passes=4, reload=True, init=big_error),
-              Plan(8000, passes=4),
-              Plan(8000, passes=4),
+              Plan(6000, passes=4),
               Plan(6000, passes=4)],
-             idle_after=True),
+             timings=(full_rate_pass_cycles, late_pass_cycles), idle_after=True),
         Case("settings", 13, Mu(5, 3, 4),
              [Plan(400, passes=2, reload=True, init=odd_init),
               Plan(1200, passes=3, ctrl=CTRL_ENABLE | CTRL_ADAPT_TAPS),
@@ -252,7 +259,7 @@ def cases():
               Plan(240, run=50),
               Plan(240, run=200),
               Plan(4),
-              Plan(240),
+              Plan(240, settled=True),
               Plan(240, spacing=130),
               Plan(240, spacing=130, dropped=True),
               Plan(240)]),

@@ -503,14 +503,76 @@ def self_check():
     return 0
 
 
+# REPLAY
+
+def read_hex(path):
+    with open(path) as stream:
+        return [int(line, 16) for line in stream if line.strip()]
+
+
+def replay(folder, num_taps=NUM_TAPS):
+    """Recomputes a case folder from its stimulus files and compares the expected ones."""
+    settings = read_hex(os.path.join(folder, "settings.hex"))
+    cycles = read_hex(os.path.join(folder, "samples.hex"))
+    llr_words_in = read_hex(os.path.join(folder, "llr.hex"))
+
+    sectors = []
+    start = 0
+    offset = 0
+    for k in range(settings[0]):
+        words = settings[2 + 13 * k:15 + 13 * k]
+        start += words[0]
+        run = words[12]
+        x_a, x_b = [], []
+        for word in cycles[offset:offset + run]:
+            x_a += [signed(word, 6), signed(word >> 6, 6)]
+            x_b += [signed(word >> 12, 6), signed(word >> 18, 6)]
+        offset += run
+        sectors.append(SectorInput(start, (x_a, x_b), words[1], words[2], words[3], bool(words[4]),
+                                   InitRegisters.from_words(words[5:12])))
+
+    position = [0]
+
+    def decoder(index, pass_index, eq):
+        beats = llr_words_in[position[0]:position[0] + len(eq) // 4]
+        position[0] += len(beats)
+        return [signed(word >> 4 * j, 4) for word in beats for j in range(4)]
+
+    result = Teq(Mu.from_word(settings[1]), num_taps).run(sectors, decoder)
+    mismatches = 0
+    expected = {
+        "eq.hex": [word for word, _ in result.beats],
+        "tags.hex": [tag for _, tag in result.beats],
+        "coef.hex": result.coef,
+        "counts.hex": result.counts,
+    }
+    for name, words in expected.items():
+        given = read_hex(os.path.join(folder, name))
+        bad = [i for i in range(max(len(words), len(given)))
+               if i >= len(words) or i >= len(given) or words[i] != given[i]]
+        if bad:
+            mismatches += 1
+            print(f"{name}: {len(bad)} lines differ, first at line {bad[0] + 1}")
+    if position[0] != len(llr_words_in):
+        mismatches += 1
+        print(f"llr.hex: {len(llr_words_in)} beats given, {position[0]} used")
+    print(f"REPLAY {'FAIL' if mismatches else 'PASS'} {folder}: {len(result.beats)} beats")
+    return 1 if mismatches else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="run the hand-worked cases")
+    parser.add_argument("--replay", nargs="*", metavar="CASE", help="recompute case folders and compare")
     args = parser.parse_args()
     if args.check:
         return self_check()
+    if args.replay is not None:
+        if not args.replay:
+            parser.error("--replay needs at least one case folder")
+        return max(replay(folder) for folder in args.replay)
     parser.print_help()
-    return 0
+    return 2
 
 
 if __name__ == "__main__":

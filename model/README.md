@@ -1,0 +1,39 @@
+# Reference model
+
+`teq_model.py` computes what Dushanbe-TEQ sends for a sequence of sectors: every equalized beat with its tags, the LLR beats that the decoder returns, the coefficient state after each sector and the counters and events at the end. It follows the arithmetic of the specification bit for bit, including the coefficient timing of the pass pipeline (group `h` uses the delay of `C_(h-10)`, the gain of `C_(h-8)` and the taps of `C_(h-7)`). Cycles at the ports are not modelled. Only the decision to drop a sector depends on time, and for that a pass is taken to last `L/4 + 60` cycles.
+
+The model needs Python 3 and numpy.
+
+```
+python3 model/teq_model.py --check                  # hand-worked cases
+python3 model/teq_model.py --replay tests/cases/*/  # recompute the case folders from their stimulus
+python3 model/make_cases.py tests/cases             # write the case folders again
+```
+
+`--check` and `--replay` exit with 1 on any mismatch. The case generator uses fixed seeds, so it writes the same files on every run, and it stops with an error when a case breaks a spacing rule (below).
+
+## Channel and decoder
+
+`channel.py` stands in for the front end and the decoder. Random bits drive a perpendicular readback channel with erf transitions (T50 of 1.8 bits), whose sampled bit response is close to the (1, 2, 1) target. Each reader has its own delay, gain and white noise (reader B is 0.3 samples late, noise is 1.5 LSB rms), and samples are rounded and clipped to 6 bits with a long run at 26. The pulse of bit `b` is centred on sample `b`, so the reset delay of 1.0 sample lines reader A up with the target.
+
+The decoder stand-in does not decode. It returns, for every non-final pass, LLRs drawn from the known bits: `clip(round(5 a + N(0, 1.5)), -8, 7)` for a symbol `a` of +1 or -1. The soft symbols then average 12.9 instead of 16, and the equalizer adapts to that scale.
+
+## Cases
+
+| case | sectors | what it covers |
+| --- | --- | --- |
+| `workload` | 3 x 36,800 bits, 2 passes, 18,700 cycles apart | sustained full-rate traffic with adaptation, reload on the first sector |
+| `adapt` | 8,000, 6,000 and 6,000 bits, 4 passes | convergence from gains 25% low and 31% high, with reader B's delay starting at 1.5625 samples where about 0.7 aligns it, across the integer boundary at 1.0 |
+| `settings` | 9 sectors of 4 to 1,200 bits | SECTOR_LEN, PASSES, enables, reloads and INIT values that change from sector to sector |
+| `short` | 18 x 240 bits, 2 passes | backpressure, reset and register runs, sector numbers wrapping at 16 |
+| `passes` | 240 and 400 bits | PASSES of 1, 3 and 4 |
+| `errors` | 240 and 4 bits | a short run, a long run, the minimum length and a dropped sector |
+
+Spacing is the smallest, in steps of 10 cycles, that meets these rules under two pass timings (full rate, and a pass of `L/2 + 300` cycles for half-rate `eq_ready`):
+
+* at least 100 cycles between sector starts and one idle cycle between runs, for the register writes
+* no slot released within 50 cycles of a sector start, and no sector dropped unless the case means it
+* at least 200 cycles from the first beat of the previous good sector to the pass 0 of a reloading sector, for the INIT writes
+* in `adapt`, at least 300 idle cycles after each sector for the COEF reads, with passes taking up to `L/4 + 400` cycles
+
+`workload` is checked at full rate only, because its spacing is the minimum the specification allows.
