@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from interp_table import TABLE  # noqa: E402
+from interp_table import TABLE, write_rst  # noqa: E402
 
 NUM_TAPS = 6
 MAX_TAPS = 8
@@ -564,9 +564,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="run the hand-worked cases")
     parser.add_argument("--replay", nargs="*", metavar="CASE", help="recompute case folders and compare")
+    parser.add_argument("--table", action="store_true", help="print the interpolator table for the specification")
     args = parser.parse_args()
     if args.check:
         return self_check()
+    if args.table:
+        write_rst(sys.stdout)
+        return 0
     if args.replay is not None:
         if not args.replay:
             parser.error("--replay needs at least one case folder")

@@ -8,6 +8,7 @@ The model needs Python 3 and numpy.
 python3 model/teq_model.py --check                  # hand-worked cases
 python3 model/teq_model.py --replay tests/cases/*/  # recompute the case folders from their stimulus
 python3 model/make_cases.py tests/cases             # write the case folders again
+python3 model/teq_model.py --table                  # interpolator table of the specification's appendix
 ```
 
 `--check` and `--replay` exit with 1 on any mismatch. The case generator uses fixed seeds, so it writes the same files on every run, and it stops with an error when a case breaks a spacing rule (below).
