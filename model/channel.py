@@ -1,5 +1,3 @@
-"""Two-reader perpendicular readback channel and a decoder stand-in."""
-
 import math
 from dataclasses import dataclass
 

@@ -1,5 +1,3 @@
-"""Writes the bench cases from the reference model and the channel model."""
-
 import argparse
 import os
 import sys
@@ -12,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from channel import Channel, Decoder, Reader, random_bits  # noqa: E402
 from teq_model import (  # noqa: E402
     CTRL_ADAPT_GAIN, CTRL_ADAPT_SKEW, CTRL_ADAPT_TAPS, CTRL_ENABLE, NUM_TAPS, SOFT_SYMBOL,
-    InitRegisters, Mu, SectorInput, Teq, capture, full_rate_pass_cycles,
+    InitRegisters, Mu, SectorInput, Teq, capture, clamp_passes, clamp_sector_len, full_rate_pass_cycles,
 )
 
 ADAPT_ALL = CTRL_ENABLE | CTRL_ADAPT_TAPS | CTRL_ADAPT_GAIN | CTRL_ADAPT_SKEW
@@ -118,6 +116,8 @@ def build_inputs(case):
     init = InitRegisters()
     inputs = []
     for k, (plan, (bits, run, samples)) in enumerate(zip(case.plans, runs)):
+        if (plan.length, plan.passes) != (clamp_sector_len(plan.length), clamp_passes(plan.passes)):
+            raise SystemExit(f"{case.name}: sector {k} has settings that the registers would clamp")
         if plan.init is not None:
             init = plan.init
         sector = SectorInput(0, samples, plan.length, plan.passes, plan.ctrl, plan.reload, init)

@@ -1,5 +1,3 @@
-"""Bit-accurate reference model of Dushanbe-TEQ."""
-
 import argparse
 import os
 import sys
@@ -23,7 +21,6 @@ CTRL_PARITY_INVERT = 1 << 8
 EVENT_DONE = 1 << 0
 EVENT_DROPPED = 1 << 1
 EVENT_SHORT = 1 << 2
-EVENT_TIMEOUT = 1 << 3
 EVENT_PARITY = 1 << 4
 EVENT_LONG = 1 << 5
 
@@ -495,6 +492,9 @@ def self_check():
 
     expect("sample word parity", sample_words([1, 0, 0, 0, 0, 0])[0] >> 36, 1)
     expect("inverted parity", sample_words([1, 0, 0, 0, 0, 0], True)[0] >> 36, 6)
+    expect("LLR word parity", llr_words([0, 0, 0, -1, 0, 0, 0, 0, 1])[0] >> 36, 4)
+    expect("SECTOR_LEN clamp", [clamp_sector_len(v) for v in (0, 7, 36801, 0x1FFFF)], [4, 4, 36800, 36800])
+    expect("PASSES clamp", [clamp_passes(v) for v in (0, 3, 7, 9)], [1, 3, 4, 1])
 
     if failures:
         print(f"CHECK FAIL ({len(failures)} of the expectations)")
