@@ -74,7 +74,7 @@ address  name              access  reset        fields
 0x004    CTRL              RW      0x0000000E   0 ENABLE, 1 ADAPT_TAPS, 2 ADAPT_GAIN, 3 ADAPT_SKEW, 8 PARITY_INVERT
 0x008    SECTOR_LEN        RW      36800        15:0 sector length in channel bits
 0x00C    PASSES            RW      2            2:0 passes per sector
-0x010    MU                RW      0x00060808   3:0 TAPS, 11:8 GAIN, 19:16 SKEW (step shifts)
+0x010    MU                RW      0x00040404   3:0 TAPS, 11:8 GAIN, 19:16 SKEW (step shifts)
 0x014    LLR_WATCHDOG      RW      20000        19:0 cycles that a pass may wait on the LLR interlock
 0x018    IRQ_ENABLE        RW      0            5:0 one enable per EVENTS bit
 0x020    INIT_GAIN         RW      0x00004040   7:0 reader A, 15:8 reader B (64 is 1.0)
