@@ -1,0 +1,125 @@
+// Output FIFO, beat tags, the equalized output port and the advance signal.
+module teq_output (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // LOOP
+  input  logic        eq_out_valid,
+  input  logic [31:0] eq_out_data,
+  input  logic        eq_out_last,
+
+  // PASS
+  input  logic [3:0]  pass_sector,
+  input  logic [1:0]  pass_number,
+  input  logic        pass_final,
+  input  logic        pipe_active,
+  input  logic        llr_block,
+  output logic        advance,            // registered, enables pipe_clk
+  output logic        llr_wait,
+
+  // EQUALIZED OUTPUT
+  output logic [31:0] eq_data,
+  output logic [3:0]  eq_sector,
+  output logic [1:0]  eq_pass,
+  output logic        eq_final,
+  output logic        eq_last,
+  output logic        eq_valid,
+  input  logic        eq_ready,
+  output logic        sector_sent         // last beat of a last pass taken
+);
+
+  localparam int DEPTH = 16;
+  localparam int ROOM  = 8;             // beats the FIFO must have free to advance
+
+  // OUTPUT CLOCK
+  logic out_clk;
+  logic out_enable;
+  logic [4:0] count;
+
+  assign out_enable = !rst_n || advance || count != 5'd0 || eq_valid || sector_sent;
+
+  teq_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (out_enable),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  // ADVANCE
+  // The whole pass pipeline moves on the edge after this register is set. Beats
+  // enter the FIFO only on such edges, so room for ROOM beats covers the two
+  // edges that the registered decision lags behind.
+  assign llr_wait = llr_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= pipe_active && count <= 5'(DEPTH - ROOM) && !llr_block;
+    end
+  end
+
+  // FIFO
+  logic [39:0] entry [DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic        push;
+  logic        pop;
+  logic        out_load;
+
+  // eq_ready reaches only the load enable of the output register.
+  assign out_load = eq_ready | ~eq_valid;
+  assign push     = advance && eq_out_valid;
+  assign pop      = out_load && count != 5'd0;
+
+  always_ff @(posedge out_clk) begin
+    if (push) begin
+      entry[write_pointer] <= {pass_final, pass_number, pass_sector, eq_out_last, eq_out_data};
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'(push);
+      read_pointer  <= read_pointer + 4'(pop);
+      count         <= count + 5'(push) - 5'(pop);
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      eq_valid <= 1'b0;
+    end else if (out_load) begin
+      eq_valid <= count != 5'd0;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      {eq_final, eq_pass, eq_sector, eq_last} <= '0;
+    end else if (pop) begin
+      {eq_final, eq_pass, eq_sector, eq_last} <= entry[read_pointer][39:32];
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (pop) begin
+      eq_data <= entry[read_pointer][31:0];
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      sector_sent <= 1'b0;
+    end else begin
+      sector_sent <= eq_valid && eq_ready && eq_last && eq_final;
+    end
+  end
+
+endmodule
