@@ -2,21 +2,21 @@
 module teq_fir #(
   parameter int NUM_TAPS = 6
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   grp_valid,
-  input  logic                   grp_last,
-  input  logic [31:0]            y_a,           // lane j in bits 8j+7 to 8j
-  input  logic [31:0]            y_b,
-  input  logic [12*NUM_TAPS-1:0] digits_a,      // Booth digit i of tap k in bits 12k+3i+2 to 12k+3i
-  input  logic [12*NUM_TAPS-1:0] digits_b,
-  output logic                   eq_out_valid,
-  output logic [31:0]            eq_out_data,   // lane j in bits 8j+7 to 8j
-  output logic                   eq_out_last,
-  output logic [23:0]            q_a,           // lanes 3, 1, 0 from bit 23 down
-  output logic [23:0]            q_b,
-  output logic [8*NUM_TAPS-1:0]  regressor_a,   // y_A[4h-k] in bits 8k+7 to 8k
-  output logic [8*NUM_TAPS-1:0]  regressor_b
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  grp_valid,
+  input  logic                  grp_last,
+  input  logic [31:0]           y_a,           // lane j in bits 8j+7 to 8j
+  input  logic [31:0]           y_b,
+  input  logic [8*NUM_TAPS-1:0] taps_a,        // tap k in bits 8k+7 to 8k
+  input  logic [8*NUM_TAPS-1:0] taps_b,
+  output logic                  eq_out_valid,
+  output logic [31:0]           eq_out_data,   // lane j in bits 8j+7 to 8j
+  output logic                  eq_out_last,
+  output logic [23:0]           q_a,           // lanes 3, 1, 0 from bit 23 down
+  output logic [23:0]           q_b,
+  output logic [8*NUM_TAPS-1:0] regressor_a,   // y_A[4h-k] in bits 8k+7 to 8k
+  output logic [8*NUM_TAPS-1:0] regressor_b
 );
 
   // Position p of a delay line holds the sample p places older than lane 3 of
@@ -79,10 +79,22 @@ module teq_fir #(
     assign regressor_b[8*tap +: 8] = line_b[REGRESSOR_BASE + tap];
   end
 
+  // BROADCAST REGISTERS
+  // The taps are recoded to radix-4 Booth digits on their way in, so only row
+  // selection is left in the product stage.
+  logic [12*NUM_TAPS-1:0] digits_a;  // digit i of tap k in bits 12k+3i+2 to 12k+3i
+  logic [12*NUM_TAPS-1:0] digits_b;
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < NUM_TAPS; tap++) begin
+      digits_a[12*tap +: 12] <= booth_digits(taps_a[8*tap +: 8]);
+      digits_b[12*tap +: 12] <= booth_digits(taps_b[8*tap +: 8]);
+    end
+  end
+
   // TAP PRODUCTS AND FIRST TREE LEVELS
-  // The taps arrive as radix-4 Booth digits, so only row selection is left
-  // here. Rows of three taps per reader are summed to one register, which cuts
-  // the tree in the middle.
+  // Rows of three taps per reader are summed to one register, which cuts the
+  // tree in the middle.
   logic signed [16:0] group_sum_a [4][GROUPS];
   logic signed [16:0] group_sum_b [4][GROUPS];
   logic signed [16:0] group_next_a [4][GROUPS];
@@ -162,6 +174,17 @@ module teq_fir #(
       q_b         <= {partial_b[3], partial_b[1], partial_b[0]};
     end
   end
+
+  // Each digit is three bits: negative, two, one.
+  function automatic logic [11:0] booth_digits(input logic [7:0] tap);
+    logic [8:0] extended;
+    extended = {tap, 1'b0};
+    for (int digit = 0; digit < 4; digit++) begin
+      booth_digits[3*digit]     = extended[2*digit+1] ^ extended[2*digit];
+      booth_digits[3*digit + 1] = (extended[2*digit+2] ^ extended[2*digit+1]) & ~(extended[2*digit+1] ^ extended[2*digit]);
+      booth_digits[3*digit + 2] = extended[2*digit+2];
+    end
+  endfunction
 
   // A negative row is the inverted magnitude, and its one in the lowest bit
   // is added as a separate term of the tree.

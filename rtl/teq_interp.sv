@@ -3,11 +3,22 @@ module teq_interp (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [59:0] window,        // x[4h-5] to x[4h+4], x[4h-5] in bits 5:0
-  input  logic [1:0]  offset,        // integer offset, broadcast register
+  input  logic [1:0]  offset,        // integer offset, one step ahead of use
   input  logic [19:0] coefficients,  // |c[-1]| 19:17, c[0] 16:10, c[1] 9:3, |c[2]| 2:0
-  input  logic [7:0]  gain,          // gain in use, 64 is 1.0
+  input  logic [7:0]  gain,          // 64 is 1.0
   output logic [31:0] y              // lane j in bits 8j+7 to 8j
 );
+
+  // BROADCAST REGISTERS
+  logic [1:0]  offset_in_use;
+  logic [19:0] coefficients_in_use;
+  logic [7:0]  gain_in_use;
+
+  always_ff @(posedge clk) begin
+    offset_in_use       <= offset;
+    coefficients_in_use <= coefficients;
+    gain_in_use         <= gain;
+  end
 
   // c[-1] and c[2] are never positive in the phase table, so only their
   // magnitudes travel and their products are subtracted.
@@ -16,14 +27,14 @@ module teq_interp (
   logic signed [7:0] lag_coefficient;
   logic signed [3:0] trail_magnitude;
 
-  assign lead_magnitude     = $signed({1'b0, coefficients[19:17]});
-  assign center_coefficient = $signed({1'b0, coefficients[16:10]});
-  assign lag_coefficient    = $signed({1'b0, coefficients[9:3]});
-  assign trail_magnitude    = $signed({1'b0, coefficients[2:0]});
+  assign lead_magnitude     = $signed({1'b0, coefficients_in_use[19:17]});
+  assign center_coefficient = $signed({1'b0, coefficients_in_use[16:10]});
+  assign lag_coefficient    = $signed({1'b0, coefficients_in_use[9:3]});
+  assign trail_magnitude    = $signed({1'b0, coefficients_in_use[2:0]});
 
   logic signed [8:0] gain_signed;
 
-  assign gain_signed = $signed({1'b0, gain});
+  assign gain_signed = $signed({1'b0, gain_in_use});
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [23:0]        segment;
@@ -40,7 +51,7 @@ module teq_interp (
     logic [7:0]         saturated;
 
     // WINDOW SELECT
-    assign segment       = window[6 * (lane + 3 - int'(offset)) +: 24];
+    assign segment       = window[6 * (lane + 3 - int'(offset_in_use)) +: 24];
     assign sample_trail  = $signed(segment[5:0]);
     assign sample_lag    = $signed(segment[11:6]);
     assign sample_center = $signed(segment[17:12]);

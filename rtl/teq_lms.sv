@@ -1,50 +1,50 @@
-// Error, LMS gradients, coefficient state, phase lookup and broadcast registers.
+// Error, LMS gradients, coefficient state and phase lookup.
 module teq_lms #(
   parameter int NUM_TAPS = 6
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
   // GROUP AT THE ERROR STAGE
-  input  logic                   eq_valid,
-  input  logic [7:0]             eq_sample,     // eq[4h]
-  input  logic [6:0]             ref_sample,    // ref[4h]
-  input  logic [23:0]            q_a,           // q_A[4h+3], q_A[4h+1], q_A[4h] from bit 23 down
-  input  logic [23:0]            q_b,
-  input  logic [8*NUM_TAPS-1:0]  regressor_a,   // y_A[4h-k] one step later, tap k in bits 8k+7 to 8k
-  input  logic [8*NUM_TAPS-1:0]  regressor_b,
+  input  logic                  eq_valid,
+  input  logic [7:0]            eq_sample,     // eq[4h]
+  input  logic [6:0]            ref_sample,    // ref[4h]
+  input  logic [23:0]           q_a,           // q_A[4h+3], q_A[4h+1], q_A[4h] from bit 23 down
+  input  logic [23:0]           q_b,
+  input  logic [8*NUM_TAPS-1:0] regressor_a,   // y_A[4h-k] one step later, tap k in bits 8k+7 to 8k
+  input  logic [8*NUM_TAPS-1:0] regressor_b,
 
   // CONTROL
-  input  logic                   reload,
-  input  logic                   adapt_taps,
-  input  logic                   adapt_gain,
-  input  logic                   adapt_skew,
-  input  logic [3:0]             mu_taps,
-  input  logic [3:0]             mu_gain,
-  input  logic [3:0]             mu_skew,
-  input  logic [7:0]             init_gain_a,
-  input  logic [7:0]             init_gain_b,
-  input  logic [15:0]            init_delay_a,
-  input  logic [15:0]            init_delay_b,
-  input  logic [63:0]            init_taps_a,   // tap k in bits 8k+7 to 8k
-  input  logic [63:0]            init_taps_b,
+  input  logic                  reload,
+  input  logic                  adapt_taps,
+  input  logic                  adapt_gain,
+  input  logic                  adapt_skew,
+  input  logic [3:0]            mu_taps,
+  input  logic [3:0]            mu_gain,
+  input  logic [3:0]            mu_skew,
+  input  logic [7:0]            init_gain_a,
+  input  logic [7:0]            init_gain_b,
+  input  logic [15:0]           init_delay_a,
+  input  logic [15:0]           init_delay_b,
+  input  logic [63:0]           init_taps_a,   // tap k in bits 8k+7 to 8k
+  input  logic [63:0]           init_taps_b,
 
-  // BROADCAST
-  output logic [1:0]             offset_a,      // integer offset
-  output logic [19:0]            coefficients_a, // |c[-1]|, c[0], c[1], |c[2]| from bit 19 down
-  output logic [7:0]             gain_a,
-  output logic [1:0]             offset_b,
-  output logic [19:0]            coefficients_b,
-  output logic [7:0]             gain_b,
-  output logic [12*NUM_TAPS-1:0] digits_a,      // Booth digits of the taps, digit i of tap k in bits 12k+3i+2 to 12k+3i
-  output logic [12*NUM_TAPS-1:0] digits_b,
+  // TO THE BROADCAST REGISTERS
+  output logic [1:0]            offset_a,      // integer offset
+  output logic [19:0]           coefficients_a, // |c[-1]|, c[0], c[1], |c[2]| from 19 down
+  output logic [7:0]            gain_a,
+  output logic [1:0]            offset_b,
+  output logic [19:0]           coefficients_b,
+  output logic [7:0]            gain_b,
+  output logic [8*NUM_TAPS-1:0] taps_a,        // w = W[21:14], tap k in bits 8k+7 to 8k
+  output logic [8*NUM_TAPS-1:0] taps_b,
 
   // READBACK
-  output logic [15:0]            coef_gain,     // g_B 15:8, g_A 7:0
-  output logic [15:0]            coef_delay_a,
-  output logic [15:0]            coef_delay_b,
-  output logic [63:0]            coef_taps_a,
-  output logic [63:0]            coef_taps_b
+  output logic [15:0]           coef_gain,     // g_B 15:8, g_A 7:0
+  output logic [15:0]           coef_delay_a,
+  output logic [15:0]           coef_delay_b,
+  output logic [63:0]           coef_taps_a,
+  output logic [63:0]           coef_taps_b
 );
 
   // ERROR AND REGRESSORS
@@ -197,41 +197,20 @@ module teq_lms #(
     end
   end
 
-  // PHASE LOOKUP AND TAP RECODING
-  logic [1:0]             offset_lookup_a;
-  logic [1:0]             offset_lookup_b;
-  logic [19:0]            coefficients_lookup_a;
-  logic [19:0]            coefficients_lookup_b;
-  logic [7:0]             gain_lookup_a;
-  logic [7:0]             gain_lookup_b;
-  logic [12*NUM_TAPS-1:0] digits_lookup_a;
-  logic [12*NUM_TAPS-1:0] digits_lookup_b;
-
+  // PHASE LOOKUP
+  // The broadcast registers that follow sit in the interpolators and the FIR,
+  // beside the lanes that use them.
   always_ff @(posedge clk) begin
-    offset_lookup_a       <= delay_state_a[15:14];
-    offset_lookup_b       <= delay_state_b[15:14];
-    coefficients_lookup_a <= phase_row(delay_state_a[13:9]);
-    coefficients_lookup_b <= phase_row(delay_state_b[13:9]);
-    gain_lookup_a         <= gain_state_a[15:8];
-    gain_lookup_b         <= gain_state_b[15:8];
+    offset_a       <= delay_state_a[15:14];
+    offset_b       <= delay_state_b[15:14];
+    coefficients_a <= phase_row(delay_state_a[13:9]);
+    coefficients_b <= phase_row(delay_state_b[13:9]);
+    gain_a         <= gain_state_a[15:8];
+    gain_b         <= gain_state_b[15:8];
     for (int tap = 0; tap < NUM_TAPS; tap++) begin
-      digits_lookup_a[12*tap +: 12] <= booth_digits(tap_state_a[tap][21:14]);
-      digits_lookup_b[12*tap +: 12] <= booth_digits(tap_state_b[tap][21:14]);
+      taps_a[8*tap +: 8] <= tap_state_a[tap][21:14];
+      taps_b[8*tap +: 8] <= tap_state_b[tap][21:14];
     end
-  end
-
-  // BROADCAST
-  // These copies are placed beside the lanes that use them, so the long wires
-  // from the coefficient state get a whole cycle.
-  always_ff @(posedge clk) begin
-    offset_a       <= offset_lookup_a;
-    offset_b       <= offset_lookup_b;
-    coefficients_a <= coefficients_lookup_a;
-    coefficients_b <= coefficients_lookup_b;
-    gain_a         <= gain_lookup_a;
-    gain_b         <= gain_lookup_b;
-    digits_a       <= digits_lookup_a;
-    digits_b       <= digits_lookup_b;
   end
 
   // READBACK
@@ -263,17 +242,6 @@ module teq_lms #(
       return 16'hffff;
     end
     return value[15:0];
-  endfunction
-
-  // Each radix-4 digit is three bits: negative, two, one.
-  function automatic logic [11:0] booth_digits(input logic [7:0] tap);
-    logic [8:0] extended;
-    extended = {tap, 1'b0};
-    for (int digit = 0; digit < 4; digit++) begin
-      booth_digits[3*digit]     = extended[2*digit+1] ^ extended[2*digit];
-      booth_digits[3*digit + 1] = (extended[2*digit+2] ^ extended[2*digit+1]) & ~(extended[2*digit+1] ^ extended[2*digit]);
-      booth_digits[3*digit + 2] = extended[2*digit+2];
-    end
   endfunction
 
   // Magnitudes of c[-1] and c[2], which are never positive, then c[0] and c[1].
