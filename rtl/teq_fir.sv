@@ -105,13 +105,13 @@ module teq_fir #(
       for (int group = 0; group < GROUPS; group++) begin
         group_next_a[lane][group] = '0;
         group_next_b[lane][group] = '0;
-        for (int tap = 3 * group; tap < 3 * group + 3 && tap < NUM_TAPS; tap++) begin
-          for (int digit = 0; digit < 4; digit++) begin
-            group_next_a[lane][group] += booth_row(line_a[3 - lane + tap], digits_a[12*tap + 3*digit +: 3], digit);
-            group_next_b[lane][group] += booth_row(line_b[3 - lane + tap], digits_b[12*tap + 3*digit +: 3], digit);
-            group_next_a[lane][group] += 17'(digits_a[12*tap + 3*digit + 2]) << (2 * digit);
-            group_next_b[lane][group] += 17'(digits_b[12*tap + 3*digit + 2]) << (2 * digit);
-          end
+      end
+      for (int tap = 0; tap < NUM_TAPS; tap++) begin
+        for (int digit = 0; digit < 4; digit++) begin
+          group_next_a[lane][tap/3] += booth_row(line_a[3 - lane + tap], digits_a[12*tap + 3*digit +: 3], digit);
+          group_next_b[lane][tap/3] += booth_row(line_b[3 - lane + tap], digits_b[12*tap + 3*digit +: 3], digit);
+          group_next_a[lane][tap/3] += 17'(digits_a[12*tap + 3*digit + 2]) << (2 * digit);
+          group_next_b[lane][tap/3] += 17'(digits_b[12*tap + 3*digit + 2]) << (2 * digit);
         end
       end
     end
@@ -126,8 +126,12 @@ module teq_fir #(
         end
       end
     end else begin
-      group_sum_a <= group_next_a;
-      group_sum_b <= group_next_b;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          group_sum_a[lane][group] <= group_next_a[lane][group];
+          group_sum_b[lane][group] <= group_next_b[lane][group];
+        end
+      end
     end
   end
 
