@@ -57,61 +57,18 @@ module teq #(
   localparam int RESET_STAGES = 2;
 
   // CORE RESET
-  // The port register feeds one pipeline per unit. The sample input is delayed by
-  // the same number of stages inside the writer.
+  // The sample input is delayed by the same number of stages inside the writer.
   logic core_reset_port;
-  logic rst_n_writer;
-  logic rst_n_store;
-  logic rst_n_llr;
-  logic rst_n_output;
-  logic rst_n_sequencer;
-  logic rst_n_loop;
-  logic rst_n_view;                    // core reset as the register file sees it
+  logic rst_n_core;
 
   always_ff @(posedge clk) begin
     core_reset_port <= rst_n;
   end
 
-  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_writer (
+  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_core (
     .clk       (clk),
     .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_writer)
-  );
-
-  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_store (
-    .clk       (clk),
-    .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_store)
-  );
-
-  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_llr (
-    .clk       (clk),
-    .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_llr)
-  );
-
-  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_output (
-    .clk       (clk),
-    .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_output)
-  );
-
-  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_sequencer (
-    .clk       (clk),
-    .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_sequencer)
-  );
-
-  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_loop (
-    .clk       (clk),
-    .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_loop)
-  );
-
-  teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_view (
-    .clk       (clk),
-    .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_view)
+    .rst_n_out (rst_n_core)
   );
 
   // AXI RESET
@@ -169,7 +126,7 @@ module teq #(
   teq_regfile #(.NUM_TAPS(NUM_TAPS)) u_regfile (
     .axi_clk            (axi_clk),
     .rst_n              (rst_n_axi),
-    .core_rst_n         (rst_n_view),
+    .core_rst_n         (rst_n_core),
     .s_axi_awaddr       (s_axi_awaddr[11:2]),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -251,7 +208,7 @@ module teq #(
 
   teq_sequencer u_sequencer (
     .clk                (clk),
-    .rst_n              (rst_n_sequencer),
+    .rst_n              (rst_n_core),
     .axi_rst_n          (rst_n_axi),
     .sector_len         (sector_len),
     .passes             (passes),
@@ -307,7 +264,7 @@ module teq #(
 
   teq_sample_writer #(.DELAY_STAGES(RESET_STAGES)) u_sample_writer (
     .clk            (clk),
-    .rst_n          (rst_n_writer),
+    .rst_n          (rst_n_core),
     .scan_en        (scan_en),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
@@ -337,7 +294,7 @@ module teq #(
   logic pipe_clk;
   logic advance;
 
-  assign store_enable = !rst_n_store || pass_start || reader_active || writer_busy || store_active;
+  assign store_enable = !rst_n_core || pass_start || reader_active || writer_busy || store_active;
 
   teq_clock_gate u_store_gate (
     .clk       (clk),
@@ -348,7 +305,7 @@ module teq #(
 
   teq_clock_gate u_pipe_gate (
     .clk       (clk),
-    .enable    (advance | ~rst_n_loop),
+    .enable    (advance | ~rst_n_core),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
@@ -364,7 +321,7 @@ module teq #(
 
   teq_sample_store u_sample_store (
     .clk           (store_clk),
-    .rst_n         (rst_n_store),
+    .rst_n         (rst_n_core),
     .test_mode     (test_mode),
     .parity_invert (parity_invert),
     .write_valid   (write_valid),
@@ -396,7 +353,7 @@ module teq #(
   teq_sample_reader u_sample_reader (
     .clk           (store_clk),
     .pipe_clk      (pipe_clk),
-    .rst_n         (rst_n_store),
+    .rst_n         (rst_n_core),
     .advance       (advance),
     .pass_start    (pass_start),
     .pass_slot     (pass_slot),
@@ -428,7 +385,7 @@ module teq #(
   teq_llr_store u_llr_store (
     .clk            (clk),
     .pipe_clk       (pipe_clk),
-    .rst_n          (rst_n_llr),
+    .rst_n          (rst_n_core),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .parity_invert  (parity_invert),
@@ -471,7 +428,7 @@ module teq #(
 
   teq_interp u_interp_a (
     .clk          (pipe_clk),
-    .rst_n        (rst_n_loop),
+    .rst_n        (rst_n_core),
     .window       (win_a),
     .offset       (offset_a),
     .coefficients (coefficients_a),
@@ -481,7 +438,7 @@ module teq #(
 
   teq_interp u_interp_b (
     .clk          (pipe_clk),
-    .rst_n        (rst_n_loop),
+    .rst_n        (rst_n_core),
     .window       (win_b),
     .offset       (offset_b),
     .coefficients (coefficients_b),
@@ -491,7 +448,7 @@ module teq #(
 
   teq_fir #(.NUM_TAPS(NUM_TAPS)) u_fir (
     .clk          (pipe_clk),
-    .rst_n        (rst_n_loop),
+    .rst_n        (rst_n_core),
     .grp_valid    (grp_valid),
     .grp_last     (grp_last),
     .y_a          (y_a),
@@ -515,7 +472,7 @@ module teq #(
 
   teq_lms #(.NUM_TAPS(NUM_TAPS)) u_lms (
     .clk            (pipe_clk),
-    .rst_n          (rst_n_loop),
+    .rst_n          (rst_n_core),
     .eq_valid       (eq_out_valid),
     .eq_sample      (eq_out_data[7:0]),
     .ref_sample     (ref_sample),
@@ -554,7 +511,7 @@ module teq #(
   // OUTPUT
   teq_output u_output (
     .clk          (clk),
-    .rst_n        (rst_n_output),
+    .rst_n        (rst_n_core),
     .scan_en      (scan_en),
     .eq_out_valid (eq_out_valid),
     .eq_out_data  (eq_out_data),
