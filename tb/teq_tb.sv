@@ -793,20 +793,24 @@ module teq_tb;
           error($sformatf("arready for core address %03h during the core reset", s_axi_araddr));
       end
 
-      if (s_axi_awready !== s_axi_wready)
-        error($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
-      if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid))
-        error("awready high without awvalid and wvalid");
-      if (s_axi_arready && !s_axi_arvalid)
-        error("arready high without arvalid");
-      if (s_axi_bvalid && b_handshakes >= aw_handshakes)
-        error("bvalid high with no write outstanding");
-      if (s_axi_rvalid && r_handshakes >= ar_handshakes)
-        error("rvalid high with no read outstanding");
-      if (s_axi_bvalid && s_axi_bresp != 2'b00)
-        error($sformatf("bresp %0d", s_axi_bresp));
-      if (s_axi_rvalid && s_axi_rresp != 2'b00)
-        error($sformatf("rresp %0d", s_axi_rresp));
+      // Handshake rules are judged once the first reset has acted, because a netlist starts
+      // from random flop states.
+      if (reset_done) begin
+        if (s_axi_awready !== s_axi_wready)
+          error($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
+        if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid))
+          error("awready high without awvalid and wvalid");
+        if (s_axi_arready && !s_axi_arvalid)
+          error("arready high without arvalid");
+        if (s_axi_bvalid && b_handshakes >= aw_handshakes)
+          error("bvalid high with no write outstanding");
+        if (s_axi_rvalid && r_handshakes >= ar_handshakes)
+          error("rvalid high with no read outstanding");
+        if (s_axi_bvalid && s_axi_bresp != 2'b00)
+          error($sformatf("bresp %0d", s_axi_bresp));
+        if (s_axi_rvalid && s_axi_rresp != 2'b00)
+          error($sformatf("rresp %0d", s_axi_rresp));
+      end
 
       // handshakes at the coming axi_clk edge
       if (s_axi_awvalid && s_axi_awready && s_axi_wvalid) begin
@@ -1003,6 +1007,8 @@ module teq_tb;
   endtask
 
   // RESETS
+  bit reset_done = 1'b0;                // the first reset of the run has ended
+
   task automatic reset_both(input int length = 16);
     @(negedge clk);
     while (axi_clk)
@@ -1013,6 +1019,7 @@ module teq_tb;
     axi_tick();
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    reset_done = 1'b1;
     wait_cycles(8);
   endtask
 
@@ -1232,20 +1239,23 @@ module teq_tb;
     logic [31:0] value;
     string       text;
     bit          fell;
+    int          write_ticks;
+    int          run_wait;
     for (int d = 0; d < 40; d++) begin
       axi_write(REG_COUNT_SHORT, 0);
       axi_write(REG_EVENTS, EV_SHORT);
       check_reg(addr, 0, {" before a clear sweep step of ", name});
       axi_tick();
-      // the clear write starts d - 1 cycles after the run's only sample
+      // the clear write starts d - 24 cycles after the run's only sample
+      write_ticks = d > 24 ? (d - 23) / 2 : 0;
+      run_wait = 2 * write_ticks - (d - 24);
       fork
         begin
-          if (d % 2 == 0)
-            @(negedge clk);
+          repeat (run_wait) @(negedge clk);
           drive_random_run(1);
         end
         begin
-          repeat ((d - d % 2) / 2) axi_tick();
+          repeat (write_ticks) axi_tick();
           axi_write(addr, data, 4'hF, -1);
         end
       join
@@ -1301,7 +1311,7 @@ module teq_tb;
     check_reg(REG_CTRL, 32'h0000000E, " CTRL");
     check_reg(REG_SECTOR_LEN, 36800, " SECTOR_LEN");
     check_reg(REG_PASSES, 2, " PASSES");
-    check_reg(REG_MU, 32'h00060808, " MU");
+    check_reg(REG_MU, 32'h00040404, " MU");
     check_reg(REG_LLR_WATCHDOG, 20000, " LLR_WATCHDOG");
     check_reg(REG_IRQ_ENABLE, 0, " IRQ_ENABLE");
     for (int i = 0; i < 7; i++)
@@ -1468,6 +1478,31 @@ module teq_tb;
     axi_write(REG_EVENTS, 32'h3F);
     sweep_clear(REG_COUNT_SHORT, 0, 32'hFFFF, "COUNT_SHORT");
     sweep_clear(REG_EVENTS, EV_SHORT, EV_SHORT, "EVENTS.SHORT");
+
+    // Slot states with the output stalled, and a dropped sector that leaves the reload
+    // pending. The sectors are longer than the output FIFO, so a stalled one keeps its slot.
+    axi_write(REG_EVENTS, 32'h3F);
+    axi_write(REG_COUNT_DONE, 0);
+    axi_write(REG_SECTOR_LEN, 400);
+    eq_ready_mode = READY_LOW;
+    small_sector(200);
+    small_sector(200);
+    wait_cycles(40);
+    check_reg(REG_STATUS, 32'h1B, " STATUS with slot 0 iterating and slot 1 full");
+    axi_write(REG_COMMAND, 1);
+    small_sector(200);
+    wait_cycles(40);
+    check_reg(REG_STATUS, 32'h3B, " STATUS after a dropped sector, reload still pending");
+    check_reg(REG_COUNT_DROPPED, 1, " COUNT_DROPPED");
+    check_reg(REG_EVENTS, EV_DROPPED, " EVENTS after a dropped sector");
+    eq_ready_mode = READY_HIGH;
+    wait_cycles(600);
+    check_reg(REG_COUNT_DONE, 2, " COUNT_DONE once the stalled sectors finished");
+    check_reg(REG_STATUS, 32'h20, " STATUS with both slots free and the reload pending");
+    small_sector(200);
+    wait_cycles(400);
+    check_reg(REG_STATUS, 0, " STATUS once a sector took the reload");
+    check_reg(REG_COUNT_DONE, 3, " COUNT_DONE");
   endtask
 
   // generous length of a case in cycles, for watchdogs
@@ -1637,11 +1672,16 @@ module teq_tb;
       error("axi_reset needs a case with three good sectors, the first two at its start");
       finish_run();
     end
-    if (case_mu != 32'h00060808 && sec_len[1] < 100)
+    if (case_mu != 32'h00040404 && sec_len[1] < 100)
       note("sector 1 is short, so MU may be at its reset value when its pass 1 starts");
 
-    // sector 0 done with irq high, sector 1 filling
+    // Sector 0 done with irq high, sector 1 filling. A counter clear and a W1C write before
+    // sector 0 ends leave their toggles flipped, so a toggle that acted on the AXI reset
+    // would clear COUNT_DONE or EVENTS.DONE.
     play_sectors(0, 0, 0);
+    axi_write(REG_COUNT_DONE, 0);
+    axi_write(REG_EVENTS, EV_DONE);
+    check_reg(REG_COUNT_DONE, 0, " before sector 0 is done");
     axi_write(REG_IRQ_ENABLE, EV_DONE);
     wait_finals(1, case_cycles());
     wait_cycles(20);
@@ -1684,6 +1724,13 @@ module teq_tb;
       @(negedge clk);
     check_reset_values();
     check_reg(REG_MU, case_mu, " written in the first cycle after the AXI reset");
+    check_reg(REG_COUNT_DONE, 1, " after the AXI reset");
+    axi_read(REG_EVENTS, data);
+    if (!(data & EV_DONE))
+      error($sformatf("EVENTS %08h after the AXI reset lost DONE", data));
+    axi_read(REG_STATUS, data);
+    if (data & 32'h20)
+      error($sformatf("STATUS %08h shows a reload pending after the AXI reset", data));
     wait_cycles(8);
     if (irq)
       error("irq high after the AXI reset cleared IRQ_ENABLE");
@@ -1773,18 +1820,23 @@ module teq_tb;
     axi_write(REG_LLR_WATCHDOG, 400);
     axi_write(REG_IRQ_ENABLE, EV_TIMEOUT);
     play_sectors(0, k, 0);
-    wait_expected(case_cycles());
+
+    // The waiting group freezes the whole pipeline, so the beats stop with the groups ahead
+    // of it still inside. TIMEOUT must come about LLR_WATCHDOG cycles after the last beat
+    // before the stop, and the frozen groups drain after the abort.
+    while (!(exp_ptr > good_beat[g] + whole && cycle > last_taken_cycle + 60))
+      @(negedge clk);
     last = last_taken_cycle;
-    while (cycle < last + 300)
-      @(negedge clk);
-    axi_read(REG_EVENTS, data);
-    if (data & EV_TIMEOUT)
-      error("TIMEOUT raised within 300 cycles of the last beat with LLR_WATCHDOG at 400");
-    while (cycle < last + 520)
-      @(negedge clk);
-    axi_read(REG_EVENTS, data);
+    data = 0;
+    while (!(data & EV_TIMEOUT) && cycle < last + 2000)
+      axi_read(REG_EVENTS, data);
     if (!(data & EV_TIMEOUT))
-      error("TIMEOUT not raised 520 cycles after the last beat with LLR_WATCHDOG at 400");
+      error("TIMEOUT not raised 2000 cycles after the beats stopped, with LLR_WATCHDOG at 400");
+    else if (cycle < last + 380 || cycle > last + 520)
+      error($sformatf("TIMEOUT seen %0d cycles after the beats stopped, with LLR_WATCHDOG at 400", cycle - last));
+    else
+      note($sformatf("TIMEOUT seen %0d cycles after the beats stopped", cycle - last));
+    wait_expected(case_cycles());
     check_reg(REG_COUNT_TIMEOUT, 1, " COUNT_TIMEOUT after the abort");
     check_reg(REG_STATUS, 0, " STATUS after the abort");
     if (!irq)
