@@ -1,0 +1,89 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath .)
+FLOW_DIR := $(ROOT)/build/flow
+PLATFORM_DIR := $(ROOT)/build/platform/asap7
+THREADS := 8
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so it is passed on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/teq/base
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+COMMON := flow/common.tcl constraints/func.sdc
+
+.PHONY: all platform synth floorplan pdn scan place flow ci-flow check-floorplan check-slvt early clean FORCE
+all: flow
+
+# CONTENT STAMPS
+# Each stage restarts only when the md5 sums of its inputs change, so a touched
+# file or a fresh checkout does not rerun the flow.
+$(FLOW_DIR)/platform.sum: scripts/make_platform.sh $(FLOW_HOME)/platforms/asap7/config.mk FORCE
+$(FLOW_DIR)/synth.sum: $(PLATFORM_DIR)/config.mk $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc FORCE
+$(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(COMMON) FORCE
+$(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(COMMON) FORCE
+$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/pdn.odb flow/scan.tcl $(COMMON) FORCE
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.odb flow/place.tcl $(COMMON) FORCE
+
+$(FLOW_DIR)/%.sum:
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# PLATFORM
+$(PLATFORM_DIR)/config.mk: $(FLOW_DIR)/platform.sum
+	bash scripts/make_platform.sh $(PLATFORM_DIR)
+
+platform: $(PLATFORM_DIR)/config.mk
+
+# SYNTHESIS
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	python3 scripts/count_slvt.py $@
+
+synth: $(FLOW_DIR)/synth.v
+
+# OPENROAD STAGES
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	mkdir -p $(FLOW_DIR)/logs
+	$(STAGE_ENV) NETLIST=$(FLOW_DIR)/synth.v $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/floorplan.log
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sum
+	$(STAGE_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/pdn.log
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sum
+	$(STAGE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/logs/scan.log
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.sum
+	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/place.log
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/placed.odb
+flow: place
+
+# CHECKS
+check-slvt: $(FLOW_DIR)/synth.v
+	python3 scripts/count_slvt.py $<
+
+check-floorplan: $(FLOW_DIR)/placed.odb
+	$(STAGE_ENV) DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: check-slvt check-floorplan
+
+early: $(FLOW_DIR)/placed.odb
+	signoff run signoff/teq.toml --early $<
+
+clean:
+	rm -rf $(FLOW_DIR) $(dir $(PLATFORM_DIR))

@@ -1,0 +1,69 @@
+# CLOCKS
+create_clock -name clk -period 1176 [get_ports clk]
+
+# The SoC divides axi_clk from clk with rising edges aligned.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan and test logic stay off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM Liberty is typical only, so its delays and checks carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# SAMPLE INPUT AND CORE RESET
+set_input_delay {*}$core -max 530 [get_ports {smp_data[*] smp_valid rst_n}]
+set_input_delay {*}$core -min 0 [get_ports {smp_data[*] smp_valid rst_n}]
+
+# EQUALIZED OUTPUT
+set_input_delay {*}$core -max 590 [get_ports eq_ready]
+set_input_delay {*}$core -min 0 [get_ports eq_ready]
+set_output_delay {*}$core -max 590 [get_ports {eq_data[*] eq_sector[*] eq_pass[*] eq_final eq_last eq_valid}]
+set_output_delay {*}$core -min 0 [get_ports {eq_data[*] eq_sector[*] eq_pass[*] eq_final eq_last eq_valid}]
+
+# LLR RETURN
+set_input_delay {*}$core -max 590 [get_ports {llr_data[*] llr_valid}]
+set_input_delay {*}$core -min 0 [get_ports {llr_data[*] llr_valid}]
+set_output_delay {*}$core -max 590 [get_ports llr_ready]
+set_output_delay {*}$core -min 0 [get_ports llr_ready]
+
+# REGISTER FILE
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awprot[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arprot[*] s_axi_arvalid s_axi_rready axi_rst_n}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+  s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid irq}]
+set_input_delay {*}$axi -max 940 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 940 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# TEST
+# Scan ports carry no functional data. They keep the core's port budgets here
+# so that every scan input and output stays constrained in this mode.
+set_input_delay {*}$core -max 530 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 590 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,124 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage scan
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+# A first pass without pins gives the pin placer cell positions to aim at.
+global_placement -skip_io -density $place_density
+set_pin_constraints
+place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south \
+  -corner_avoidance 2 -min_distance 0.4
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Chains 0 to 14 run on clk and chain 15 on axi_clk, so no chain mixes clocks.
+# Flops are ordered in a serpentine over 10 um columns and cut into chains of
+# equal length. SDFH has only QN, so every link inverts the shift data.
+set flops(clk) {}
+set flops(axi_clk) {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {![info exists flops($root)]} {
+    error "scan: [$inst getName] is clocked from '$root', not from clk or axi_clk"
+  }
+  lassign [$inst getLocation] x y
+  set column [expr {$x / 10000}]
+  set key [expr {$column % 2 ? -$y : $y}]
+  lappend flops($root) [list $column $key $inst]
+}
+
+proc stitch {chain members} {
+  set block [ord::get_db_block]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  }
+  foreach inst $members {
+    set input [$inst findITerm SI]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set old [$output getNet]
+  $output disconnect
+  $output connect $previous
+  remove_dangling $old
+}
+
+# A net left without loads loses its driver, and so on back to the tie cell.
+proc remove_dangling {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      return
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set clk_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(clk)]] {lindex $entry 2}]
+set axi_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(axi_clk)]] {lindex $entry 2}]
+set clk_chains 15
+set start 0
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set length [expr {[llength $clk_order] / $clk_chains + ($chain < [llength $clk_order] % $clk_chains)}]
+  if {!$length} {
+    error "scan: chain $chain on clk is empty"
+  }
+  stitch $chain [lrange $clk_order $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+if {![llength $axi_order]} {
+  error "scan: no flop on axi_clk for chain 15"
+}
+stitch 15 $axi_order
+puts "scan: [llength $clk_order] flops in $clk_chains chains on clk, [llength $axi_order] in chain 15 on axi_clk"
+
+check_constraints
+save_stage global_place
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 0
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+# TIMING AT SS
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_design_area
+
+save_stage placed
