@@ -1299,6 +1299,7 @@ module teq_tb;
     logic [31:0] data;
     logic [31:0] value [7];
     int          same_edge;
+    longint      returned;
     logic [11:0] unmapped [13] = '{12'h01C, 12'h02C, 12'h040, 12'h0FC, 12'h10C, 12'h124, 12'h13C, 12'h14C, 12'h160,
                                    12'h1FC, 12'h200, 12'h800, 12'hFFC};
     cycle_limit = 60000;
@@ -1503,6 +1504,13 @@ module teq_tb;
     wait_cycles(400);
     check_reg(REG_STATUS, 0, " STATUS once a sector took the reload");
     check_reg(REG_COUNT_DONE, 3, " COUNT_DONE");
+
+    // LLR beats with no sector are taken and discarded
+    returned = llr_returned;
+    repeat (3) llr_queue.push_back(-1);
+    wait_cycles(50);
+    if (llr_returned != returned + 3)
+      error($sformatf("%0d of 3 LLR beats taken with no sector", llr_returned - returned));
   endtask
 
   // generous length of a case in cycles, for watchdogs
@@ -1878,7 +1886,7 @@ module teq_tb;
     int          words;
     logic [31:0] data;
     start_case("short");
-    cycle_limit = cycle + 2 * case_cycles() + 20000;
+    cycle_limit = cycle + 2 * case_cycles() + 100000;
     g = good_total - 1;
     k = good_sector[g];
     if (g < 1 || k != sector_total - 1) begin
@@ -1924,6 +1932,28 @@ module teq_tb;
     for (int i = 0; i < 7; i++)
       check_reg(COEF_ADDR[i], sec_reload[k] ? coef_of_init(i, sec_init[k][i]) : case_coef[7 * (g - 1) + i],
                 " COEF after the one-pass sector");
+
+    // A full-length sector of four passes with PARITY_INVERT held reads 4 x 2 x 6,134 sample
+    // words and 3 x 4,089 LLR words, all with errors. A second sector takes the counter to
+    // its limit, where it holds.
+    check_data = 1'b0;
+    llr_from_case = 1'b0;
+    axi_write(REG_SECTOR_LEN, FULL_LEN);
+    axi_write(REG_PASSES, 4);
+    axi_write(REG_CTRL, 32'h00000101);
+    @(negedge clk);
+    drive_random_run(FULL_LEN / 2);
+    wait_finals(g + 2, 60000);
+    wait_cycles(50);
+    check_reg(REG_COUNT_PARITY, case_counts[3] + words + 4 * 2 * 6134 + 3 * 4089,
+              " COUNT_PARITY after a full-length sector of four passes");
+    axi_write(REG_SECTOR_LEN, 4000);
+    @(negedge clk);
+    drive_random_run(2000);
+    wait_finals(g + 3, 20000);
+    wait_cycles(50);
+    check_reg(REG_COUNT_PARITY, 32'h0000FFFF, " COUNT_PARITY at its limit");
+    axi_write(REG_CTRL, 32'h00000001);
   endtask
 
   // ADAPT
