@@ -257,18 +257,18 @@ module teq_tb;
   // Sector table, one entry per sector of settings.hex
   int          sector_total = 0;
   logic [31:0] case_mu;
-  int          sec_spacing  [MAX_SECTORS];
-  int          sec_len      [MAX_SECTORS];
-  int          sec_passes   [MAX_SECTORS];
-  logic [31:0] sec_ctrl     [MAX_SECTORS];
-  bit          sec_reload   [MAX_SECTORS];
-  logic [31:0] sec_init     [MAX_SECTORS][7];
-  int          sec_run      [MAX_SECTORS];
-  int          sec_offset   [MAX_SECTORS];     // first sample word in samples.hex
-  int          sec_good     [MAX_SECTORS];     // output order, or -1 when short or dropped
+  int          sec_spacing  [MAX_SECTORS] = '{default: 0};
+  int          sec_len      [MAX_SECTORS] = '{default: 0};
+  int          sec_passes   [MAX_SECTORS] = '{default: 0};
+  logic [31:0] sec_ctrl     [MAX_SECTORS] = '{default: 0};
+  bit          sec_reload   [MAX_SECTORS] = '{default: 0};
+  logic [31:0] sec_init     [MAX_SECTORS][7] = '{default: '{default: 0}};
+  int          sec_run      [MAX_SECTORS] = '{default: 0};
+  int          sec_offset   [MAX_SECTORS] = '{default: 0};     // first sample word in samples.hex
+  int          sec_good     [MAX_SECTORS] = '{default: 0};     // output order, or -1 when short or dropped
   int          good_total = 0;
-  int          good_sector  [MAX_SECTORS];     // case sector of each output sector
-  int          good_beat    [MAX_SECTORS];     // first eq.hex beat of each output sector
+  int          good_sector  [MAX_SECTORS] = '{default: 0};     // case sector of each output sector
+  int          good_beat    [MAX_SECTORS] = '{default: 0};     // first eq.hex beat of each output sector
 
   task automatic load_case(input string name);
     string dir;
@@ -389,7 +389,7 @@ module teq_tb;
   bit          first_counted = 1'b0;
   int          passes_done = 0;        // beats with eq_last taken
   int          finals_done = 0;        // beats with eq_last and eq_final taken
-  longint      final_cycle [MAX_SECTORS];
+  longint      final_cycle [MAX_SECTORS] = '{default: 0};
   int          aborted_passes = 0;
   bit          prev_valid = 1'b0;
   bit          prev_taken = 1'b0;
@@ -399,7 +399,7 @@ module teq_tb;
   int          core_reset_after = 100; // cycles since rst_n rose
 
   // pass timing at the ports
-  longint      last_sample_cycle [MAX_SECTORS];  // per output sector, its last stored sample
+  longint      last_sample_cycle [MAX_SECTORS] = '{default: 0};  // per output sector, its last stored sample
   longint      pass_ref_cycle = 0;
   longint      pass_cycles_max = 0;
   int          pass_cycles_count = 0;
@@ -693,9 +693,9 @@ module teq_tb;
       s_axi_awaddr = 12'($urandom);
       s_axi_wdata = $urandom;
 
-      // response
+      // response, abandoned when an AXI reset comes first
       wait_count = 0;
-      while (!(s_axi_bvalid && s_axi_bready)) begin
+      while (!(s_axi_bvalid && s_axi_bready) && axi_rst_n) begin
         axi_tick();
         wait_count++;
         if (wait_count > axi_timeout) begin
@@ -732,7 +732,7 @@ module teq_tb;
       s_axi_arvalid = 1'b0;
       s_axi_araddr = 12'($urandom);
       wait_count = 0;
-      while (!(s_axi_rvalid && s_axi_rready)) begin
+      while (!(s_axi_rvalid && s_axi_rready) && axi_rst_n) begin
         axi_tick();
         wait_count++;
         if (wait_count > axi_timeout) begin
@@ -782,6 +782,8 @@ module teq_tb;
       end
 
       if (axi_reset_low >= 8) begin
+        b_handshakes = aw_handshakes;
+        r_handshakes = ar_handshakes;
         if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || irq)
           error($sformatf("AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b irq %b not all low",
                           s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
@@ -802,9 +804,9 @@ module teq_tb;
           error("awready high without awvalid and wvalid");
         if (s_axi_arready && !s_axi_arvalid)
           error("arready high without arvalid");
-        if (s_axi_bvalid && b_handshakes >= aw_handshakes)
+        if (s_axi_bvalid && b_handshakes >= aw_handshakes && axi_rst_n && axi_reset_low == 0)
           error("bvalid high with no write outstanding");
-        if (s_axi_rvalid && r_handshakes >= ar_handshakes)
+        if (s_axi_rvalid && r_handshakes >= ar_handshakes && axi_rst_n && axi_reset_low == 0)
           error("rvalid high with no read outstanding");
         if (s_axi_bvalid && s_axi_bresp != 2'b00)
           error($sformatf("bresp %0d", s_axi_bresp));
@@ -825,14 +827,6 @@ module teq_tb;
       end
       if (s_axi_rvalid && s_axi_rready)
         r_handshakes++;
-    end
-  end
-
-  // an AXI reset clears the outstanding transfers
-  always @(negedge clk) begin : axi_reset_bookkeeping
-    if (!axi_rst_n) begin
-      b_handshakes = aw_handshakes;
-      r_handshakes = ar_handshakes;
     end
   end
 
@@ -864,9 +858,9 @@ module teq_tb;
 
   // CASE PLAYER
   int     extra_spacing = 0;           // added to every spacing of the case
-  longint sec_start_cycle [MAX_SECTORS];
-  bit     sec_programmed  [MAX_SECTORS];
-  bit     sec_init_written[MAX_SECTORS];
+  longint sec_start_cycle [MAX_SECTORS] = '{default: 0};
+  bit     sec_programmed  [MAX_SECTORS] = '{default: 0};
+  bit     sec_init_written[MAX_SECTORS] = '{default: 0};
 
   task automatic program_sector(input int k);
     axi_write(REG_SECTOR_LEN, sec_len[k]);
@@ -1300,6 +1294,14 @@ module teq_tb;
     logic [31:0] value [7];
     int          same_edge;
     longint      returned;
+    logic [31:0] old_value;
+    logic [31:0] pattern;
+    logic [31:0] lanes;
+    logic [11:0] rw_addr [11] = '{REG_CTRL, REG_MU, REG_LLR_WATCHDOG, REG_IRQ_ENABLE, REG_INIT_GAIN, REG_INIT_DELAY_A,
+                                  REG_INIT_DELAY_B, REG_INIT_TAPS_A0, REG_INIT_TAPS_A1, REG_INIT_TAPS_B0,
+                                  REG_INIT_TAPS_B1};
+    logic [31:0] rw_mask [11] = '{32'h0000010F, 32'h000F0F0F, 32'h000FFFFF, 32'h0000003F, 32'h0000FFFF, 32'h0000FFFF,
+                                  32'h0000FFFF, 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, 32'h0000FFFF};
     logic [11:0] unmapped [13] = '{12'h01C, 12'h02C, 12'h040, 12'h0FC, 12'h10C, 12'h124, 12'h13C, 12'h14C, 12'h160,
                                    12'h1FC, 12'h200, 12'h800, 12'hFFC};
     cycle_limit = 60000;
@@ -1505,6 +1507,18 @@ module teq_tb;
     check_reg(REG_STATUS, 0, " STATUS once a sector took the reload");
     check_reg(REG_COUNT_DONE, 3, " COUNT_DONE");
 
+    // every byte strobe pattern on every register without a clamp
+    for (int r = 0; r < 11; r++) begin
+      for (int strb = 0; strb < 16; strb++) begin
+        old_value = $urandom & rw_mask[r];
+        axi_write(rw_addr[r], old_value);
+        pattern = $urandom;
+        lanes = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+        write_check(rw_addr[r], pattern, (old_value & ~lanes | pattern & lanes) & rw_mask[r], 4'(strb));
+      end
+    end
+    axi_write(REG_CTRL, 32'h00000001);
+
     // LLR beats with no sector are taken and discarded
     returned = llr_returned;
     repeat (3) llr_queue.push_back(-1);
@@ -1705,9 +1719,22 @@ module teq_tb;
     while (sec_start_cycle[1] == 0 || cycle < sec_start_cycle[1] + 2)
       @(negedge clk);
 
+    // A write response and read data wait at the port when the AXI reset comes, and are
+    // abandoned with it.
+    bready_mode = READY_LOW;
+    rready_mode = READY_LOW;
+    fork
+      axi_write(REG_IRQ_ENABLE, EV_DONE);
+      axi_read(REG_CTRL, data);
+    join_none
+    while (!(s_axi_bvalid && s_axi_rvalid))
+      axi_tick();
+    repeat (2) axi_tick();
+
     // AXI reset of 20 axi_clk cycles, with a write and a read waiting through it
-    axi_tick();
     axi_rst_n = 1'b0;
+    bready_mode = READY_HIGH;
+    rready_mode = READY_HIGH;
     repeat (2) axi_tick();
     write_done = 1'b0;
     read_done = 1'b0;
