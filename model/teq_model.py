@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from interp_table import TABLE, write_rst  # noqa: E402
 
-NUM_TAPS = 6
+NUM_TAPS = 4
 MAX_TAPS = 8
 MAX_SECTOR_LEN = 36800
 MAX_PASSES = 4
@@ -475,7 +475,7 @@ def self_check():
                     CTRL_ENABLE | CTRL_ADAPT_TAPS | CTRL_ADAPT_GAIN | CTRL_ADAPT_SKEW).state
     expect("LMS error", 20 - 15, 5)
     expect("LMS tap A0", step.taps[0][0], (64 << 14) - 100)
-    expect("LMS taps A1 to A5", step.taps[0][1:], (0,) * 5)
+    expect("LMS taps above A0", step.taps[0][1:], (0,) * (NUM_TAPS - 1))
     expect("LMS gains", step.gain, (0x4000 - 100, 0))
     expect("LMS delays", step.delay, (30, 0))
 

@@ -1,6 +1,6 @@
 // Top level of the equalization and alignment engine.
 module teq #(
-  parameter int NUM_TAPS = 6
+  parameter int NUM_TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
