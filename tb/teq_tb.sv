@@ -34,7 +34,10 @@ module teq_tb;
   localparam logic [31:0] EV_PARITY  = 32'h10;
   localparam logic [31:0] EV_LONG    = 32'h20;
 
-  localparam int NUM_TAPS    = 6;
+  localparam int NUM_TAPS    = 4;      // the default of teq, which the bench does not override
+
+  // INIT_TAPS_A1 and INIT_TAPS_B1 bits that exist, for taps 4 to NUM_TAPS - 1
+  localparam logic [31:0] TAPS_HIGH_MASK = NUM_TAPS > 4 ? 32'hFFFFFFFF >> (8 * (8 - NUM_TAPS)) : 32'h0;
   localparam int FULL_LEN    = 36800;
   localparam int MAX_SECTORS = 64;
 
@@ -544,6 +547,7 @@ module teq_tb;
 
   decoder_mode_t decoder_mode = DECODER_WHOLE;
   int          llr_queue[$];           // beats of case_llr released for return, -1 for zeros
+  int          llr_released[$];        // released in this cycle, offered from the next
   int          llr_next = 0;           // next case_llr beat to release
   bit          llr_from_case = 1'b1;
   int          llr_gap_percent = 0;    // chance of an idle cycle between beats
@@ -561,12 +565,12 @@ module teq_tb;
 
   task automatic push_llr();
     if (!llr_from_case) begin
-      llr_queue.push_back(-1);
+      llr_released.push_back(-1);
     end else begin
       if (llr_next >= case_llr.size())
         error($sformatf("the decoder owes LLR beat %0d, beyond the %0d of case %s", llr_next, case_llr.size(), case_name));
       else if (llr_next != llr_skip_beat)
-        llr_queue.push_back(llr_next);
+        llr_released.push_back(llr_next);
       llr_next++;
     end
   endtask
@@ -576,11 +580,17 @@ module teq_tb;
   task automatic decoder_step();
     if (!rst_n) begin
       llr_queue = {};
+      llr_released = {};
       llr_valid = 1'b0;
       llr_prev_valid = 1'b0;
       llr_prev_ready = 1'b0;
       return;
     end
+
+    // A beat released by a beat taken at the coming edge is offered one cycle later, as a
+    // decoder needs the equalized beat before it can answer.
+    while (llr_released.size() != 0)
+      llr_queue.push_back(llr_released.pop_front());
 
     // eager return: one LLR beat for each beat of a non-final pass
     if (decoder_mode == DECODER_EAGER && prev_taken && !prev_tag[6])
@@ -1113,7 +1123,7 @@ module teq_tb;
   // The coefficient state that a reload or core reset makes of INIT register values
   function automatic logic [31:0] coef_of_init(input int i, input logic [31:0] value);
     if (i == 4 || i == 6)
-      return value & 32'h0000FFFF;
+      return value & TAPS_HIGH_MASK;
     if (i == 0 || i == 1 || i == 2)
       return value & 32'h0000FFFF;
     return value;
@@ -1301,7 +1311,7 @@ module teq_tb;
                                   REG_INIT_DELAY_B, REG_INIT_TAPS_A0, REG_INIT_TAPS_A1, REG_INIT_TAPS_B0,
                                   REG_INIT_TAPS_B1};
     logic [31:0] rw_mask [11] = '{32'h0000010F, 32'h000F0F0F, 32'h000FFFFF, 32'h0000003F, 32'h0000FFFF, 32'h0000FFFF,
-                                  32'h0000FFFF, 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, 32'h0000FFFF};
+                                  32'h0000FFFF, 32'hFFFFFFFF, TAPS_HIGH_MASK, 32'hFFFFFFFF, TAPS_HIGH_MASK};
     logic [11:0] unmapped [13] = '{12'h01C, 12'h02C, 12'h040, 12'h0FC, 12'h10C, 12'h124, 12'h13C, 12'h14C, 12'h160,
                                    12'h1FC, 12'h200, 12'h800, 12'hFFC};
     cycle_limit = 60000;
@@ -1345,8 +1355,8 @@ module teq_tb;
     write_check(REG_INIT_TAPS_B0, 32'h5A3C1E7F, 32'h5A3C1E7F);
 
     // taps at and above NUM_TAPS
-    write_check(REG_INIT_TAPS_A1, 32'hFFFFFFFF, 32'h0000FFFF);
-    write_check(REG_INIT_TAPS_B1, 32'h8181C3C3, 32'h0000C3C3);
+    write_check(REG_INIT_TAPS_A1, 32'hFFFFFFFF, TAPS_HIGH_MASK);
+    write_check(REG_INIT_TAPS_B1, 32'h8181C3C3, 32'h8181C3C3 & TAPS_HIGH_MASK);
 
     // clamping
     write_check(REG_SECTOR_LEN, 0, 4);
@@ -1401,9 +1411,9 @@ module teq_tb;
     check_reg(12'h144, 32'h0000FFFF, " COEF_DELAY_A after a core reset");
     check_reg(12'h148, 32'h00001234, " COEF_DELAY_B after a core reset");
     check_reg(12'h150, 32'hAABB0000, " COEF_TAPS_A0 after a core reset");
-    check_reg(12'h154, 32'h0000FFFF, " COEF_TAPS_A1 after a core reset");
+    check_reg(12'h154, TAPS_HIGH_MASK, " COEF_TAPS_A1 after a core reset");
     check_reg(12'h158, 32'h5A3C1E7F, " COEF_TAPS_B0 after a core reset");
-    check_reg(12'h15C, 32'h0000C3C3, " COEF_TAPS_B1 after a core reset");
+    check_reg(12'h15C, 32'h8181C3C3 & TAPS_HIGH_MASK, " COEF_TAPS_B1 after a core reset");
 
     // small sectors: length 8, one pass
     axi_write(REG_CTRL, 32'h00000001);
