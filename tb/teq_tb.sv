@@ -392,8 +392,6 @@ module teq_tb;
   bit          first_counted = 1'b0;
   int          passes_done = 0;        // beats with eq_last taken
   int          finals_done = 0;        // beats with eq_last and eq_final taken
-  longint      final_cycle [MAX_SECTORS] = '{default: 0};
-  int          aborted_passes = 0;
   bit          prev_valid = 1'b0;
   bit          prev_taken = 1'b0;
   logic [31:0] prev_data;
@@ -442,10 +440,8 @@ module teq_tb;
     tag = port_tag();
 
     // a pass that ends without eq_last was aborted
-    if (pass_beats != 0 && (eq_sector != pass_sector || eq_pass != pass_number)) begin
-      aborted_passes++;
+    if (pass_beats != 0 && (eq_sector != pass_sector || eq_pass != pass_number))
       pass_beats = 0;
-    end
     pass_sector = eq_sector;
     pass_number = eq_pass;
     pass_beats++;
@@ -468,11 +464,8 @@ module teq_tb;
         release_llr(pass_beats);
       measure_pass();
       passes_done++;
-      if (eq_final) begin
-        if (finals_done < MAX_SECTORS)
-          final_cycle[finals_done] = cycle + 1;
+      if (eq_final)
         finals_done++;
-      end
       pass_beats = 0;
     end
   endtask
@@ -842,7 +835,6 @@ module teq_tb;
 
   // SAMPLE DRIVER
   bit     random_idle_samples = 1'b0;
-  longint run_first_cycle = 0;         // cycle of the first sample of the latest run
 
   // Drives one run of smp_valid, its first sample in the next cycle
   // Drives one run of smp_valid from the current clk falling edge, so its first sample is
@@ -851,8 +843,6 @@ module teq_tb;
     for (int i = 0; i < length; i++) begin
       smp_valid = 1'b1;
       smp_data = offset >= 0 && case_samples.size() > offset + i ? case_samples[offset + i][23:0] : 24'($urandom);
-      if (i == 0)
-        run_first_cycle = cycle + 1;
       if (i == stored - 1 && output_sector >= 0 && output_sector < MAX_SECTORS)
         last_sample_cycle[output_sector] = cycle + 1;
       @(negedge clk);
@@ -870,7 +860,6 @@ module teq_tb;
   int     extra_spacing = 0;           // added to every spacing of the case
   longint sec_start_cycle [MAX_SECTORS] = '{default: 0};
   bit     sec_programmed  [MAX_SECTORS] = '{default: 0};
-  bit     sec_init_written[MAX_SECTORS] = '{default: 0};
 
   task automatic program_sector(input int k);
     axi_write(REG_SECTOR_LEN, sec_len[k]);
@@ -890,29 +879,27 @@ module teq_tb;
   // good sector before it has appeared, and must be in place before its fill completes.
   task automatic init_writer(input int k, input int base_seen);
     int earlier;
-    earlier = sec_good[k] >= 0 ? sec_good[k] : 0;
+    earlier = 0;
     for (int j = 0; j < k; j++)
       if (sec_good[j] >= 0)
         earlier = sec_good[j] + 1;
     while (sectors_seen - base_seen < earlier)
       @(negedge clk);
     write_init(k);
-    sec_init_written[k] = 1'b1;
     if (sec_start_cycle[k] != 0 && cycle > sec_start_cycle[k] + sec_len[k] / 2)
       error($sformatf("INIT registers of sector %0d written after its fill", k));
   endtask
 
-  // Plays sectors first to last of the loaded case: samples at the case's spacing (plus
-  // extra_spacing), register writes as the case format asks, all beats of those sectors
-  // expected in order.
-  // With first_due set, the first sector has been programmed already and its first sample
-  // is placed in cycle first_due.
   int     play_first;
   int     play_last;
   int     play_base;
   longint play_due;
   bit     play_request = 1'b0;
 
+  // Plays sectors first to last of the loaded case: samples at the case's spacing (plus
+  // extra_spacing) and register writes as the case format asks. With first_due set, the
+  // first sector has been programmed already and its first sample is taken in cycle
+  // first_due. One process plays, so its code is not copied into every caller.
   task automatic play_sectors(input int first, input int last, input int base_seen, input longint first_due = 0);
     while (play_request)
       @(negedge clk);
@@ -936,7 +923,6 @@ module teq_tb;
     longint due;
     for (int k = first; k <= last; k++) begin
       sec_programmed[k] = 1'b0;
-      sec_init_written[k] = 1'b0;
       sec_start_cycle[k] = 0;
     end
     if (first_due == 0) begin
