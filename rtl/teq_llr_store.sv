@@ -246,7 +246,9 @@ module teq_llr_store (
 
   // FEED STREAM
   // The running pass reads the stream of the pass before it. While that stream is
-  // still being written, only its words already in a macro may be read.
+  // still being written, only its words already in a macro may be read. A stream
+  // whose last word is written in the pass start cycle counts as written, because
+  // written_words clears in that cycle and would otherwise hold every read back.
   logic        feed_on;
   logic        feed_partial;
   logic [12:0] written_words;
@@ -274,7 +276,7 @@ module teq_llr_store (
       feed_partial <= 1'b0;
     end else if (pass_start) begin
       feed_on      <= pass_interlock;
-      feed_partial <= streams_unwritten != 2'd0;
+      feed_partial <= streams_unwritten > 2'(stream_written);
     end else if (stream_written) begin
       feed_partial <= 1'b0;
     end
