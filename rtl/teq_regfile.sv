@@ -314,29 +314,47 @@ module teq_regfile #(
     end
   end
 
+  logic [31:0] strobe_mask;
+  logic [31:0] merged_taps_a_low;
+  logic [31:0] merged_taps_a_high;
+  logic [31:0] merged_taps_b_low;
+  logic [31:0] merged_taps_b_high;
+
+  assign strobe_mask        = {{8{w_strb_q[3]}}, {8{w_strb_q[2]}}, {8{w_strb_q[1]}}, {8{w_strb_q[0]}}};
+  assign merged_taps_a_low  = ((init_taps_a[31:0] & ~strobe_mask) | (w_data_q & strobe_mask)) & tap_mask[31:0];
+  assign merged_taps_a_high = ((init_taps_a[63:32] & ~strobe_mask) | (w_data_q & strobe_mask)) & tap_mask[63:32];
+  assign merged_taps_b_low  = ((init_taps_b[31:0] & ~strobe_mask) | (w_data_q & strobe_mask)) & tap_mask[31:0];
+  assign merged_taps_b_high = ((init_taps_b[63:32] & ~strobe_mask) | (w_data_q & strobe_mask)) & tap_mask[63:32];
+
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      init_taps_a <= 64'h20;
-    end else if (write_fire && write_index[9:1] == 9'h006) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (w_strb_q[lane]) begin
-          init_taps_a[32*write_index[0] + 8*lane +: 8] <= w_data_q[8*lane +: 8] &
-                                                          tap_mask[32*write_index[0] + 8*lane +: 8];
-        end
-      end
+      init_taps_a[31:0] <= 32'h20;
+    end else if (write_fire && write_index == 10'h00C) begin
+      init_taps_a[31:0] <= merged_taps_a_low;
     end
   end
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      init_taps_b <= 64'h20;
-    end else if (write_fire && write_index[9:1] == 9'h007) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (w_strb_q[lane]) begin
-          init_taps_b[32*write_index[0] + 8*lane +: 8] <= w_data_q[8*lane +: 8] &
-                                                          tap_mask[32*write_index[0] + 8*lane +: 8];
-        end
-      end
+      init_taps_a[63:32] <= 32'h0;
+    end else if (write_fire && write_index == 10'h00D) begin
+      init_taps_a[63:32] <= merged_taps_a_high;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      init_taps_b[31:0] <= 32'h20;
+    end else if (write_fire && write_index == 10'h00E) begin
+      init_taps_b[31:0] <= merged_taps_b_low;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      init_taps_b[63:32] <= 32'h0;
+    end else if (write_fire && write_index == 10'h00F) begin
+      init_taps_b[63:32] <= merged_taps_b_high;
     end
   end
 
