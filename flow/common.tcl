@@ -33,8 +33,6 @@ foreach vt $vt_list {
     lappend corner_libs($corner) $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
 }
-# Several FF views of one group exist for RVT SIMPLE; the one the kit's config.mk names wins.
-set corner_libs(fast) [lsearch -all -inline -not $corner_libs(fast) *_250407.lib.gz]
 
 proc read_technology {} {
   global platform corner_libs vt_list

@@ -4,12 +4,16 @@ load_stage scan
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# A first pass without pins gives the pin placer cell positions to aim at.
+# Synthesis buffers go first, so that timing-driven placement buffers afresh.
+# A first pass without pins gives the pin placer cell positions to aim at. Two
+# reweighting points keep the timing-driven pass to a few minutes.
+remove_buffers
 global_placement -skip_io -density $place_density
 set_pin_constraints
 place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south \
   -corner_avoidance 2 -min_distance 0.4
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -timing_driven_net_reweight_overflow {64 30}
 
 # SCAN CHAINS
 # Chains 0 to 14 run on clk and chain 15 on axi_clk, so no chain mixes clocks.
@@ -31,14 +35,17 @@ foreach inst [$block getInsts] {
   lappend flops($root) [list $column $key $inst]
 }
 
-proc stitch {chain members} {
+proc stitch {chain members listing} {
   set block [ord::get_db_block]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     [$block findBTerm "scan_in\[$chain\]"] connect $previous
   }
+  set position 0
   foreach inst $members {
+    puts $listing "$chain\t$position\t[$inst getName]\t[expr {$position % 2}]"
+    incr position
     set input [$inst findITerm SI]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -84,6 +91,11 @@ proc remove_dangling {net} {
 
 set clk_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(clk)]] {lindex $entry 2}]
 set axi_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(axi_clk)]] {lindex $entry 2}]
+
+# The listing gives each flop's chain, position and whether the shift data
+# reaches it inverted (an odd number of QN links from scan_in).
+set listing [open $build/scan_chains.tsv w]
+puts $listing "chain\tposition\tflop\tinverted"
 set clk_chains 15
 set start 0
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
@@ -91,28 +103,43 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   if {!$length} {
     error "scan: chain $chain on clk is empty"
   }
-  stitch $chain [lrange $clk_order $start [expr {$start + $length - 1}]]
+  stitch $chain [lrange $clk_order $start [expr {$start + $length - 1}]] $listing
   incr start $length
 }
 if {![llength $axi_order]} {
   error "scan: no flop on axi_clk for chain 15"
 }
-stitch 15 $axi_order
+stitch 15 $axi_order $listing
+close $listing
 puts "scan: [llength $clk_order] flops in $clk_chains chains on clk, [llength $axi_order] in chain 15 on axi_clk"
 
 check_constraints
 save_stage global_place
 
 # REPAIR
+# Repair sees scan_en and test_mode free, so that they get port buffers and
+# buffer trees, and shift paths are repaired too. Reports hold them again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
+
+# SUPPLY
+# Buffers from repair join the grid here, and every supply pin must reach it.
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 # TIMING AT SS
 estimate_parasitics -placement

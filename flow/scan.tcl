@@ -40,6 +40,42 @@ if {$plain} {
 }
 puts "scan: $swapped flops swapped to SDFH/SDFL"
 
+# CONSTANT CLOCK GATES
+# ABC can fold the enable of an inferred gate to a constant. A gate held open
+# does no work, and OpenSTA passes no clock edge through it, so its registers
+# would go untimed. Its loads move to its input clock and the gate goes.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  set tie ""
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[string match TIELO* $tie]} {
+    error "scan: clock gate [$inst getName] is held closed"
+  }
+  if {![string match TIEHI* $tie]} {
+    continue
+  }
+  set source [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+puts "scan: $bypassed clock gates with a constant enable removed"
+
 # CLOCK GATE TEST ENABLES
 # The gates that Yosys inferred came with SE tied low. Every gate's SE is driven
 # by scan_en, so shift reaches flops behind a closed gate.

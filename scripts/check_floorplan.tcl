@@ -156,7 +156,7 @@ if {$intruders} {
 }
 
 # PIN SIDES AND LAYERS
-set band_limit [expr {[[lindex $macros 0] getBBox] yMin}]
+set band_limit [[[lindex $macros 0] getBBox] yMin]
 set sides {}
 foreach {side patterns} $pin_groups {
   foreach pattern $patterns {
@@ -170,7 +170,7 @@ foreach bterm [$block getBTerms] {
   set supply [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
   set side ""
   dict for {pattern group_side} $sides {
-    if {[string match $pattern $name]} {
+    if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
       set side $group_side
     }
   }
@@ -184,12 +184,12 @@ foreach bterm [$block getBTerms] {
         }
         continue
       }
-      set expected [dict get {west M4 east M4 south M5} $side]
       if {$side eq ""} {
         fail "port $name belongs to no side"
         incr pin_faults
         continue
       }
+      set expected [dict get [list west $pin_layer_west_east east $pin_layer_west_east south $pin_layer_south] $side]
       set on_side [dict get [list \
         west [expr {[$box xMin] == [$die xMin]}] \
         east [expr {[$box xMax] == [$die xMax]}] \
@@ -235,39 +235,80 @@ if {$high} {
 
 # SCAN
 # Every flop is a scan flop on exactly one chain from scan_in[k] to scan_out[k],
-# no chain mixes clocks, and every clock gate's SE is scan_en.
+# no chain mixes clocks, and every clock gate's SE is scan_en. Repair puts
+# buffers on these nets, so both walks pass through buffers.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc buffer_root {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# The scan inputs and the port reached from a net through buffers.
+proc scan_loads {net} {
+  set found {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found $inst
+      } elseif {$pin eq "A" && [is_buffer $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $found $ports]
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops 0
 set plain 0
+set enable_faults 0
 set gate_faults 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]} $master]} {
     incr flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-      fail "[$inst getName] SE is not scan_en"
+    if {[buffer_root [[$inst findITerm SE] getNet]] ne $scan_enable} {
+      incr enable_faults
     }
   } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
     incr plain
-  } elseif {[string match ICG* $master] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+  } elseif {[string match ICG* $master] && [buffer_root [[$inst findITerm SE] getNet]] ne $scan_enable} {
     incr gate_faults
   }
 }
 if {$plain} {
   fail "$plain flops are not scan flops"
 }
+if {$enable_faults} {
+  fail "$enable_faults scan flops have SE off scan_en"
+}
 if {$gate_faults} {
   fail "$gate_faults clock gates have SE off scan_en"
 }
-
-proc load_flop {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [$iterm getInst]
-    }
-  }
-  return $found
+if {!$plain && !$enable_faults && !$gate_faults} {
+  pass "every flop is a scan flop, and every flop and clock gate has SE on scan_en"
 }
 
 set chained 0
@@ -275,33 +316,32 @@ set lengths {}
 set chain_clocks {}
 for {set chain 0} {$chain < $target(clk_chains) + $target(axi_chains)} {incr chain} {
   set in [$block findBTerm "scan_in\[$chain\]"]
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL"} {
-    fail "chain $chain has no ports"
+  if {$in eq "NULL" || [$in getNet] eq "NULL"} {
+    fail "chain $chain has no scan_in port"
     continue
   }
   set net [$in getNet]
   set length 0
   set clocks {}
   while {1} {
-    set next [load_flop $net]
-    if {[llength $next] != 1} {
+    lassign [scan_loads $net] next ports
+    if {[llength $next] != 1 || $length > $flops} {
       break
     }
     set flop [lindex $next 0]
     incr length
     lappend clocks [clock_root [$flop findITerm CLK]]
     set net [[$flop findITerm QN] getNet]
-    if {$length > 100000} {
-      break
-    }
   }
-  if {[$out getNet] ne $net} {
+  if {[llength $next] > 1} {
+    fail "chain $chain forks after $length flops"
+  }
+  if {"scan_out\[$chain\]" ni $ports} {
     fail "chain $chain does not end on scan_out\[$chain\]"
   }
   set clocks [lsort -unique $clocks]
   if {[llength $clocks] != 1} {
-    fail "chain $chain mixes clocks: $clocks"
+    fail "chain $chain runs on clocks '$clocks'"
   }
   dict set chain_clocks $chain [lindex $clocks 0]
   lappend lengths $length
@@ -318,7 +358,7 @@ set axi_chain [expr {$target(clk_chains)}]
 if {[dict exists $chain_clocks $axi_chain] && [dict get $chain_clocks $axi_chain] ne "axi_clk"} {
   fail "chain $axi_chain is not on axi_clk"
 }
-if {[llength $failures] == 0 || $chained == $flops} {
+if {$chained == $flops} {
   pass "$flops scan flops in [llength $lengths] chains, lengths $lengths"
 }
 
