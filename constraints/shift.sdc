@@ -10,6 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Shift holds scan_en and test_mode high, so the chains move and no macro is enabled.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

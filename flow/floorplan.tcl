@@ -22,23 +22,30 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 
 # MACRO PAIRS
 # Seven facing pairs west to east: reader A's three, the LLR pair, reader B's three.
-# The left macro of a pair is mirrored so that its pins face the right one's.
-set pairs {}
-foreach index {0 1 2} {
-  lappend pairs [list "u_sample_store.u_sram_a0_$index.u_macro" "u_sample_store.u_sram_a1_$index.u_macro"]
-}
-lappend pairs [list "u_llr_store.u_sram_0.u_macro" "u_llr_store.u_sram_1.u_macro"]
-foreach index {0 1 2} {
-  lappend pairs [list "u_sample_store.u_sram_b0_$index.u_macro" "u_sample_store.u_sram_b1_$index.u_macro"]
-}
-
+# Slot 0 (or LLR macro 0) is on the left and mirrored, so that its pins face
+# those of slot 1 on the right.
 set macros [find_macros_by_master]
-set by_name {}
+set slots {}
 foreach inst $macros {
-  dict set by_name [$inst getName] $inst
+  set name [$inst getName]
+  if {[regexp {^u_sample_store\.u_sram_([ab])([01])_([0-2])\.u_macro$} $name -> reader slot index]} {
+    set pair [expr {$reader eq "a" ? $index : 4 + $index}]
+  } elseif {[regexp {^u_llr_store\.u_sram_([01])\.u_macro$} $name -> slot]} {
+    set pair 3
+  } else {
+    error "floorplan: $macro_master instance $name fits no pair"
+  }
+  if {[dict exists $slots $pair $slot]} {
+    error "floorplan: $name and [[dict get $slots $pair $slot] getName] claim one place"
+  }
+  dict set slots $pair $slot $inst
 }
-if {[llength $macros] != 2 * [llength $pairs]} {
-  error "floorplan: [llength $macros] $macro_master instances, expected [expr {2 * [llength $pairs]}]"
+set pairs {}
+for {set pair 0} {$pair < 7} {incr pair} {
+  if {![dict exists $slots $pair 0] || ![dict exists $slots $pair 1]} {
+    error "floorplan: macro pair $pair is incomplete"
+  }
+  lappend pairs [list [dict get $slots $pair 0] [dict get $slots $pair 1]]
 }
 
 set master [[lindex $macros 0] getMaster]
@@ -71,11 +78,7 @@ foreach pair $pairs {
   lassign $pair left right
   set left_x [snap_down $x 0.054]
   set right_x [snap_up [expr {$left_x + $macro_width + $pin_channel}] 0.054]
-  foreach name [list $left $right] orient {MY R0} macro_x [list $left_x $right_x] {
-    if {![dict exists $by_name $name]} {
-      error "floorplan: no $macro_master instance named $name"
-    }
-    set inst [dict get $by_name $name]
+  foreach inst [list $left $right] orient {MY R0} macro_x [list $left_x $right_x] {
     $inst setOrient $orient
     $inst setLocation [expr {round($macro_x * $dbu)}] [expr {round($macro_y * $dbu)}]
     $inst setPlacementStatus FIRM
