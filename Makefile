@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all platform synth floorplan pdn scan place flow ci-flow check-floorplan check-slvt early clean FORCE
+.PHONY: all platform synth floorplan pdn scan place flow ci ci-signoff ci-flow check-floorplan check-slvt early clean FORCE
 all: flow
 
 # CONTENT STAMPS
@@ -84,6 +84,12 @@ ci-flow: check-slvt check-floorplan
 
 early: $(FLOW_DIR)/placed.odb
 	signoff run signoff/teq.toml --early $<
+
+# CI
+ci-signoff:
+	signoff run signoff/teq.toml --only lock,design,bench
+
+ci: ci-signoff ci-flow early
 
 clean:
 	rm -rf $(FLOW_DIR) $(dir $(PLATFORM_DIR))
