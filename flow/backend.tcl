@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# BACK-END SETTINGS
+set threads 8
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin 10                      ;# ps, at the fast corner
+
+# Unbounded setup repair spent over ten minutes in its first pass on the
+# clock-gate enables, so passes are capped and gate cloning is left out.
+set setup_repair_limits {-max_iterations 60 -max_repairs_per_pass 8 -skip_gate_cloning -skip_last_gasp}
+set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set decap_masters {DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
+
+proc stage_clock {} {
+  return [clock milliseconds]
+}
+
+# STAGE FIGURES
+# One line a stage in figures.tsv: setup at the slow corner, hold at the fast
+# one, cells without taps, fill and decap, and utilization of the core by
+# cells, taps and macros.
+proc report_figures {stage started {extra {}}} {
+  global build
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
+
+  set cells 0
+  set cell_area 0.0
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    }
+    set used_area [expr {$used_area + $area}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  set minutes [expr {([clock milliseconds] - $started) / 60000.0}]
+
+  set line [format "%s\tsetup_wns_ps=%.1f\tsetup_tns_ps=%.1f\thold_wns_ps=%.1f\thold_tns_ps=%.1f\tcells=%d\tcell_area_um2=%.1f\tutilization_pct=%.1f\tminutes=%.1f" \
+    $stage $setup_wns $setup_tns $hold_wns $hold_tns $cells $cell_area [expr {100.0 * $used_area / $core_area}] $minutes]
+  foreach {key value} $extra {
+    append line "\t$key=$value"
+  }
+  puts "figures: $line"
+  set file [open $build/figures.tsv a]
+  puts $file $line
+  close $file
+}
+
+# Slowest paths at SS and hold at FF, for the log.
+proc report_paths {} {
+  report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+  report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+}
+
+# Global-route capacity held back a layer
+set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
