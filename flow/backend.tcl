@@ -8,9 +8,6 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10                      ;# ps, at the fast corner
 
-# Unbounded setup repair spent over ten minutes in its first pass on the
-# clock-gate enables, so passes are capped and gate cloning is left out.
-set setup_repair_limits {-max_iterations 60 -max_repairs_per_pass 8 -skip_gate_cloning -skip_last_gasp}
 set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 set decap_masters {DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
   DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

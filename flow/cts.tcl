@@ -189,7 +189,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_repair_limits
+
+# Setup repair is left out for now. With the coarse gates at the root, every
+# move in an enable's cone re-times the gated trees behind it, and the first
+# pass had not ended after 13 minutes.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

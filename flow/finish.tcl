@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+set started [stage_clock]
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+
+# FILL
+# Filler cells carry only the M1 rails, so they go in after routing.
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# The database and DEF are written before extraction, which drops the router's
+# patches.
+save_stage final
+write_def $build/final.def
+
+# TIMING ON EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+report_paths
+source $root/scripts/clock_report.tcl
+report_clock_tree final
+report_figures final $started

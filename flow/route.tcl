@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+set started [stage_clock]
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M7, since M8 and M9 carry the grid. M2 loses half its
+# tracks to pin access under the M1 rails.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/congestion.rpt -verbose
+
+# Overflow stops the stage here: the map must be read before detailed routing.
+set congestion [open $build/congestion.rpt]
+set markers [regexp -all {violation type} [read $congestion]]
+close $congestion
+if {$markers} {
+  write_db $build/grt_overflow.odb
+  error "route: global route overflows in $markers places, see $build/congestion.rpt"
+}
+puts "route: global route has no overflow"
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+
+# Setup repair is left out, as after the tree.
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_incremental.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_paths
+report_figures grt $started
+save_stage grt
+
+# DETAILED ROUTE
+set routed [stage_clock]
+detailed_route -output_drc $build/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+set drc [open $build/drc.rpt]
+set violations [regexp -all {violation type} [read $drc]]
+close $drc
+save_stage route
+if {$violations} {
+  error "route: $violations violations remain after detailed route, see $build/drc.rpt"
+}
+
+# The database is written before extraction, which drops the router's patches.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+report_paths
+report_figures route $routed [list drc $violations]
