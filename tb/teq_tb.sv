@@ -1355,6 +1355,16 @@ module teq_tb;
     write_check(REG_SECTOR_LEN, 32'h0000FFFF, 36800);
     write_check(REG_SECTOR_LEN, 32'hFFFF2345, 32'h2344);
     write_check(REG_SECTOR_LEN, 32'h00010006, 4);
+
+    // SECTOR_LEN bit 14 replaced by a later write
+    write_check(REG_SECTOR_LEN, 20000, 20000);
+    write_check(REG_SECTOR_LEN, 8, 8);
+    write_check(REG_SECTOR_LEN, 16384, 16384);
+    write_check(REG_SECTOR_LEN, 36800, 36800);
+    write_check(REG_SECTOR_LEN, 20000, 20000);
+    write_check(REG_SECTOR_LEN, 32'h00000000, 32, 4'b0010);
+    write_check(REG_SECTOR_LEN, 20000, 20000);
+    write_check(REG_SECTOR_LEN, 32'hFFFF0000, 32, 4'b1110);
     write_check(REG_PASSES, 0, 1);
     write_check(REG_PASSES, 1, 1);
     write_check(REG_PASSES, 3, 3);
