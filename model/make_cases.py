@@ -218,6 +218,22 @@ def convergence(case, result, bits):
 
 # CASES
 
+# Tap bytes whose radix-4 Booth digits take every value that each digit position
+# allows (digit 0 never reaches +2), so five sectors that rotate them over the taps
+# select every row of every tap product.
+BOOTH_TAPS = (0x28, 0x62, 0x9F, 0xD7, 0xFD)
+BOOTH_GAINS = (0x1820, 0x2014, 0x141C, 0x1C18, 0x1024)
+BOOTH_DELAYS = ((0x0000, 0xC600), (0x5A00, 0x1200), (0x9E00, 0xFE00), (0xE400, 0x6A00), (0x2C00, 0xB000))
+
+
+def booth_init(sector):
+    taps = [BOOTH_TAPS[(sector + position) % 5] for position in range(16)]
+    packed = [sum(taps[4 * word + k] << 8 * k for k in range(4)) for word in range(4)]
+    delay_a, delay_b = BOOTH_DELAYS[sector]
+    return InitRegisters(gain=BOOTH_GAINS[sector], delay_a=delay_a, delay_b=delay_b, taps_a0=packed[0],
+                         taps_a1=packed[1], taps_b0=packed[2], taps_b1=packed[3])
+
+
 def cases():
     short_init = InitRegisters(gain=0x4440, delay_a=0x4400, delay_b=0x3A00, taps_a0=0xFE20, taps_b0=0x0122)
     odd_init = InitRegisters(gain=0x3C48, delay_a=0x3E00, delay_b=0x4600, taps_a0=0x01FF1E02, taps_a1=0x0000FF01,
@@ -244,7 +260,9 @@ def cases():
               Plan(400, passes=4, ctrl=CTRL_ENABLE, reload=True, init=InitRegisters()),
               Plan(8, passes=3),
               Plan(36, passes=2, ctrl=CTRL_ENABLE | CTRL_ADAPT_TAPS | CTRL_ADAPT_SKEW),
-              Plan(400, passes=2)]),
+              Plan(400, passes=2)]
+             + [Plan(240, passes=1 + sector % 2, ctrl=CTRL_ENABLE, reload=True, init=booth_init(sector))
+                for sector in range(5)]),
         Case("short", 14, Mu(8, 8, 6),
              [Plan(240, reload=(k == 0), init=InitRegisters() if k == 0 else None) for k in range(18)]),
         Case("passes", 15, Mu(4, 5, 2),
