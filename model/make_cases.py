@@ -280,6 +280,8 @@ def cases():
               Plan(240, settled=True),
               Plan(240, spacing=130),
               Plan(240, spacing=130, dropped=True),
+              Plan(240),
+              Plan(240, run=119),
               Plan(240)]),
     ]
 
