@@ -1917,9 +1917,12 @@ module teq_tb;
     int          k;
     int          whole;
     int          words;
+    int          passes;
+    int          finals;
+    longint      returned;
     logic [31:0] data;
     start_case("short");
-    cycle_limit = cycle + 2 * case_cycles() + 100000;
+    cycle_limit = cycle + 2 * case_cycles() + 110000;
     g = good_total - 1;
     k = good_sector[g];
     if (g < 1 || k != sector_total - 1) begin
@@ -1987,6 +1990,41 @@ module teq_tb;
     wait_cycles(50);
     check_reg(REG_COUNT_PARITY, 32'h0000FFFF, " COUNT_PARITY at its limit");
     axi_write(REG_CTRL, 32'h00000001);
+
+    // Core reset while pass 1 is stalled and every LLR word of pass 0 sits in the store with
+    // inverted parity. The sector after the reset must read no word of the dropped pass.
+    axi_write(REG_SECTOR_LEN, 2000);
+    axi_write(REG_PASSES, 2);
+    axi_write(REG_CTRL, 32'h00000101);
+    passes = passes_done;
+    returned = llr_returned;
+    @(negedge clk);
+    drive_random_run(1000);
+    while (passes_done == passes)
+      @(negedge clk);
+    eq_ready_mode = READY_LOW;
+    while (llr_returned < returned + 500 && cycle < cycle_limit)
+      @(negedge clk);
+    wait_cycles(100);
+    if (!(eq_valid && eq_pass == 1))
+      error("no beat of pass 1 waiting at the stalled output before the core reset");
+    axi_write(REG_CTRL, 32'h00000001);
+    finals = finals_done;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    eq_ready_mode = READY_HIGH;
+    check_reg(REG_COUNT_PARITY, 0, " COUNT_PARITY after the core reset");
+    check_reg(REG_STATUS, 0, " STATUS after the core reset");
+    @(negedge clk);
+    drive_random_run(1000);
+    wait_finals(finals + 1, 10000);
+    wait_cycles(50);
+    check_reg(REG_COUNT_PARITY, 0, " COUNT_PARITY after the sector that followed the core reset");
+    check_reg(REG_COUNT_DONE, 1, " COUNT_DONE after the sector that followed the core reset");
+    check_reg(REG_EVENTS, EV_DONE, " EVENTS after the sector that followed the core reset");
   endtask
 
   // ADAPT
