@@ -86,7 +86,7 @@ address  name              access  reset        fields
 0x03C    INIT_TAPS_B1      RW      0            taps 4 to 7 of reader B
 =======  ================  ======  ===========  =========================================================================
 
-Writes clamp. SECTOR_LEN stores ``min(max(v, 4), 36800)`` rounded down to a multiple of 4, with ``v`` the written bits 15:0. PASSES stores ``min(max(v, 1), 4)`` with ``v`` the written bits 2:0. Taps at or above ``NUM_TAPS`` read as 0 and ignore writes. Unlisted bits read as 0.
+Writes clamp. SECTOR_LEN stores ``min(max(v, 4), 36800)`` rounded down to a multiple of 4, with ``v`` the 16-bit value after the strobed bytes have been merged into the old one. PASSES stores ``min(max(v, 1), 4)`` with ``v`` the written bits 2:0. Taps at or above ``NUM_TAPS`` read as 0 and ignore writes. Unlisted bits read as 0.
 
 Core-domain registers (reset by ``rst_n``):
 
