@@ -119,12 +119,13 @@ save_stage global_place
 # REPAIR
 # Repair sees scan_en and test_mode free, so that they get port buffers and
 # buffer trees, and shift paths are repaired too. Reports hold them again.
+# Setup is repaired to 20 ps of margin, which the clock tree will consume.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -setup -repair_tns 100 -setup_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -142,6 +143,7 @@ foreach net {VDD VSS} {
 }
 
 # TIMING AT SS
+# Setup is worst at the slow corner, so report_wns and report_tns give its figures.
 estimate_parasitics -placement
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_wns -digits 1
