@@ -137,27 +137,41 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $root/scripts/clock_report.tcl
 
-# AXI TREE
-# axi_clk reaches far fewer registers, so its tree is much shorter than the
-# core's. A chain of buffers at its root brings the AXI registers of the
-# crossings to the mean arrival of the core registers they talk to. The first
-# pass measures the step of one buffer, the second closes the gap.
-proc insert_clock_delay {port count} {
-  global clock_root_buffer
+# DELAY CHAINS
+# The tree builder balances gated against free branches with chains of
+# delaybuf cells. The procs below add and drop such buffers.
+set delay_count 0
+
+proc net_loads {net} {
+  return [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] ""]
+}
+
+# A chain of buffers from net to the given loads (all of its loads by default)
+proc insert_delay {net count {loads {}}} {
+  global clock_root_buffer delay_count
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $clock_root_buffer]
-  set net [[$block findBTerm $port] getNet]
-  set loads [$net getITerms]
-  set start [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkdelay_${port}_*]]
-  set pin [[$block findBTerm $port] getBBox]
+  if {![llength $loads]} {
+    set loads [net_loads $net]
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    lassign [$driver getLocation] x y
+  } else {
+    set pin [[lindex [$net getBTerms] 0] getBBox]
+    set x [$pin xMin]
+    set y [expr {[[$block getCoreArea] yMin] + 540}]
+  }
   set previous $net
-  for {set index $start} {$index < $start + $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clkdelay_${port}_$index]
-    set output [odb::dbNet_create $block clkdelaynet_${port}_$index]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clkdelay_$delay_count]
+    set output [odb::dbNet_create $block clkdelaynet_$delay_count]
+    incr delay_count
     $output setSigType CLOCK
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin] + 2 * $index * 270}]
+    $buffer setLocation $x [expr {$y + 2 * $index * 270}]
     $buffer setPlacementStatus PLACED
     set previous $output
   }
@@ -167,12 +181,121 @@ proc insert_clock_delay {port count} {
   }
 }
 
-# Batches are sized for 30 ps a buffer, above the real step, so the chain
-# closes on the gap from below.
+proc remove_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [net_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# The delaybuf cells in a row from net, while each drives only the next
+proc delay_chain {net} {
+  set chain {}
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match delaybuf_* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match BUF* $master] && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      } else {
+        if {[regexp {^S?DFF?[HL]} $master] && $pin eq "CLK"} {
+          lappend found "[string map {\\ {}} [$inst getName]]/CLK"
+        }
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+  return $found
+}
+
+# BRANCH BALANCE
+# Each chain is shortened or lengthened until the registers below it
+# sit at the mean arrival of all clk registers, upstream chains first. The
+# free branch came out about 100 ps late at SS, with the port registers on it.
+proc arrival_at {pin} {
+  set early [get_property [get_pins $pin] arrival_min_rise]
+  set late [get_property [get_pins $pin] arrival_max_rise]
+  return [expr {($early + $late) / 2.0}]
+}
+
+set heads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} {
+    lappend heads [list [arrival_at [string map {\\ {}} [$inst getName]]/A] [$inst getName]]
+  }
+}
+set block [ord::get_db_block]
+foreach entry [lsort -real -index 0 $heads] {
+  set head [$block findInst [lindex $entry 1]]
+  set chain [concat [list $head] [delay_chain [[$head findITerm Y] getNet]]]
+  set tail [[[lindex $chain end] findITerm Y] getNet]
+  set arrivals [clock_arrivals clk]
+  set target [mean_of $arrivals [dict keys $arrivals]]
+  set branch [mean_of $arrivals [registers_below $tail]]
+  if {$branch eq ""} {
+    continue
+  }
+  set step [expr {([arrival_at [string map {\\ {}} [[lindex $chain end] getName]]/Y] -
+    [arrival_at [string map {\\ {}} [$head getName]]/A]) / [llength $chain]}]
+  set change [expr {int(round(($target - $branch) / $step))}]
+  if {$change < 0} {
+    foreach buffer [lrange $chain 0 [expr {min(-$change, [llength $chain]) - 1}]] {
+      remove_delay $buffer
+    }
+  } elseif {$change > 0} {
+    insert_delay $tail $change
+  }
+  if {$change} {
+    estimate_parasitics -placement
+  }
+  puts [format "cts: chain from %s, %d buffers, branch at %.1f ps for %.1f, %+d buffers of %.1f ps" \
+    [lindex $entry 1] [llength $chain] $branch $target $change $step]
+}
+
+# AXI TREE
+# axi_clk reaches far fewer registers, so its tree is much shorter than the
+# core's. A chain of buffers at its root brings the AXI registers of the
+# crossings to the mean arrival of the core registers they talk to. Batches
+# are sized for 30 ps a buffer, above the real step, so the chain closes on
+# the gap from below.
 lassign [crossing_arrivals] core_mean axi_mean
 puts [format "cts: crossing registers, clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
 while {$core_mean - $axi_mean > 12.0} {
-  insert_clock_delay axi_clk [expr {max(1, int(($core_mean - $axi_mean) / 30.0))}]
+  insert_delay [[$block findBTerm axi_clk] getNet] [expr {max(1, int(($core_mean - $axi_mean) / 30.0))}]
   estimate_parasitics -placement
   lassign [crossing_arrivals] core_mean axi_mean
   puts [format "cts: crossing registers, clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
