@@ -24,6 +24,12 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
 }
 
 # CLOCK GATES
+# A flop whose synchronous reset overrides its enable would lose that reset once
+# the enable moves into a clock gate, so reset is first folded into the enable
+# ($_SDFFE_ to $_SDFFCE_), which keeps every gate open while its domain is in reset.
+dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFFE_??_} 01 -cell {$_SDFF_???_} 01 -cell {$_SDFFCE_????_} 01
+opt -nodffe -nosdff
+
 # Every group of enabled flops gets an ICG. SE is tied low here and is joined to
 # scan_en by the scan stage, because an ICG held off would stop the shift clock.
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \

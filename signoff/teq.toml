@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
@@ -23,3 +23,76 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the RTL drives scan_out low"
+
+# PORTS THE LIMITS LEAVE OPEN
+# Scan ports carry no functional data, so in functional mode they keep the core's
+# port budgets, which the func SDC gives them to keep every endpoint constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In shift mode the outside delays of the functional ports stay as in func.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.940]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clock ports see the same driver as every other input.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx2_ASAP7_75t_R"
