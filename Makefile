@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all platform synth floorplan pdn scan place flow ci ci-signoff ci-flow check-floorplan check-slvt early clean FORCE
+.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check clean FORCE
 all: flow
 
 # CONTENT STAMPS
@@ -83,13 +83,21 @@ check-floorplan: $(FLOW_DIR)/placed.odb
 ci-flow: check-slvt check-floorplan
 
 early: $(FLOW_DIR)/placed.odb
-	signoff run signoff/teq.toml --early $<
+	signoff run signoff/teq.toml --early $< --out build/signoff/teq.early
 
 # CI
-ci-signoff:
-	signoff run signoff/teq.toml --only lock,design,bench
+ci:
+	bash scripts/ci.sh
 
-ci: ci-signoff ci-flow early
+# MODEL AND CASES
+cases:
+	python3 model/make_cases.py tests/cases
+
+model-check:
+	python3 model/teq_model.py --check
+	python3 model/teq_model.py --replay tests/cases/*/
+
+include flow/backend.mk
 
 clean:
 	rm -rf $(FLOW_DIR) $(dir $(PLATFORM_DIR))

@@ -28,12 +28,13 @@ done
 
 # FUNCTION
 step lock signoff lock
-step function signoff run signoff/teq.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/teq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step flow make global_place
-step early signoff run signoff/teq.toml --early build/flow/3_3_place_gp.odb --out build/ci/early
-step floorplan make check_floorplan
+# FLOW THROUGH PLACEMENT
+step flow make place
+step slvt make check-slvt
+step floorplan make check-floorplan
+step early signoff run signoff/teq.toml --early build/flow/placed.odb --out build/ci/early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
