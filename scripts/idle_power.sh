@@ -97,11 +97,12 @@ run() {
 
 check_run() {
   local name=$1 stop=$2 status=$3
-  [ "$status" -eq 0 ] || fail "run $name stopped with status $status ($work/$name.log)"
-  grep -q "^POWER_WINDOW stop at clk cycle $stop," "$work/$name.log" || fail "run $name did not reach cycle $stop"
-  if grep -E '^(ERROR|BENCH FAIL)|%Error' "$work/$name.log"; then
+  if grep -qE '^(ERROR|BENCH FAIL)|%Error' "$work/$name.log"; then
+    grep -E '^(ERROR|BENCH FAIL)|%Error' "$work/$name.log" | head -n 3
     fail "the bench reported errors in run $name on the netlist ($work/$name.log)"
   fi
+  [ "$status" -eq 0 ] || fail "run $name stopped with status $status ($work/$name.log)"
+  grep -q "^POWER_WINDOW stop at clk cycle $stop," "$work/$name.log" || fail "run $name did not reach cycle $stop"
 }
 
 start=$SECONDS

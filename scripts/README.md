@@ -1,0 +1,24 @@
+# Project checks
+
+These scripts measure the targets that `signoff` does not judge. Each one runs from any folder, writes its work under `build/checks/`, prints one `PASS` or `FAIL` line with its figure and exits non-zero on failure. A check that cannot run (a missing tool, file or report line, a crash or a time-out) fails.
+
+| script | command | input | pass rule |
+| --- | --- | --- | --- |
+| four-state reset | `scripts/four_state_reset.sh [NETLIST]` | the RTL of design.json, or a netlist (for example `build/flow/synth.v`), with the kit's cell and SRAM models | no control output (`eq_valid`, `eq_last`, `eq_final`, `eq_sector`, `eq_pass`, `llr_ready`, the AXI ready, valid and response outputs, `irq`) is X or Z at any of 264 clk cycles, from the ninth AXI cycle of reset on and after both resets end |
+| clock-gated share | `DATABASE=build/flow/placed.odb openroad -no_init -no_splash -threads 3 -exit scripts/gated_share.tcl` | a placed or routed database | at least 90% of flops are clocked through buffers and inverters only from the GCLK of an ICG whose enable is not tied high |
+| idle power | `scripts/idle_power.sh [DATABASE] [SPEF]` | a placed or routed database (default `build/flow/placed.odb`), and its SPEF when there is one, else parasitics estimated from placement | standard-cell power (total less macros) in the idle run is at most 15% of that in the workload run, at SS and at TT |
+| scan shift | `scripts/scan_shift.sh [DATABASE or NETLIST] [CHAIN_LIST]` | the scan-stitched database (default `build/flow/placed.odb`) or its netlist, and the flow's chain list (default `build/flow/scan_chains.tsv`) | with `scan_en` and `test_mode` high, a pseudo-random pattern on each of the 16 `scan_in` bits comes out of its `scan_out` after exactly the listed chain length, inverted as the listing says, and the chains hold every scan flop of the netlist |
+
+## Four-state reset
+
+The testbench `tests/four_state_tb.sv` holds both resets low for 12 AXI cycles with every input at a known value (valids low, readies high, `scan_en` and `test_mode` low), checks the control outputs at each clk falling edge from the ninth AXI cycle on, and goes on for 256 cycles after both resets rise together. Data outputs that no valid qualifies (`eq_data`, `s_axi_rdata`, `scan_out`) are counted but not judged.
+
+Icarus cannot read the kit's models as they stand, so `scripts/kit_models.py` writes copies into the work folder: specify blocks go, the `delayed_*` nets that `$setuphold` would drive are tied to their pins, and the RVT models also serve the LVT cell names. Physical-only cells get empty modules.
+
+Note that the RTL run is optimistic about clock gates: a gate whose enable is X gives X edges, which RTL flops treat as edges. The netlist run, where the ICG latch and flop UDPs stay X, is the stricter one.
+
+## Idle power
+
+The netlist is written from the database and simulated with Verilator on cell models that Yosys builds from the typical Liberty, with our own models for the ICG (which `read_liberty` leaves out) and for the SRAM (the kit's model ORs each write into the old word). The testbench `tb/teq_tb.sv` runs under `tests/power_window.sv`, which records SAIF from one clk cycle to another. The windows are clk cycles 2,000 to 12,000 of the idle run (`+test=idle`) and 30,000 to 40,000 of the workload run (`+test=workload`). Verilator counts SAIF time from zero whenever dumping starts, so each window is the difference of two runs that start dumping one cycle before it and stop at its two ends. The bench must report no error up to the end of each window.
+
+`scripts/idle_activity.py` turns the net activity of each window into pin activity for every cell of the netlist. The trace of the testbench's `clk` misses its falling edges, so the `clk` net is given the ideal clock of the window. The workload window must show `eq_valid` high in at least 90% of its cycles, and at least 95% of pins must be annotated. `scripts/idle_power.tcl` then reports power at SS and TT. A whole run takes about 11 minutes, of which the Verilator build takes 7.
