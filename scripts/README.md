@@ -1,6 +1,6 @@
 # Project checks
 
-These scripts measure the targets that `signoff` does not judge. Each one runs from any folder, writes its work under `build/checks/`, prints one `PASS` or `FAIL` line with its figure and exits non-zero on failure. A check that cannot run (a missing tool, file or report line, a crash or a time-out) fails.
+These scripts measure the targets that `signoff` does not judge. Each one prints one `PASS` or `FAIL` line with its figure and exits non-zero on failure, and the simulations keep their files under `build/checks/`. A check that cannot run (a missing tool, file or report line, a crash or a time-out) fails.
 
 | script | command | input | pass rule |
 | --- | --- | --- | --- |
