@@ -20,8 +20,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check clean FORCE
-all: flow
+.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check check-reset check-gated check-idle check-scan checks signoff clean FORCE
+all: gds
 
 # CONTENT STAMPS
 # Each stage restarts only when the md5 sums of its inputs change, so a touched
@@ -88,6 +88,33 @@ early: $(FLOW_DIR)/placed.odb
 # CI
 ci:
 	bash scripts/ci.sh
+
+# PROJECT CHECKS
+# They judge what signoff does not: four-state reset, gated flops, idle power and
+# scan shift, on the routed database once it exists.
+CHECK_DB ?= $(ROOT)/build/route/final.odb
+CHECK_SPEF ?= $(ROOT)/build/route/final.spef
+
+check-reset: $(FLOW_DIR)/synth.v
+	bash scripts/four_state_reset.sh
+	bash scripts/four_state_reset.sh $<
+
+check-gated:
+	DATABASE=$(CHECK_DB) openroad -no_init -no_splash -threads 3 -exit scripts/gated_share.tcl
+
+check-idle:
+	bash scripts/idle_power.sh $(CHECK_DB) $(CHECK_SPEF)
+
+check-scan:
+	bash scripts/scan_shift.sh $(CHECK_DB) $(FLOW_DIR)/scan_chains.tsv
+
+checks: check-slvt check-reset check-gated check-idle check-scan
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the command and our own checks.
+signoff: gds
+	signoff run signoff/teq.toml --out build/signoff/teq
+	$(MAKE) checks
 
 # MODEL AND CASES
 cases:

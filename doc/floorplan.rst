@@ -1,0 +1,77 @@
+Floorplan, power grid and clocking
+==================================
+
+The block is laid out from its data flow. Samples enter on the west, are written into the two sample stores and read back twice per sector, and leave as equalized samples on the east, where the decoder also returns its LLRs. The 14 macros fill most of the area, so they form one row along the north edge and the logic lives in the band below them and in the channels between their pin faces. The scripts that build it are flow/floorplan.tcl and flow/pdn.tcl, with the shared sizes in flow/common.tcl.
+
+Outline
+-------
+
+The die is 384 by 262 um (aspect 1.47), with the core 1.08 um inside it on every side (381.84 by 259.84 um, 99,217 um2).
+
+* Macro area: 14 x 20.33 x 166.6 um = 47,418 um2.
+* Standard cells at synthesis: 5,759 um2 (4 taps per reader, synthesis at commit 7be0228).
+* Starting utilization: (47,418 + 5,759) / 99,217 = 53.6%, against the planned 54%. Taps and end caps add about 350 um2.
+
+A core of exactly 54% would be about 380 by 259 um at the same aspect. The macro row needs 368.6 um, so the outline is near its smallest width already. The outline is fixed at RTL freeze from the synthesized area of that time.
+
+Macro row
+---------
+
+The macros stand in seven facing pairs. The left macro of a pair is mirrored (MY, pins east) and the right one is not (R0, pins west), with a 12 um channel between the pin faces. West to east the pairs are:
+
+1. reader A position 0 (slot 0 left, slot 1 right), then positions 1 and 2
+2. the LLR pair (macro 0 left, macro 1 right)
+3. reader B positions 0, 1 and 2
+
+Facing slot 0 and slot 1 of one position puts both copies of a word address in one channel, so the reader's address and enable registers for a position serve a short, symmetric fan-out. The LLR pair sits in the middle, above the datapath, because the reference needs its LLRs beside the error stage.
+
+* Pair width: 2 x 20.33 + 12 = 52.66 um. Seven pairs take 368.62 um.
+* The 13.22 um left over are spread as six gaps of 2.2 um between the backs of the pairs, so the outer macros sit flush with the core edges. Each gap is narrower than two halos, so no row lies in it.
+* Every macro has a 2 um halo. The macros' tops sit at the core top, which leaves a logic band of about 91 um below them.
+* Each pin channel keeps 8 um of rows between the halos for the macro interface registers, the return buffers and the hold buffers that the macro pins need.
+
+The placer is free inside the band. The datapath is expected under the LLR pair, with the writer to the west and the output FIFO and LLR return to the east, and this is what the placed picture in runs/ is checked against.
+
+Pins
+----
+
+================  ======  ============  ============================================
+group             edge    layer         span (um)
+================  ======  ============  ============================================
+sample input      west    M4            4 to 90
+equalized output  east    M4            4 to 90
+LLR return        east    M4            4 to 90
+clocks, resets    south   M5            182 to 202
+AXI4-Lite, irq    south   M5            204 to 330
+test              south   M5            60 to 180
+================  ======  ============  ============================================
+
+West and east pins stay within the logic band, below the macros. The clock pins sit at the south center, next to the clock root.
+
+Power grid
+----------
+
+================  ============  ==========  ==========  ==================================
+layer             direction     width (um)  pitch (um)  role
+================  ============  ==========  ==========  ==================================
+M1, M2            rails         0.018       0.54        follow the rows
+M5                vertical      0.12        5.4         over the core and the macros
+M6                horizontal    0.288       5.4         over the core and the macros
+M7                vertical      0.544       21.6        joins M6 to M8
+M8                horizontal    1.6         21.6        power only
+M9                vertical      1.6         21.6        power only, supply pins
+================  ============  ==========  ==========  ==================================
+
+The macros bring their supply as M4 rails, which a macro grid joins to the M5 straps above them. M6 and M8 both run east to west, so sparse M7 straps join them. The cut pitches on the M6 to M7 (0.078 um) and M8 to M9 (0.114 um) connections keep the deck's via spacing. Signals route on M2 to M7.
+
+The static drop is judged at SS with every macro counted at 3.5 mW. The limit is 3% of 0.63 V (18.9 mV) for the block itself, so the SoC grid above it must be budgeted separately.
+
+Clocking
+--------
+
+``clk`` enters at the south center. The pass pipeline, each unit and each macro group sit behind coarse clock gates placed next to the root, and the fine gates that synthesis infers sit behind them. The register file runs on ``axi_clk``, which enters beside ``clk`` and is balanced against the core tree at the crossing registers, because every path between the two domains is timed in one ``clk`` cycle. The macro clock pins are hung on the register tree after it is built, so that a macro is not clocked far ahead of the registers that feed it. The clock tree stage is flow/cts.tcl, and scripts/clock_report.tcl reports insertion and skew per clock and at the port registers.
+
+Scan
+----
+
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement into 16 chains: chains 0 to 14 on ``clk`` (290 or 291 flops each) and chain 15 on ``axi_clk`` (284 flops). SDFH has only QN, so each chain's inversions are listed in the chain list beside the netlist. Every clock gate's test enable is joined to ``scan_en``.
