@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check check-reset check-gated check-idle check-scan checks signoff clean FORCE
+.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check check-reset check-gated check-idle check-scan checks signoff picture clean FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -115,6 +115,16 @@ checks: check-slvt check-reset check-gated check-idle check-scan
 signoff: gds
 	signoff run signoff/teq.toml --out build/signoff/teq
 	$(MAKE) checks
+
+# LAYOUT PICTURES
+# Macros grey, clock cells black, flops coloured by unit, other logic grey.
+PICTURE_DB ?= $(FLOW_DIR)/placed.odb
+PICTURE ?= build/picture/teq.png
+
+picture:
+	mkdir -p build/picture
+	DATABASE=$(PICTURE_DB) BOXES=build/picture/boxes.tsv openroad -no_init -no_splash -threads 2 -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.tsv $(PICTURE)
 
 # MODEL AND CASES
 cases:
