@@ -517,7 +517,7 @@ module teq_tb;
     end
 
     // output sector starts
-    if (eq_valid && eq_pass == 0 && (pass_beats == 0 || eq_sector != pass_sector) && !first_counted) begin
+    if (rst_n && eq_valid && eq_pass == 0 && (pass_beats == 0 || eq_sector != pass_sector) && !first_counted) begin
       sectors_seen++;
       first_counted = 1'b1;
     end
