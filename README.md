@@ -1,0 +1,63 @@
+# Dushanbe-TEQ
+
+Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read channel. It captures each sector's 6-bit samples from two readers into one of two slots, and in every outer pass interpolates each reader to its adapted delay, scales it by its adapted gain and combines both in a two-input FIR to a (1, 2, 1) partial-response target, sending four 8-bit samples per cycle to the LDPC decoder. From the second pass on, the decoder's extrinsic LLRs give the reference for LMS adaptation of gain, delay and taps. It is one flat block, `teq`, on ASAP7 (RVT and LVT only) at 850 MHz, with 14 fakeram7_2048x39 macros, 4 FIR taps per reader and about 50,000 cells.
+
+![placed teq](runs/teq_placed.png)
+
+The picture is the placed block (run place-2): the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit.
+
+## Status
+
+The design is **not signed off**. RTL, bench, model and the flow through placement are in place and pass their checks. The clock tree, routing and GDS stages exist but have not yet closed timing, and no full `signoff` run has passed. Figures below come from the runs named in the last column (runs/README.rst lists them with their commits).
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | placed, ideal clocks: WNS 0 ps, TNS 0 ps; after the clock tree not met | place-2 (7be0228) |
+| AXI clock | 425 MHz (2.352 ns) | placed, ideal clocks: met (worst slack +445 ps in the flow's last placement before place-2) | place flow at 7eeb400 |
+| hold at FF | 8 ps uncertainty | not yet measured on a routed database | |
+| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | signoff bench, 83a5a26 |
+| bench | 12 runs pass | 12 of 12 pass on RTL, and on the synthesized netlist from three random starts and all ones | signoff bench and gatesim, 83a5a26 |
+| coverage | 90% lines and branches | 100% lines, 99.8% branches | signoff coverage, 83a5a26 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor is an equivalent counter enable whose proof was undecided | signoff mutants, 83a5a26 |
+| size | about 50,000 cells | 49,916 cells at synthesis (with the macros) | synthesis at 7be0228 |
+| SLVT instances | 0 | 0 in the synthesized and placed netlists | `make check-slvt`, place-2 |
+| flops behind clock gates | at least 90% | 98.9% (4,586 of 4,636 flops, placed database) | `make check-gated` on place-2 |
+| idle standard-cell power | at most 15% of full load | 4.4% at SS, 1.5% at TT on the placed database, which has no clock tree yet, so the figure is optimistic | `make check-idle` on place-2 |
+| static IR drop | at most 3% per rail | not yet measured | |
+| outline | aspect 1:1 to 2:1, 54% starting utilization | 384 x 262 um (1.47), 53.6% at synthesis | doc/floorplan.rst |
+
+Open items stand in `signoff/pending`. RTL freeze has not been declared.
+
+## Building
+
+```
+make            # platform, synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS
+make place      # through detailed placement
+make signoff    # the whole flow, then the sign-off command and the project checks
+make ci         # what CI runs (the test command)
+make cases      # regenerate the bench cases from the reference model
+make picture    # layout picture of a database (PICTURE_DB=...)
+```
+
+`make ci` runs `signoff lock`, `signoff run signoff/teq.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the SLVT count, the floorplan and scan check, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
+
+Every stage restarts only when the content of its inputs changes, and each saves a database under `build/` (a link to a folder outside the checkout is fine).
+
+## Tools
+
+`signoff` (the installed sign-off command, required), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and Python 3 with NumPy for the model. The ASAP7 platform is built into `build/platform` from the installed kit by `scripts/make_platform.sh`, with the RVT and LVT libraries only.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; `teq.sv` is the top |
+| `tb/` | the self-checking top-level testbench, twelve runs |
+| `model/` | bit-accurate reference model, channel model, case generator |
+| `tests/cases/` | generated bench cases; `tests/*.sv` harnesses of the project checks |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | synthesis script and the OpenROAD stages |
+| `scripts/` | platform set-up, CI, and the project checks (see `scripts/README.md`) |
+| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, design review |
+| `runs/` | runs table, run records and layout pictures |
