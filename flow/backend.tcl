@@ -8,7 +8,7 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10                      ;# ps, at the fast corner
 
-set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set decap_masters {DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
   DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
