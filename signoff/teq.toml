@@ -96,3 +96,14 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "axi_clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register file ignores the protection bits and the byte offset within a 32-bit register, as the interface notes state"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered OKAY, unmapped addresses included, as the interface notes state"
