@@ -3,13 +3,14 @@ Runs
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C) in ``func`` with the 35 ps setup uncertainty and 5% derates, in ps. Placement runs use ideal clocks. Area is the die's cell and macro area from OpenROAD (macros 47,418 um2). A dash means the stage did not measure it.
 
-=============  ========  =================  ========  ========  =============  ========  ===  ===========
-run            commit    stage reached      WNS       TNS       hold (FF)      overflow  DRC  area (um2)
-=============  ========  =================  ========  ========  =============  ========  ===  ===========
-synth-taps     8df365e   synthesis          \-        \-        \-             \-        \-   53,093
-place-1        69304fe+  detailed place     -16.3     -49.8     not repaired   \-        \-   54,570
-place-2        7be0228   detailed place     0.0       0.0       not repaired   \-        \-   54,521
-=============  ========  =================  ========  ========  =============  ========  ===  ===========
+==========  ========  ==============  ======  =======  ============  ========  =====  ==========
+run         commit    stage reached   WNS     TNS      hold (FF)     overflow  DRC    area (um2)
+==========  ========  ==============  ======  =======  ============  ========  =====  ==========
+synth-taps  8df365e   synthesis       \-      \-       \-            \-        \-     53,093
+place-1     69304fe+  detailed place  -16.3   -49.8    not repaired  \-        \-     54,570
+place-2     7be0228   detailed place  0.0     0.0      not repaired  \-        \-     54,521
+backend-1   ea1b012+  routed, GDS     -224.1  -34,650  -54.3         0         1,138  54,853
+==========  ========  ==============  ======  =======  ============  ========  =====  ==========
 
-Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements). The placed picture is teq_placed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
+Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements), backend-1.rst (the first clock tree, route, GDS and whole sign-off run). The placed picture is teq_placed.png and the routed one teq_routed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
 A commit with + was run from a working tree with uncommitted flow changes after that commit.
