@@ -94,6 +94,7 @@ ci:
 # scan shift, on the routed database once it exists.
 CHECK_DB ?= $(ROOT)/build/route/final.odb
 CHECK_SPEF ?= $(ROOT)/build/route/final.spef
+CHECK_CHAINS ?= $(ROOT)/build/route/scan_chains.tsv
 
 check-reset: $(FLOW_DIR)/synth.v
 	bash scripts/four_state_reset.sh
@@ -106,7 +107,7 @@ check-idle:
 	bash scripts/idle_power.sh $(CHECK_DB) $(CHECK_SPEF)
 
 check-scan:
-	bash scripts/scan_shift.sh $(CHECK_DB) $(FLOW_DIR)/scan_chains.tsv
+	bash scripts/scan_shift.sh $(CHECK_DB) $(CHECK_CHAINS)
 
 checks: check-slvt check-reset check-gated check-idle check-scan
 

@@ -21,11 +21,12 @@ $(ROUTE_DIR)/%.sum:
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # STAGES
-# The tree starts from a copy of the placed database, so that placement can
-# be rerun meanwhile.
+# The tree starts from a copy of the placed database and its chain list, so
+# that placement can be rerun meanwhile.
 $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
 	mkdir -p $(ROUTE_DIR)/logs
 	cp $(FLOW_DIR)/placed.odb $(ROUTE_DIR)/placed.odb
+	cp $(FLOW_DIR)/scan_chains.tsv $(ROUTE_DIR)/scan_chains.tsv
 	rm -f $(ROUTE_DIR)/figures.tsv
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts.tcl 2>&1 | tee $(ROUTE_DIR)/logs/cts.log
 
