@@ -31,7 +31,8 @@ Sign-off (build/signoff/teq, commit 9a2f3f6 with the run's database) passed lock
 Diagnosis
 ---------
 
-* **Gating checks.** Every failing setup path ends on a clock gate's enable. The coarse gates sit beside the ``clk`` pin, so their clock arrives about 270 ps after the edge, while the registers that compute their enables are clocked at the tree's mean of about 550 to 800 ps. The tree builder balances the ungated register branch against the gated ones with a chain of about 22 BUFx12 (visible in the routed picture as the line of clock cells from the clock pin into the datapath), which is what makes the enable registers late. A gate's enable therefore loses up to about 450 ps of the period.
+* **Gating checks.** The three worst setup paths end on clock gates' enables. The coarse gates sit beside the ``clk`` pin, so their clock arrives about 270 ps after the edge, while the registers that compute their enables are clocked at the tree's mean of about 550 to 800 ps. The tree builder balances the ungated register branch against the gated ones with a chain of about 22 BUFx12 (visible in the routed picture as the line of clock cells from the clock pin into the datapath), which is what makes the enable registers late. A gate's enable therefore loses up to about 450 ps of the period.
+* **Sample reader compare.** Next comes the sample reader's end-of-sector compare, a ripple of MAJ cells from ``pass_len`` into the sample store's address registers (-169 ps). Setup repair after the tree was left out in this run because it had not finished one pass in 13 minutes.
 * **Hold.** The AXI balancing chain and the SRAM clock buffers were sized on placement estimates. After routing the core tree moved 78 ps against the AXI tree, and the SRAM clocks sit between 101 ps early and 47 ps late of the register mean. Hold repair ran before routing only.
 * **Clock slew and port skew.** 108 clock pins see 141 ps of slew at TT, behind gates that drive their registers without a buffer. One sample-store write-data register sits 112 ps early against the mean of the port registers.
 * **LVS shorts and DRC markers.** These are the 1,138 markers the router did not get to clear. The full iteration count (up to 64, the committed script) was not run.
