@@ -36,7 +36,7 @@ Diagnosis
 * **Hold.** The AXI balancing chain and the SRAM clock buffers were sized on placement estimates. After routing the core tree moved 78 ps against the AXI tree, and the SRAM clocks sit between 101 ps early and 47 ps late of the register mean. Hold repair ran before routing only.
 * **Clock slew and port skew.** 108 clock pins see 141 ps of slew at TT, behind gates that drive their registers without a buffer. One sample-store write-data register sits 112 ps early against the mean of the port registers.
 * **LVS shorts and DRC markers.** These are the 1,138 markers the router did not get to clear. The full iteration count (up to 64, the committed script) was not run.
-* **rtl.** The routed netlist comes from the synthesis before the reset folding, in which about 600 flops lost their reset on disabled cycles. Sign-off's comparison with the RTL finds exactly those registers (the pass settings and the register file among them). The current synthesis has the fix, and its netlist passed gate-level simulation, but it was not taken through the back end in this run.
+* **rtl.** The routed netlist comes from the synthesis before the reset folding, in which about 600 flops could lose their reset on disabled cycles. The registers that sign-off's comparison with the RTL finds are flops with a reset and an enable (the pass settings among them), which fits that cause, but it is not confirmed until the current synthesis has been taken through the back end. Gate-level simulation passed on both netlists.
 * **structure.** The register file ignores the protection bits and the byte offset of the address and always answers OKAY, as the interface notes state. These are now listed under ``[[allow]]`` with that reason.
 
 Next run
