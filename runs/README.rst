@@ -14,3 +14,5 @@ backend-1   ea1b012+  routed, GDS     -224.1  -34,650  -54.3         0         1
 
 Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements), backend-1.rst (the first clock tree, route, GDS and whole sign-off run). The placed picture is teq_placed.png and the routed one teq_routed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
 A commit with + was run from a working tree with uncommitted flow changes after that commit.
+
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote, against which sign-off's record check compares later runs.

@@ -1,0 +1,2 @@
+name,figure,value
+teq,bench_pass_cycles,9221

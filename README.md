@@ -8,25 +8,24 @@ The picture is the placed block (run place-2): the 14 macros in seven facing pai
 
 ## Status
 
-The design is **not signed off**. RTL, bench, model and the flow through placement are in place and pass their checks. The clock tree, routing and GDS stages exist but have not yet closed timing, and no full `signoff` run has passed. Figures below come from the runs named in the last column (runs/README.rst lists them with their commits).
+The design is **not signed off**. RTL, bench, model and the flow through placement are in place and pass their checks, and CI (`make ci`) passes from a clean checkout. The first clock tree, route and GDS (run backend-1) went through a whole `signoff run`, which failed on slack, clocks, routing, DRC, LVS and the RTL comparison; each miss stands in `signoff/pending` with its cause, and runs/backend-1.rst records the diagnosis. RTL freeze has not been declared. Figures come from the runs named in the last column (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | placed, ideal clocks: WNS 0 ps, TNS 0 ps; after the clock tree not met | place-2 (7be0228) |
-| AXI clock | 425 MHz (2.352 ns) | placed, ideal clocks: met (worst slack +445 ps in the flow's last placement before place-2) | place flow at 7eeb400 |
-| hold at FF | 8 ps uncertainty | not yet measured on a routed database | |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | placed with ideal clocks: WNS 0 ps. Routed: WNS -224 ps, TNS -34.7 ns (not met) | place-2; backend-1 |
+| AXI clock | 425 MHz (2.352 ns) | met at placement and after routing (no AXI path among the misses) | backend-1 |
+| hold at FF | 8 ps uncertainty | routed: -54 ps, 194 endpoints (not met) | backend-1 |
 | full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | signoff bench, 83a5a26 |
-| bench | 12 runs pass | 12 of 12 pass on RTL, and on the synthesized netlist from three random starts and all ones | signoff bench and gatesim, 83a5a26 |
+| bench | 12 runs pass | 12 of 12 on RTL, and on the synthesized and routed netlists from three random starts and all ones | signoff bench and gatesim, backend-1 |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | signoff coverage, 83a5a26 |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor is an equivalent counter enable whose proof was undecided | signoff mutants, 83a5a26 |
 | size | about 50,000 cells | 49,916 cells at synthesis (with the macros) | synthesis at 7be0228 |
 | SLVT instances | 0 | 0 in the synthesized and placed netlists | `make check-slvt`, place-2 |
-| flops behind clock gates | at least 90% | 98.9% (4,586 of 4,636 flops, placed database) | `make check-gated` on place-2 |
-| idle standard-cell power | at most 15% of full load | 4.4% at SS, 1.5% at TT on the placed database, which has no clock tree yet, so the figure is optimistic | `make check-idle` on place-2 |
-| static IR drop | at most 3% per rail | not yet measured | |
+| flops behind clock gates | at least 90% | 98.9% on the placed database (92.1% on the routed one, whose synthesis predates the reset folding) | `make check-gated`, place-2 and backend-1 |
+| idle standard-cell power | at most 15% of full load | 9.5% at SS, 7.4% at TT on the routed database with its clock tree and extracted parasitics (clock network 1.0 of 1.4 mW idle at TT) | `make check-idle`, backend-1 |
+| power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | signoff power, backend-1 |
+| static IR drop | at most 3% per rail | 0.92% on VDD, 0.83% on VSS at SS, fed at the M9 pins | signoff ir, backend-1 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 384 x 262 um (1.47), 53.6% at synthesis | doc/floorplan.rst |
-
-Open items stand in `signoff/pending`. RTL freeze has not been declared.
 
 ## Building
 
