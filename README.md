@@ -27,6 +27,14 @@ The design is **not signed off**. RTL, bench, model and the flow through placeme
 | static IR drop | at most 3% per rail | 0.92% on VDD, 0.83% on VSS at SS, fed at the M9 pins | signoff ir, backend-1 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 384 x 262 um (1.47), 53.6% at synthesis | doc/floorplan.rst |
 
+## Known weaknesses
+
+- The LLR watchdog counts every cycle in which the interlock holds the next group back, as the specification states. If `eq_ready` stays low for longer than LLR_WATCHDOG cycles, the previous pass's last beats never reach the decoder and the next pass is aborted without a decoder fault.
+- One control mutant survives: the enable of COUNT_TIMEOUT stuck at 1. With neither a clear nor an increment the counter loads its own value, so no input can show it; sign-off's proof of that was undecided.
+- The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
+- The idle-power check drives the `clk` net with an ideal clock, because Verilator's SAIF misses the testbench's clock edges. Gated and buffered clocks are taken from the simulation.
+- The first routed database was built from a synthesis that predates the reset folding; its figures are not yet those of the current RTL and scripts.
+
 ## Building
 
 ```
