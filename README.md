@@ -13,7 +13,7 @@ The design is **not signed off**. RTL, bench, model and the flow through placeme
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | placed with ideal clocks: WNS 0 ps. Routed: WNS -224 ps, TNS -34.7 ns (not met) | place-2; backend-1 |
-| AXI clock | 425 MHz (2.352 ns) | met at placement and after routing (no AXI path among the misses) | backend-1 |
+| AXI clock | 425 MHz (2.352 ns) | routed setup met (worst +346 ps); hold at FF misses by up to 33 ps on AXI port registers | backend-1 |
 | hold at FF | 8 ps uncertainty | routed: -54 ps, 194 endpoints (not met) | backend-1 |
 | full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | signoff bench, 83a5a26 |
 | bench | 12 runs pass | 12 of 12 on RTL, and on the synthesized and routed netlists from three random starts and all ones | signoff bench and gatesim, backend-1 |
