@@ -116,13 +116,17 @@ module teq_sample_reader #(
   logic [2:0]  consume;
   logic        room;
   logic [1:0]  buffer_count;
+  logic        read_more;              // read_base < pass_len
+  logic        pull_more;              // pull_base < pass_len
 
-  assign pull_zero = pull_base >= pass_len;
+  // The end-of-sector compares are registered one word ahead, because the
+  // read request fans out to every macro's address register in the same cycle.
+  assign pull_zero = !pull_more;
   assign consume   = group_step ? (first_group ? 3'd5 : 3'd4) : 3'd0;
   assign room      = 5'(queue_count) + 5'd6 <= 5'd12 + 5'(consume);
   assign pull      = in_pass && room && (pull_zero || buffer_count != 2'd0);
   assign pull_real = pull && !pull_zero;
-  assign issue     = in_pass && read_base < pass_len && (owed < 2'd2 || pull_real);
+  assign issue     = in_pass && read_more && (owed < 2'd2 || pull_real);
 
   assign read_valid = advance && issue;
   assign read_slot  = pass_slot;
@@ -132,9 +136,11 @@ module teq_sample_reader #(
       read_macro <= 2'd0;
       read_addr  <= 11'd0;
       read_base  <= 16'd0;
+      read_more  <= 1'b1;
     end else if (advance && issue) begin
       read_addr <= read_addr + 11'd1;
       read_base <= read_base + 16'd6;
+      read_more <= read_base + 16'd6 < pass_len;
       if (read_addr == 11'd2047) begin
         read_macro <= read_macro + 2'd1;
       end
@@ -145,10 +151,12 @@ module teq_sample_reader #(
     if (pass_start) begin
       owed        <= 2'd0;
       pull_base   <= 16'd0;
+      pull_more   <= 1'b1;
       queue_count <= 4'd0;
     end else if (advance && in_pass) begin
       owed        <= owed + 2'(issue) - 2'(pull_real);
       pull_base   <= pull ? pull_base + 16'd6 : pull_base;
+      pull_more   <= pull ? pull_base + 16'd6 < pass_len : pull_more;
       queue_count <= queue_count + (pull ? 4'd6 : 4'd0) - 4'(consume);
     end
   end
