@@ -10,9 +10,13 @@ synth-taps  8df365e   synthesis       \-      \-       \-            \-        \
 place-1     69304fe+  detailed place  -16.3   -49.8    not repaired  \-        \-     54,570
 place-2     7be0228   detailed place  0.0     0.0      not repaired  \-        \-     54,521
 backend-1   ea1b012+  routed, GDS     -224.1  -34,650  -54.3         0         1,138  54,853
+place-3     4952d91   detailed place  0.0     0.0      not repaired  \-        \-     54,335
+cts-2       4952d91   clock tree      -326.2  -15,317  +0.4          \-        \-     54,649
 ==========  ========  ==============  ======  =======  ============  ========  =====  ==========
 
-Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements), backend-1.rst (the first clock tree, route, GDS and whole sign-off run). The placed picture is teq_placed.png and the routed one teq_routed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
+Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements), backend-1.rst (the first clock tree, route, GDS and whole sign-off run), and the place-3 and cts-2 rows below. The placed picture is teq_placed.png and the routed one teq_routed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
 A commit with + was run from a working tree with uncommitted flow changes after that commit.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote, against which sign-off's record check compares later runs.
+
+place-3 and cts-2 are the current RTL (the sample reader's registered compares) and synthesis (the reset folding) taken through placement and the clock tree with the committed scripts. Synthesis gave 48,041 cells. After the tree the three worst setup paths are all gating checks of coarse gates (the sample store's gate from ``u_sample_writer.sample_valid`` at -326 ps), and the reader's compare no longer appears among them. Setup TNS fell from -24.6 ns (backend-1 at the same stage) to -15.3 ns. Routing was not run on this database.
