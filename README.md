@@ -12,7 +12,7 @@ The design is **not signed off**. RTL, bench, model and the flow through placeme
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | placed with ideal clocks: WNS 0 ps. Routed: WNS -224 ps, TNS -34.7 ns (not met) | place-2; backend-1 |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | placed with ideal clocks: WNS 0 ps. Routed: WNS -224 ps, TNS -34.7 ns. Current RTL after the clock tree: WNS -326 ps, TNS -15.3 ns, all worst paths on coarse-gate enables (not met) | place-3; backend-1; cts-2 |
 | AXI clock | 425 MHz (2.352 ns) | routed setup met (worst +346 ps); hold at FF misses by up to 33 ps on AXI port registers | backend-1 |
 | hold at FF | 8 ps uncertainty | routed: -54 ps, 194 endpoints (not met) | backend-1 |
 | full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | signoff bench, 83a5a26 |
