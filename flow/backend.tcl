@@ -18,6 +18,18 @@ proc stage_clock {} {
   return [clock milliseconds]
 }
 
+# PARASITICS
+# One extraction serves both corners, since the kit has one set of RC rules.
+proc extract_and_read_spef {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # STAGE FIGURES
 # One line a stage in figures.tsv: setup at the slow corner, hold at the fast
 # one, cells without taps, fill and decap, and utilization of the core by

@@ -20,12 +20,7 @@ save_stage final
 write_def $build/final.def
 
 # TIMING ON EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+extract_and_read_spef $build/final.spef
 report_paths
 source $root/scripts/clock_report.tcl
 report_clock_tree final

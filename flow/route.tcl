@@ -62,11 +62,6 @@ if {$violations} {
 }
 
 # The database is written before extraction, which drops the router's patches.
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
-}
+extract_and_read_spef $build/route.spef
 report_paths
 report_figures route $routed [list drc $violations]
