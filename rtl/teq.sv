@@ -60,6 +60,7 @@ module teq #(
   // The sample input is delayed by the same number of stages inside the writer.
   logic core_reset_port;
   logic rst_n_core;
+  logic rst_n_core_next;
 
   always_ff @(posedge clk) begin
     core_reset_port <= rst_n;
@@ -67,8 +68,9 @@ module teq #(
 
   teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_core (
     .clk       (clk),
-    .rst_n_in  (core_reset_port),
-    .rst_n_out (rst_n_core)
+    .rst_n_in   (core_reset_port),
+    .rst_n_out  (rst_n_core),
+    .rst_n_next (rst_n_core_next)
   );
 
   // AXI RESET
@@ -81,8 +83,9 @@ module teq #(
 
   teq_reset_pipe #(.STAGES(RESET_STAGES)) u_reset_axi (
     .clk       (axi_clk),
-    .rst_n_in  (axi_reset_port),
-    .rst_n_out (rst_n_axi)
+    .rst_n_in   (axi_reset_port),
+    .rst_n_out  (rst_n_axi),
+    .rst_n_next ()
   );
 
   // CONFIGURATION
@@ -199,6 +202,7 @@ module teq #(
   logic        adapt_taps_pass;
   logic        adapt_gain_pass;
   logic        adapt_skew_pass;
+  logic        pass_issue;
   logic        pass_done;
   logic        pass_abort;
   logic        llr_wait;
@@ -227,6 +231,7 @@ module teq #(
     .sector_dropped     (sector_dropped),
     .sector_long        (sector_long),
     .slot_free          (slot_free),
+    .pass_issue         (pass_issue),
     .pass_start         (pass_start),
     .pass_slot          (pass_slot),
     .pass_len           (pass_len),
@@ -261,10 +266,12 @@ module teq #(
   logic [35:0] write_data_a;
   logic [35:0] write_data_b;
   logic        writer_busy;
+  logic        writer_busy_next;
 
   teq_sample_writer #(.DELAY_STAGES(RESET_STAGES)) u_sample_writer (
     .clk            (clk),
     .rst_n          (rst_n_core),
+    .rst_n_next     (rst_n_core_next),
     .scan_en        (scan_en),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
@@ -283,18 +290,34 @@ module teq #(
     .write_addr     (write_addr),
     .write_data_a   (write_data_a),
     .write_data_b   (write_data_b),
-    .busy           (writer_busy)
+    .busy           (writer_busy),
+    .busy_next      (writer_busy_next)
   );
 
   // STORE CLOCK AND PIPELINE CLOCK
+  // The gates sit at the clock root and see their clock well before the
+  // registers that decide their enables, so each enable is a register set one
+  // cycle ahead. The store gate stays open one cycle after the last access.
   logic store_clk;
-  logic store_enable;
   logic store_active;
+  logic store_enable;
+  logic sample_active;
   logic reader_active;
   logic pipe_clk;
+  logic pipe_enable;
   logic advance;
 
-  assign store_enable = !rst_n_core || pass_start || reader_active || writer_busy || store_active;
+  assign store_active = pass_start || reader_active || writer_busy || sample_active;
+
+  always_ff @(posedge clk) begin
+    store_enable <= !rst_n_core_next || pass_issue || writer_busy_next || store_active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_core) begin
+      assert (store_enable || !store_active);
+    end
+  end
 
   teq_clock_gate u_store_gate (
     .clk       (clk),
@@ -305,7 +328,7 @@ module teq #(
 
   teq_clock_gate u_pipe_gate (
     .clk       (clk),
-    .enable    (advance | ~rst_n_core),
+    .enable    (pipe_enable),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
@@ -338,7 +361,7 @@ module teq #(
     .return_data_a (return_data_a),
     .return_data_b (return_data_b),
     .parity_error  (parity_sample),
-    .active        (store_active)
+    .active        (sample_active)
   );
 
   // SAMPLE READER
@@ -386,12 +409,15 @@ module teq #(
     .clk            (clk),
     .pipe_clk       (pipe_clk),
     .rst_n          (rst_n_core),
+    .rst_n_next     (rst_n_core_next),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .parity_invert  (parity_invert),
     .llr_data       (llr_data),
     .llr_valid      (llr_valid),
     .llr_ready      (llr_ready),
+    .pass_issue     (pass_issue),
+    .pass_active    (reader_active),
     .pass_start     (pass_start),
     .pass_len       (pass_len),
     .pass_final     (pass_final),
@@ -512,6 +538,7 @@ module teq #(
   teq_output u_output (
     .clk          (clk),
     .rst_n        (rst_n_core),
+    .rst_n_next   (rst_n_core_next),
     .scan_en      (scan_en),
     .eq_out_valid (eq_out_valid),
     .eq_out_data  (eq_out_data),
@@ -522,6 +549,7 @@ module teq #(
     .pipe_active  (reader_active),
     .llr_block    (llr_block),
     .advance      (advance),
+    .pipe_enable  (pipe_enable),
     .llr_wait     (llr_wait),
     .eq_data      (eq_data),
     .eq_sector    (eq_sector),

@@ -3,6 +3,7 @@ module teq_llr_store (
   input  logic        clk,
   input  logic        pipe_clk,
   input  logic        rst_n,
+  input  logic        rst_n_next,         // rst_n one cycle ahead
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        parity_invert,
@@ -13,6 +14,8 @@ module teq_llr_store (
   output logic        llr_ready,
 
   // PASS
+  input  logic        pass_issue,         // pass_start one cycle ahead
+  input  logic        pass_active,        // the sample reader is in a pass
   input  logic        pass_start,
   input  logic [15:0] pass_len,
   input  logic        pass_final,
@@ -30,7 +33,11 @@ module teq_llr_store (
 );
 
   // STORE CLOCK
+  // The gate sits at the clock root, so its enable is a register set one cycle
+  // ahead. A pass that is running keeps it open, since pass_done is decided
+  // only in its own cycle.
   logic store_clk;
+  logic store_active;
   logic store_enable;
 
   teq_clock_gate u_clock_gate (
@@ -418,8 +425,18 @@ module teq_llr_store (
     end
   end
 
-  assign store_enable = !rst_n || pass_start || pass_abort || pass_done || feed_on || beat ||
+  assign store_active = pass_start || pass_abort || pass_done || feed_on || beat ||
                         streams_owed != 2'd0 || buffer_count != 3'd0 ||
                         access[0] || access[1] || read_pending || return_valid || parity_error;
+
+  always_ff @(posedge clk) begin
+    store_enable <= !rst_n_next || pass_issue || pass_active || (llr_valid && llr_ready) || store_active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (store_enable || !store_active);
+    end
+  end
 
 endmodule

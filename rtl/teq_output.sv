@@ -2,6 +2,7 @@
 module teq_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_next,         // rst_n one cycle ahead
   input  logic        scan_en,
 
   // LOOP
@@ -15,7 +16,8 @@ module teq_output (
   input  logic        pass_final,
   input  logic        pipe_active,
   input  logic        llr_block,
-  output logic        advance,            // registered, enables pipe_clk
+  output logic        advance,            // registered
+  output logic        pipe_enable,        // advance or reset, for the pipeline gate
   output logic        llr_wait,
 
   // EQUALIZED OUTPUT
@@ -33,11 +35,28 @@ module teq_output (
   localparam int ROOM  = 8;             // beats the FIFO must have free to advance
 
   // OUTPUT CLOCK
-  logic out_clk;
-  logic out_enable;
+  // Both gates of this unit sit at the clock root, so their enables are
+  // registers set one cycle ahead. The pipeline gate must follow advance
+  // exactly, because the pipeline registers have no enables of their own.
+  logic       out_clk;
+  logic       out_active;
+  logic       out_enable;
+  logic       advance_next;
   logic [4:0] count;
 
-  assign out_enable = !rst_n || advance || count != 5'd0 || eq_valid || sector_sent;
+  assign out_active   = advance || count != 5'd0 || eq_valid || sector_sent;
+  assign advance_next = rst_n && pipe_active && count <= 5'(DEPTH - ROOM) && !llr_block;
+
+  always_ff @(posedge clk) begin
+    out_enable  <= !rst_n_next || advance_next || out_active;
+    pipe_enable <= !rst_n_next || advance_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (out_enable || !out_active);
+    end
+  end
 
   teq_clock_gate u_clock_gate (
     .clk       (clk),
@@ -53,11 +72,7 @@ module teq_output (
   assign llr_wait = llr_block;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance <= 1'b0;
-    end else begin
-      advance <= pipe_active && count <= 5'(DEPTH - ROOM) && !llr_block;
-    end
+    advance <= advance_next;
   end
 
   // FIFO

@@ -4,7 +4,8 @@ module teq_reset_pipe #(
 ) (
   input  logic clk,
   input  logic rst_n_in,           // already registered at the port
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_next          // rst_n_out one cycle ahead
 );
 
   logic [STAGES-1:0] stage_q;
@@ -13,6 +14,7 @@ module teq_reset_pipe #(
     stage_q <= {stage_q[STAGES-2:0], rst_n_in};
   end
 
-  assign rst_n_out = stage_q[STAGES-1];
+  assign rst_n_out  = stage_q[STAGES-1];
+  assign rst_n_next = stage_q[STAGES-2];
 
 endmodule

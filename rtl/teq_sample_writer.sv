@@ -4,6 +4,7 @@ module teq_sample_writer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_next,         // rst_n one cycle ahead
   input  logic        scan_en,
 
   // SAMPLE PORT
@@ -30,7 +31,8 @@ module teq_sample_writer #(
   output logic [10:0] write_addr,
   output logic [35:0] write_data_a,
   output logic [35:0] write_data_b,
-  output logic        busy
+  output logic        busy,
+  output logic        busy_next           // busy one cycle ahead
 );
 
   // PORT REGISTERS AND DELAY
@@ -121,10 +123,27 @@ module teq_sample_writer #(
   end
 
   // FILL CLOCK
+  // The gate sits at the clock root and sees its clock well before the registers
+  // that decide its enable, so the enable is a register of its own, set one cycle
+  // ahead from the sample valid of the stage before. The gate stays open one
+  // cycle after the last write.
   logic fill_clk;
+  logic fill_active;
   logic fill_enable;
+  logic fill_enable_next;
 
-  assign fill_enable = take || mode == MODE_FILL || write_valid || !rst_n;
+  assign fill_active      = take || mode == MODE_FILL || write_valid;
+  assign fill_enable_next = !rst_n_next || fill_active || (valid_pipe[DELAY_STAGES-1] && !sample_valid);
+
+  always_ff @(posedge clk) begin
+    fill_enable <= fill_enable_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (fill_enable || !fill_active);
+    end
+  end
 
   teq_clock_gate u_clock_gate (
     .clk       (clk),
@@ -133,7 +152,8 @@ module teq_sample_writer #(
     .gated_clk (fill_clk)
   );
 
-  assign busy = fill_enable;
+  assign busy      = fill_enable;
+  assign busy_next = fill_enable_next;
 
   // PACKING
   logic [1:0]  phase;

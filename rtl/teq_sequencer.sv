@@ -28,6 +28,7 @@ module teq_sequencer (
   output logic [1:0]  slot_free,
 
   // PASS
+  output logic        pass_issue,         // pass_start one cycle ahead
   output logic        pass_start,         // one cycle, the pass fields below are valid from here
   output logic        pass_slot,
   output logic [15:0] pass_len,
@@ -181,6 +182,7 @@ module teq_sequencer (
 
   assign issue_next_pass = continue_pending;
   assign issue           = !pass_busy && (continue_pending || full_older || full_other);
+  assign pass_issue      = issue;
   assign issue_slot      = continue_pending ? pass_slot : (full_older ? older_slot : ~older_slot);
   assign next_number     = continue_pending ? pass_number + 2'd1 : 2'd0;
 
