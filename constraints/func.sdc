@@ -6,6 +6,13 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The SoC may deliver the two clock pins up to 30 ps apart either way
+# (integration notes), so paths between the clocks carry that on top.
+set_clock_uncertainty -setup 65 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 65 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

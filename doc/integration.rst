@@ -7,7 +7,8 @@ Clocks
 ------
 
 * ``clk`` runs at 850 MHz (1.176 ns), the sample rate divided by two.
-* ``axi_clk`` must be ``clk`` divided by two, with its rising edges aligned to rising edges of ``clk``. Every path between the two domains is timed in one ``clk`` cycle and there is no synchronizer, so the divider must sit close to the block's clock root and the two insertion delays must be balanced at the SoC level. An ``axi_clk`` that is asynchronous to ``clk`` is not supported.
+* ``axi_clk`` must be ``clk`` divided by two, with its rising edges aligned to rising edges of ``clk``. Every path between the two domains is timed in one ``clk`` cycle and there is no synchronizer, so the divider must sit close to the block's clock root and the two insertion delays must be balanced at the SoC level.
+* At the block's pins the rising edges of ``clk`` and ``axi_clk`` must lie within 30 ps of each other, either way round, at every corner. The constraints add these 30 ps to the setup and hold uncertainty of every path between the two clocks (65 ps setup, 38 ps hold), so the block closes for any pin skew up to that figure and no further. An ``axi_clk`` that is asynchronous to ``clk`` is not supported.
 * In scan shift both clocks run at 100 MHz.
 
 Resets
