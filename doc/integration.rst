@@ -24,7 +24,8 @@ Decoder
 
 * The decoder takes beats on ``eq_valid``/``eq_ready`` and returns ``L/4`` LLR beats for every pass whose beats carry ``eq_final`` low, in the order of the equalized beats, and none for a pass with ``eq_final`` high.
 * For full throughput the decoder returns LLR beat ``h`` within 9,200 cycles of taking equalized beat ``h``. A decoder that waits for a whole codeword before returning meets this.
-* A pass that waits on the LLR interlock for longer than LLR_WATCHDOG cycles is aborted and flagged (TIMEOUT). Software then resynchronizes the decoder.
+* A pass that waits on the LLR interlock for longer than LLR_WATCHDOG cycles is aborted and flagged (TIMEOUT). The block then takes and discards every beat still owed for that sector, so a decoder that is only late stays in step without help.
+* A decoder that loses beats, returning fewer than it owes, must be reset together with a core reset of the block. The block cannot tell which beats are missing, and without the reset every later sector would get LLRs of the wrong sector.
 
 Sector timing
 -------------

@@ -48,7 +48,7 @@ The slave has one outstanding read and one outstanding write. AW and W are accep
 
 ``wstrb`` selects bytes. A register bit is written only when its byte's strobe is set. A W1C bit is cleared only when its byte's strobe is set. A counter is cleared by a write with any strobe bit set.
 
-The register file holds ``awready`` and ``arready`` low for core-domain addresses (0x100 to 0x1FC) while the core is in reset, and serves such an access as soon as the core reset has ended. AXI-domain registers are served during a core reset.
+For core-domain addresses (0x100 to 0x1FC), ``awready``, ``wready`` and ``arready`` stay low in every ``axi_clk`` cycle that begins after a ``clk`` edge at which ``rst_n`` is sampled low, until the core reset has ended in every core flop. The held access is then served normally. A write whose ready was already high completes at the next ``axi_clk`` edge, before the reset reaches any core flop. Its effect is that of any earlier write, because the core reset clears everything a core-domain write can change (events, counters and the reload request). AXI-domain registers are served during a core reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -59,7 +59,7 @@ Outcomes where requests meet
 * A counter clear and an increment at one edge: the counter becomes 1.
 * A counter at 0xFFFF holds its value.
 * Back-to-back writes to COMMAND each act once.
-* Configuration written during a sector applies to the next sector that starts, except MU, LLR_WATCHDOG and IRQ_ENABLE, which act at once, and the INIT registers, which are read at the start of a reloading sector's pass 0.
+* Configuration written during a sector, MU, LLR_WATCHDOG and the INIT registers included, applies to the next sector that starts, and an AXI reset does not change the settings of a sector already taken. CTRL.PARITY_INVERT and IRQ_ENABLE act at once.
 * An LLR word is always read by the pass that needs it before the next pass's LLRs overwrite it.
 
 Register map

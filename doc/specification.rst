@@ -25,7 +25,15 @@ A sector is a run of ``smp_valid`` high. Each cycle of the run carries two sampl
 
 A sector is taken only when CTRL.ENABLE is set at its first cycle. A sector that starts while no slot is free is dropped and the DROPPED event is raised. A sector that starts while ENABLE is clear is ignored without an event.
 
-Each slot keeps its own copy of the per-sector settings, taken at the first cycle of its fill: SECTOR_LEN, PASSES, the three adaptation enables of CTRL, and the pending coefficient reload request (which is cleared as it is copied). A dropped sector takes no copy, so a pending reload waits for the next sector taken. A short sector has taken its copy, so its reload request is lost. The copy governs the fill, the passes, the tags and the LLR counts of that sector, so configuration written during a sector applies to the next sector that starts. When both slots are free, slot 0 is used.
+Each slot keeps its own copy of the per-sector settings, taken at the first cycle of its fill:
+
+* SECTOR_LEN and PASSES
+* the three adaptation enables of CTRL
+* MU and LLR_WATCHDOG
+* the INIT registers (INIT_GAIN, INIT_DELAY_A, INIT_DELAY_B and the four INIT_TAPS registers)
+* the pending coefficient reload request, which is cleared as it is copied.
+
+A dropped sector takes no copy, so a pending reload waits for the next sector taken. A short sector has taken its copy, so its reload request is lost. The copy governs the fill, the passes, the tags and the LLR counts of that sector, the step sizes and the watchdog limit of its passes, and the values that a reload at its pass 0 loads. Configuration written during a sector therefore applies to the next sector that starts. CTRL.PARITY_INVERT and IRQ_ENABLE are the exceptions and act at once. An AXI reset alone leaves the copies as they are, so the sectors already taken finish with their own settings. When both slots are free, slot 0 is used.
 
 Good sectors are numbered in the order in which their fills complete, from 0 after a core reset, modulo 16. The number is the ``eq_sector`` tag of every beat of that sector.
 
@@ -149,9 +157,9 @@ Adaptation runs in passes ``p >= 1`` only, on lane 0 of every group (``n = 4h``)
 * Delays, when ADAPT_SKEW is set:
   ``D_r <- clampu_16( D_r + ((e * (q_r[n+1] - q_r[n-1])) >>> MU.SKEW) )`` with ``q_r[-1] = 0``
 
-Both readers adapt with one error. All three right-hand sides use the values of ``y`` and ``q`` that group ``h`` produced, so they are exactly those that the pass sent. MU is read live, so software changes it only while no pass runs.
+Both readers adapt with one error. All three right-hand sides use the values of ``y`` and ``q`` that group ``h`` produced, so they are exactly those that the pass sent. MU is the copy of the sector being iterated.
 
-Coefficient state carries over from pass to pass and from sector to sector. When a slot's copy holds a reload request, its pass 0 starts from the INIT registers: ``G_r = INIT_GAIN.r << 8``, ``D_r = INIT_DELAY_r``, ``W_r[k] = INIT_TAPS.r[k] << 14``. The INIT registers are read when pass 0 starts, so software changes them only while no sector is between the capture of a reload request and its pass 0. A core reset loads the coefficient state from the INIT registers.
+Coefficient state carries over from pass to pass and from sector to sector. When a slot's copy holds a reload request, its pass 0 starts from the INIT values of the same copy: ``G_r = INIT_GAIN.r << 8``, ``D_r = INIT_DELAY_r``, ``W_r[k] = INIT_TAPS.r[k] << 14``. Software can write the INIT registers for the next sector as soon as the current one has started, and neither a later write nor an AXI reset reaches a sector already taken. A core reset loads the coefficient state from the INIT registers themselves, as they are during the reset.
 
 Memories
 --------
@@ -184,6 +192,7 @@ unit                        job
 ``teq_lms``                 error, gradients, accumulators, coefficient registers, phase lookup, broadcast registers
 ``teq_output``              output FIFO, tags, ``eq_valid``/``eq_ready``, registered advance signal
 ``teq_sequencer``           slot states and setting copies, pass sequencing, LLR counts, watchdog, events, counters
+``teq_setting_copy``        each slot's copy of MU, LLR_WATCHDOG and the INIT registers, read for the running pass
 ``teq_regfile``             AXI4-Lite slave and configuration registers on ``axi_clk``
 ==========================  ============================================================================================
 
@@ -197,13 +206,13 @@ signal             width  meaning
 ``win_a``          60     reader A samples ``x[4h-5]`` to ``x[4h+4]``, ``x[4h-5]`` in bits 5:0, zero outside the sector
 ``win_b``          60     reader B, the same
 ``ref_llr``        12     ``llr_prev[4h-2]`` in 3:0, ``llr_prev[4h-1]`` in 7:4, ``llr_prev[4h]`` in 11:8, zero below index 0
-``reload``         1      one step long: load the coefficient state from the INIT registers
+``reload``         1      one step long: load the coefficient state from the slot's INIT copy
 ``eq_out_valid``   1      the equalized group of this step is valid (loop to output)
 ``eq_out_data``    32     its four samples, lane 0 in bits 7:0
 ``eq_out_last``    1      it is the last group of the pass
 =================  =====  =========================================================================================
 
-In a step without a group the window and ``ref_llr`` are all zero, so the drain steps clear the FIR and LMS history. ``reload`` comes at least 4 steps before group 0 of the pass, with no group in flight. The adaptation enables of the pass (already zero in pass 0) and MU are levels that hold through the pass and its drain. ``eq_out_valid`` follows ``grp_valid`` by at most 6 steps, so the output unit advances only while the FIFO has room for 8 more beats.
+In a step without a group the window and ``ref_llr`` are all zero, so the drain steps clear the FIR and LMS history. ``reload`` comes at least 4 steps before group 0 of the pass, with no group in flight. The adaptation enables of the pass (already zero in pass 0), MU and the INIT values come from the running slot's copy and hold through the pass and its drain. ``eq_out_valid`` follows ``grp_valid`` by at most 6 steps, so the output unit advances only while the FIFO has room for 8 more beats.
 
 Clocks and resets
 -----------------
@@ -212,7 +221,7 @@ Clocks and resets
 
 Each reset input is registered at the port and distributed through ``teq_reset_pipe`` with a fixed number of stages. The sample input passes through the same number of stages, so a sector whose first sample meets the first rising edge of ``clk`` at which ``rst_n`` is sampled high is taken whole. Every clock-gate enable is forced on while its domain is in reset. A reset must last at least 8 cycles of its clock.
 
-* A core reset alone empties the slots, drops the pass in flight, clears status, events, counters, the pipeline, the coefficient state (to the INIT registers' values) and the LLR return count, holds ``eq_valid`` and ``llr_ready`` low and ignores samples. Configuration keeps its values. The register file holds ``awready`` and ``arready`` low for core-domain addresses until the core reset has ended in every core flop.
+* A core reset alone empties the slots, drops the pass in flight, clears status, events, counters, the pipeline, the coefficient state (to the INIT registers' values) and the LLR return count, holds ``eq_valid`` and ``llr_ready`` low and ignores samples. Configuration keeps its values. The register file takes no core-domain access from the cycle in which the core reset is registered at the port until the reset has ended in every core flop (timing in the interface notes).
 * An AXI reset alone returns configuration to its reset values (CTRL.ENABLE clears) and holds ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq`` low. The core finishes the sectors it holds with their own setting copies, then takes no new sector until ENABLE is set again. The core's toggle copies follow the register file's toggles without acting while either domain is in reset.
 * An access in the first cycle after either reset ends is served normally.
 

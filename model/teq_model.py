@@ -21,6 +21,7 @@ CTRL_PARITY_INVERT = 1 << 8
 EVENT_DONE = 1 << 0
 EVENT_DROPPED = 1 << 1
 EVENT_SHORT = 1 << 2
+EVENT_TIMEOUT = 1 << 3
 EVENT_PARITY = 1 << 4
 EVENT_LONG = 1 << 5
 
@@ -152,11 +153,13 @@ def reference(llr_prev, n):
     return soft(n) + 2 * soft(n - 1) + soft(n - 2)
 
 
-def run_pass(samples, length, start, mu, llr_prev=None, ctrl=0, num_taps=NUM_TAPS, trace=False):
+def run_pass(samples, length, start, mu, llr_prev=None, ctrl=0, num_taps=NUM_TAPS, trace=False,
+             adapt_groups=None):
     """One pass over a sector of `length` samples per reader.
 
     `llr_prev` is the previous pass's LLRs, None in pass 0. Updates run only when
-    it is given, with the adaptation enables of `ctrl`.
+    it is given, with the adaptation enables of `ctrl`, and in an aborted pass only
+    for the groups before `adapt_groups`.
     """
     groups = length // 4
     pad = 8
@@ -208,7 +211,7 @@ def run_pass(samples, length, start, mu, llr_prev=None, ctrl=0, num_taps=NUM_TAP
             eq[n] = sat(rnd(partial[0] + partial[1], 6), 8)
 
         # LMS on lane 0
-        if adapt:
+        if adapt and (adapt_groups is None or h < adapt_groups):
             n = base
             e = eq[n] - reference(llr_prev, n)
             errors.append(e)
@@ -223,7 +226,7 @@ def run_pass(samples, length, start, mu, llr_prev=None, ctrl=0, num_taps=NUM_TAP
                     delay[r] = clampu(delay[r] + ((e * (qr[n + 1 + pad] - qr[n - 1 + pad])) >> mu.skew), 16)
             history.append(Coefficients(tuple(gain), tuple(delay), (tuple(taps[0]), tuple(taps[1]))))
         else:
-            history.append(start)
+            history.append(history[-1])
         if trace:
             trajectory.append(history[-1])
 
@@ -282,10 +285,30 @@ class SectorInput:
     ctrl: int                    # CTRL
     reload: bool = False         # COMMAND.RELOAD written for this sector
     init: InitRegisters = None   # INIT registers at its pass 0, None to leave them as they are
+    llr_stall: int = None        # LLR beats returned for it before a pause beyond the watchdog
+    watchdog: int = 20000        # LLR_WATCHDOG, for the length of an aborted pass
 
     @property
     def run(self):
         return len(self.samples[0]) // 2
+
+
+def abort_group(returned):
+    """First group without its LLR word when `returned` beats of the stream have arrived."""
+    words = 4 * returned // 9
+    return (9 * words + 3) // 4
+
+
+def abort_point(length, passes, stall):
+    """(aborted pass, its first unadapted group), or None when no pass is aborted.
+
+    The decoder returns the sector's streams in order and pauses after `stall` beats,
+    so the pass that reads the stream it pauses in waits at abort_group().
+    """
+    stream = length // 4
+    if stall is None or stall >= (passes - 1) * stream:
+        return None
+    return stall // stream + 1, abort_group(stall % stream)
 
 
 @dataclass
@@ -293,7 +316,8 @@ class SectorOutcome:
     index: int
     kind: str                    # good, long, short, dropped, ignored
     slot: int = None
-    number: int = None
+    number: int = None           # start number, eq_sector of a taken sector
+    aborted: tuple = None        # (pass, first unadapted group) of a watchdog abort
     settings: dict = None
     pass_starts: list = field(default_factory=list)
     end: int = None              # cycle in which its slot is freed
@@ -313,6 +337,7 @@ class CaseResult:
     count_done: int = 0
     count_dropped: int = 0
     count_short: int = 0
+    count_timeout: int = 0
     count_parity: int = 0
     events: int = 0
     margin: int = None           # closest slot release to a sector start, in cycles
@@ -332,7 +357,7 @@ def capture(sectors, pass_cycles=full_rate_pass_cycles):
     slot_free = [0, 0]
     pipe_free = 0
     reload_pending = False
-    good = 0
+    started = 0
 
     for index, sector in enumerate(sectors):
         t = sector.start
@@ -342,6 +367,10 @@ def capture(sectors, pass_cycles=full_rate_pass_cycles):
         result.outcomes.append(outcome)
         if not sector.ctrl & CTRL_ENABLE:
             continue
+
+        # every start while ENABLE is set is numbered, taken or not
+        outcome.number = started % 16
+        started += 1
 
         for release in slot_free:
             if release:
@@ -372,20 +401,26 @@ def capture(sectors, pass_cycles=full_rate_pass_cycles):
             result.events |= EVENT_LONG
         else:
             outcome.kind = "good"
-        outcome.number = good % 16
-        good += 1
 
+        # an aborted pass runs to its end, after waiting out the watchdog
+        outcome.aborted = abort_point(length, sector.passes, sector.llr_stall)
+        passes_run = sector.passes if outcome.aborted is None else outcome.aborted[0] + 1
         begin = max(t + length // 2, pipe_free)
-        for _ in range(sector.passes):
+        for _ in range(passes_run):
             outcome.pass_starts.append(begin)
             begin += pass_cycles(length)
+        if outcome.aborted is not None:
+            begin += sector.watchdog + 10
+            result.count_timeout += 1
+            result.events |= EVENT_TIMEOUT
         pipe_free = begin
         slot_free[slot] = begin
         outcome.end = begin
-        result.count_done += 1
-        result.events |= EVENT_DONE
+        if passes_run == sector.passes:
+            result.count_done += 1
+            result.events |= EVENT_DONE
         if sector.ctrl & CTRL_PARITY_INVERT:
-            result.count_parity += 2 * len(sample_words(sector.samples[0][:length])) * sector.passes
+            result.count_parity += 2 * len(sample_words(sector.samples[0][:length])) * passes_run
             result.events |= EVENT_PARITY
 
     return result
@@ -403,7 +438,9 @@ class Teq:
     def run(self, sectors, decoder, pass_cycles=full_rate_pass_cycles, trace=False):
         """Sectors in start order, decoder(sector_index, pass_index, eq) giving LLRs.
 
-        Good sectors are iterated in fill order, which is their start order.
+        Good sectors are iterated in fill order, which is their start order. The
+        decoder is asked for the LLRs of every pass sent with eq_final low, an
+        aborted one too, because it returns them and the block discards them.
         """
         result = capture(sectors, pass_cycles)
         for sector, outcome in zip(sectors, result.outcomes):
@@ -419,9 +456,11 @@ class Teq:
                 self.state = Coefficients.from_init(self.init, self.num_taps)
             stored = tuple([int(v) for v in sector.samples[r][:length]] for r in (0, 1))
             llr_prev = None
-            for p in range(passes):
+            aborted = outcome.aborted or (passes, None)
+            for p in range(aborted[0] + 1 if outcome.aborted else passes):
                 final = p == passes - 1
-                passed = run_pass(stored, length, self.state, self.mu, llr_prev, ctrl, self.num_taps, trace)
+                stop = aborted[1] if p == aborted[0] else None
+                passed = run_pass(stored, length, self.state, self.mu, llr_prev, ctrl, self.num_taps, trace, stop)
                 self.state = passed.state
                 outcome.states.append(passed.trajectory if trace else passed.state)
                 outcome.eq.append(passed.eq)
@@ -489,6 +528,27 @@ def self_check():
         adapted = run_pass((signal, [0] * 48), 48, unit, Mu(0, 0, 0), [0] * 48, CTRL_ENABLE | enable).eq
         changed = [h for h in range(12) if adapted[4 * h:4 * h + 4] != fixed[4 * h:4 * h + 4]]
         expect(f"first group with the new {name}", changed[:1], [want])
+
+    # watchdog abort: the first group without its LLR word, and a pass that stops adapting there
+    expect("abort group after 0, 2, 3, 5 and 59 beats", [abort_group(k) for k in (0, 2, 3, 5, 59)], [0, 0, 3, 5, 59])
+    expect("abort in the stream of pass 1 of 3", abort_point(240, 3, 60 + 30), (2, 30))
+    expect("no abort once every beat is returned", abort_point(240, 3, 120), None)
+    signal = ([(7 * n) % 41 - 20 for n in range(240)], [(5 * n) % 37 - 18 for n in range(240)])
+    llrs = [(3 * n) % 16 - 8 for n in range(240)]
+    every = CTRL_ENABLE | CTRL_ADAPT_TAPS | CTRL_ADAPT_GAIN | CTRL_ADAPT_SKEW
+    whole = run_pass(signal, 240, start, Mu(2, 2, 2), llrs, every, trace=True)
+    cut = run_pass(signal, 240, start, Mu(2, 2, 2), llrs, every, adapt_groups=30)
+    expect("aborted pass keeps the state after group 29", cut.state == whole.trajectory[29], True)
+    expect("aborted pass matches up to group 36", cut.eq[:4 * 37] == whole.eq[:4 * 37], True)
+    expect("aborted pass differs later", cut.eq != whole.eq, True)
+
+    # start numbers count dropped and short sectors, not those started while disabled
+    def sector(t, cycles, ctrl=CTRL_ENABLE):
+        return SectorInput(t, ([0] * 2 * cycles, [0] * 2 * cycles), 240, 2, ctrl)
+    numbered = capture([sector(0, 120), sector(200, 120), sector(250, 120), sector(700, 50),
+                        sector(900, 120, 0), sector(1100, 120)])
+    expect("start numbers", [(o.kind, o.number) for o in numbered.outcomes],
+           [("good", 0), ("good", 1), ("dropped", 2), ("short", 3), ("ignored", None), ("good", 4)])
 
     expect("sample word parity", sample_words([1, 0, 0, 0, 0, 0])[0] >> 36, 1)
     expect("inverted parity", sample_words([1, 0, 0, 0, 0, 0], True)[0] >> 36, 6)

@@ -11,6 +11,8 @@ python3 model/make_cases.py tests/cases             # write the case folders aga
 python3 model/teq_model.py --table                  # interpolator table of the specification's appendix
 ```
 
+Sector numbers are start numbers: every start while CTRL.ENABLE is set takes the next number, dropped and short ones included, and a taken sector's beats carry its own. A watchdog abort is described per sector by `SectorInput.llr_stall`, the number of LLR beats the decoder returns for that sector (over its streams, in order) before it pauses for longer than LLR_WATCHDOG. `abort_point()` turns it into the aborted pass and its first group without LLRs, `g0 = ceil(9 floor(4K/9) / 4)` for `K` beats of the stream that pass reads. The aborted pass is sent whole, adapting only on groups before `g0`, and the sector gets no further pass. The decoder is still asked for the LLRs of an aborted pass with `eq_final` low, since it returns them and the block discards them, so the LLR beats of a case stay in order. The stalled pass is taken to last `LLR_WATCHDOG + 10` cycles longer (`SectorInput.watchdog`). `CaseResult.count_timeout` holds COUNT_TIMEOUT, which `counts` leaves out.
+
 `--check` and `--replay` exit with 1 on any mismatch. The case generator uses fixed seeds, so it writes the same files on every run, and it stops with an error when a case breaks a spacing rule (below).
 
 ## Channel and decoder
