@@ -18,7 +18,7 @@ port               dir    width   clock  meaning
 ``smp_data``       in     24      clk    samples: bits 5:0 ``x_A[2m]``, 11:6 ``x_A[2m+1]``, 17:12 ``x_B[2m]``, 23:18 ``x_B[2m+1]``
 ``smp_valid``      in     1       clk    sample cycle of a sector, no backpressure
 ``eq_data``        out    32      clk    equalized samples ``eq[4h+j]`` in bits ``8j+7`` to ``8j``
-``eq_sector``      out    4       clk    sector number
+``eq_sector``      out    4       clk    sector start number modulo 16, counting dropped and short sectors
 ``eq_pass``        out    2       clk    pass number
 ``eq_final``       out    1       clk    last pass of the sector, no LLRs are returned for it
 ``eq_last``        out    1       clk    last beat of the pass
@@ -37,7 +37,11 @@ port               dir    width   clock  meaning
 
 Samples are 6-bit signed. The port registers and reset pipelines add a fixed latency to the sample input. A sector is the run of ``smp_valid`` high that starts after a cycle with ``smp_valid`` low, or in the first cycle after the core reset ends.
 
-``eq_valid`` stays high until the beat is taken, and the beat's fields don't change meanwhile. ``llr_ready`` is driven from a flop. An LLR beat that arrives while no non-final pass is owed LLRs (after an aborted pass, or with no sector) is taken and discarded.
+``eq_valid`` stays high until the beat is taken, and the beat's fields don't change meanwhile. ``llr_ready`` is driven from a flop.
+
+Sector starts are counted from 0 after a core reset, and every start while CTRL.ENABLE is set counts, including those that are dropped or turn out short. A taken sector's beats carry its start number as ``eq_sector``, so a number that never appears at the output marks a sector that was dropped or short.
+
+An LLR beat is stored only for a pass that owes one. After a pass aborted by the watchdog, every beat still owed for its sector is taken and discarded before any beat is stored for a later sector: the rest of the stream the aborted pass was reading and, when its beats carried ``eq_final`` low, its own stream of ``L/4`` beats. An aborted pass still sends all of its beats, the last with ``eq_last``. A beat that arrives while nothing is owed is also taken and discarded.
 
 The decoder must return LLR beat ``h`` of a pass within 9,200 cycles of taking equalized beat ``h`` for the block to run at full rate, and must be reset with ``rst_n``.
 
@@ -61,6 +65,7 @@ Outcomes where requests meet
 * Back-to-back writes to COMMAND each act once.
 * Configuration written during a sector, MU, LLR_WATCHDOG and the INIT registers included, applies to the next sector that starts, and an AXI reset does not change the settings of a sector already taken. CTRL.PARITY_INVERT and IRQ_ENABLE act at once.
 * An LLR word is always read by the pass that needs it before the next pass's LLRs overwrite it.
+* An LLR word that has arrived but still waits in the return write buffer is not read. The pass reads it after its macro write, whatever the timing of ``llr_valid``.
 
 Register map
 ------------
@@ -115,7 +120,7 @@ RO/C registers are cleared by a write. COMMAND reads as 0. The COEF registers sh
 * DONE: a sector's last pass has sent its last beat.
 * DROPPED: a sector started while no slot was free.
 * SHORT: a run of ``smp_valid`` ended before the sector length.
-* TIMEOUT: a pass was aborted by the LLR watchdog.
+* TIMEOUT: a pass was aborted by the LLR watchdog. The pass still sends all of its beats, and its sector gets no further pass.
 * PARITY: a sample or LLR word was read with a parity error.
 * LONG: a run of ``smp_valid`` was longer than the sector length (the extra samples were ignored).
 

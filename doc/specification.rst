@@ -35,7 +35,7 @@ Each slot keeps its own copy of the per-sector settings, taken at the first cycl
 
 A dropped sector takes no copy, so a pending reload waits for the next sector taken. A short sector has taken its copy, so its reload request is lost. The copy governs the fill, the passes, the tags and the LLR counts of that sector, the step sizes and the watchdog limit of its passes, and the values that a reload at its pass 0 loads. Configuration written during a sector therefore applies to the next sector that starts. CTRL.PARITY_INVERT and IRQ_ENABLE are the exceptions and act at once. An AXI reset alone leaves the copies as they are, so the sectors already taken finish with their own settings. When both slots are free, slot 0 is used.
 
-Good sectors are numbered in the order in which their fills complete, from 0 after a core reset, modulo 16. The number is the ``eq_sector`` tag of every beat of that sector.
+Sector starts are numbered so that software can match the output to the sectors it sent. Every start seen while CTRL.ENABLE is set counts, whether the sector is taken, dropped for want of a free slot or later discarded as short. A start while ENABLE is clear does not count. The first counted start after a core reset is number 0, and numbers wrap modulo 16. A taken sector keeps its start number with its setting copy, and every beat of that sector carries it as ``eq_sector``. A dropped or short sector therefore leaves a gap in the numbers seen at the output.
 
 Passes
 ------
@@ -45,12 +45,31 @@ Full slots are iterated in the order in which they were filled. A sector gets PA
 For every pass with ``eq_final`` low, the decoder returns ``L/4`` LLR beats, beat ``h`` holding the LLRs of samples ``4h`` to ``4h+3`` of that pass, in order. Pass ``p + 1`` reads them back as ``llr_prev[n]``.
 
 * Pass ``p + 1`` is issued only after the last beat of pass ``p`` has entered the output FIFO and pass ``p`` has drained (see below). Only then does the LLR interlock apply.
-* Within a pass, group ``h`` enters the pipeline only when the LLR word that holds ``llr_prev[4h]`` has been written. A group never waits for an LLR of a later word.
-* If the pipeline waits on the interlock for more than LLR_WATCHDOG consecutive cycles, the pass is aborted. No further group of that sector enters the pipeline, the slot is freed, the TIMEOUT event is raised, and the sector sends no ``eq_last``. Beats already in the output FIFO are still sent. LLR beats that arrive later for the aborted pass are accepted and discarded.
+* Within a pass, group ``h`` enters the pipeline only when the LLR word that holds ``llr_prev[4h]`` has been written into its macro (see LLR store). A group never waits for an LLR of a later word.
+* If the pipeline waits on the interlock for more than LLR_WATCHDOG consecutive cycles, the pass is aborted (see Aborted passes below). It still sends all of its beats.
 * The LLR store holds one pass. Pass ``p + 1`` of a sector writes its LLRs over those of pass ``p`` word by word, reading each word before it is overwritten.
 * After the last group of a pass, the pipeline advances through at least 12 empty groups before the next pass's group 0, so every coefficient update of a pass is applied before the next pass starts.
 
 With ``eq_ready`` high and the decoder returning LLR beat ``h`` within 9,200 cycles of taking equalized beat ``h``, a pass of a full-length sector takes at most 9,300 cycles. At the ports a pass is counted from the cycle after the previous pass's last beat was taken (for pass 0, the cycle after the sector's last sample or after the previous sector's last beat, whichever is later) to the cycle in which its own last beat is taken.
+
+Aborted passes
+~~~~~~~~~~~~~~
+
+The watchdog counts the consecutive cycles in which the pipeline waits on the interlock. When the count passes LLR_WATCHDOG, the pass is aborted: the TIMEOUT event is raised and COUNT_TIMEOUT counts once. We call the group that was waiting ``g0``. The pass is not cut short, so the output stays aligned with the decoder:
+
+* Groups before ``g0`` entered with their LLRs. They finish as usual, and their coefficient updates are applied, including those still in the pipeline when the watchdog fires.
+* Group ``g0`` and every later group of the pass enter without the interlock, with ``ref_llr`` zero, and update none of the taps, gains and delays, whatever the slot's adaptation enables. The states ``C_h`` for ``h >= g0`` are therefore all equal to ``C_(g0-1)``.
+* The pass sends its ``L/4`` beats with its usual tags, and its last beat carries ``eq_last``. When the aborted pass is the sector's last, that beat also raises DONE.
+* No further pass of the sector is issued. The slot is freed when the aborted pass has drained, and the coefficient state it leaves carries over to the next sector.
+* Every LLR beat still owed for the sector is taken and discarded before any LLR beat is stored for a later sector. These are the rest of the stream that the aborted pass was reading and, when the aborted pass has ``eq_final`` low, its own whole stream of ``L/4`` beats, which the decoder returns as for any such pass.
+
+The block counts the beats to discard in a 16-bit register that stops at 65,535, which covers the debt of three aborted full-length sectors in a row. A decoder that loses beats instead of returning them late must be reset with a core reset, since no count can tell which beats are missing.
+
+Which group waits follows from the LLRs returned. If the decoder returns the first ``K`` beats of the stream that pass ``p`` reads (``K < L/4``) and then pauses, words 0 to ``floor(4K/9) - 1`` are written, and
+
+``g0 = ceil(9 floor(4K/9) / 4)``
+
+provided that the pause lasts more than LLR_WATCHDOG cycles after pass ``p`` starts to wait. A pause that ends within LLR_WATCHDOG cycles only delays the pass.
 
 Data path
 ---------
@@ -146,7 +165,7 @@ s      -15  -15  -14  -14  -12  -10  -7   -4   0    4    7    10   12   14   14 
 Error and LMS
 ~~~~~~~~~~~~~
 
-Adaptation runs in passes ``p >= 1`` only, on lane 0 of every group (``n = 4h``), with one update per step:
+Adaptation runs in passes ``p >= 1`` only (in an aborted pass, for groups before ``g0`` only), on lane 0 of every group (``n = 4h``), with one update per step:
 
 ``e = eq[n] - ref[n]`` (9 bits signed)
 
@@ -174,7 +193,9 @@ A fill writes one word per reader every three cycles. A pass reads two words per
 LLR store
 ~~~~~~~~~
 
-Two macros hold one pass of LLRs, word ``w`` (0 to 4,088) in macro ``w mod 2`` at address ``w / 2``. A word holds nine LLRs, ``llr[9w + j]`` in bits ``4j + 3`` to ``4j``, and three even-parity bits, one over each group of three LLRs (bits 11:0, 23:12, 35:24). The last word of a pass is padded with zeros. A word is written once all of its LLRs have arrived (for the last word, at the pass's last LLR beat). Per macro the rate is at most two reads and two writes in nine cycles. Every pass after the first reads each word of the previous pass exactly once. When a read and a write want one macro in one cycle, the read goes first and the write waits in the return write buffer. A parity error on a read LLR word sets the PARITY event.
+Two macros hold one pass of LLRs, word ``w`` (0 to 4,088) in macro ``w mod 2`` at address ``w / 2``. A word holds nine LLRs, ``llr[9w + j]`` in bits ``4j + 3`` to ``4j``, and three even-parity bits, one over each group of three LLRs (bits 11:0, 23:12, 35:24). The last word of a pass is padded with zeros. A word is complete once all of its LLRs have arrived (for the last word, at the pass's last LLR beat), and it then waits in the return write buffer until its macro write. Per macro the rate is at most two reads and two writes in nine cycles. Every pass after the first reads each word of the previous pass exactly once. When a read and a write want one macro in one cycle, the read goes first and the write waits in the buffer. A parity error on a read LLR word sets the PARITY event.
+
+The read-ahead for the reference issues the read of a word only after that word's macro write has been done. A complete word that still waits in the write buffer does not count, so the interlock never lets a group use the word that the same address held before. The test is made when the read is issued, not when the group uses the word. Because every word is read after its write, the equalized output and the coefficients do not depend on the timing of ``llr_valid``.
 
 Units
 -----
@@ -206,6 +227,7 @@ signal             width  meaning
 ``win_a``          60     reader A samples ``x[4h-5]`` to ``x[4h+4]``, ``x[4h-5]`` in bits 5:0, zero outside the sector
 ``win_b``          60     reader B, the same
 ``ref_llr``        12     ``llr_prev[4h-2]`` in 3:0, ``llr_prev[4h-1]`` in 7:4, ``llr_prev[4h]`` in 11:8, zero below index 0
+``ref_valid``      1      the group entered with its LLRs and may update the coefficients (low in pass 0 and from ``g0`` on)
 ``reload``         1      one step long: load the coefficient state from the slot's INIT copy
 ``eq_out_valid``   1      the equalized group of this step is valid (loop to output)
 ``eq_out_data``    32     its four samples, lane 0 in bits 7:0

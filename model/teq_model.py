@@ -284,7 +284,8 @@ class SectorInput:
     passes: int                  # PASSES
     ctrl: int                    # CTRL
     reload: bool = False         # COMMAND.RELOAD written for this sector
-    init: InitRegisters = None   # INIT registers at its pass 0, None to leave them as they are
+    init: InitRegisters = None   # INIT registers at its first cycle, None to leave them as they are
+    mu: Mu = None                # MU at its first cycle, None to leave it as it is
     llr_stall: int = None        # LLR beats returned for it before a pause beyond the watchdog
     watchdog: int = 20000        # LLR_WATCHDOG, for the length of an aborted pass
 
@@ -351,8 +352,11 @@ def full_rate_pass_cycles(length):
     return length // 4 + 60
 
 
-def capture(sectors, pass_cycles=full_rate_pass_cycles):
-    """Slot use of every sector, with passes taking pass_cycles(L) each."""
+def capture(sectors, pass_cycles=full_rate_pass_cycles, init=InitRegisters(), mu=Mu()):
+    """Slot use and setting copy of every sector, with passes taking pass_cycles(L) each.
+
+    `init` and `mu` are the register values before the first sector.
+    """
     result = CaseResult()
     slot_free = [0, 0]
     pipe_free = 0
@@ -363,6 +367,10 @@ def capture(sectors, pass_cycles=full_rate_pass_cycles):
         t = sector.start
         if sector.reload:
             reload_pending = True
+        if sector.init is not None:
+            init = sector.init
+        if sector.mu is not None:
+            mu = sector.mu
         outcome = SectorOutcome(index, "ignored")
         result.outcomes.append(outcome)
         if not sector.ctrl & CTRL_ENABLE:
@@ -387,7 +395,8 @@ def capture(sectors, pass_cycles=full_rate_pass_cycles):
         slot = free[0]
         length = sector.length
         outcome.slot = slot
-        outcome.settings = dict(length=length, passes=sector.passes, ctrl=sector.ctrl, reload=reload_pending)
+        outcome.settings = dict(length=length, passes=sector.passes, ctrl=sector.ctrl, reload=reload_pending,
+                                init=init, mu=mu)
         reload_pending = False
 
         if sector.run < length // 2:
@@ -427,7 +436,7 @@ def capture(sectors, pass_cycles=full_rate_pass_cycles):
 
 
 class Teq:
-    """The block after a core and an AXI reset, with MU written once."""
+    """The block after a core and an AXI reset, with MU and the INIT registers as given until a sector changes them."""
 
     def __init__(self, mu=Mu(), num_taps=NUM_TAPS, init=InitRegisters()):
         self.mu = mu
@@ -442,18 +451,17 @@ class Teq:
         decoder is asked for the LLRs of every pass sent with eq_final low, an
         aborted one too, because it returns them and the block discards them.
         """
-        result = capture(sectors, pass_cycles)
+        result = capture(sectors, pass_cycles, self.init, self.mu)
         for sector, outcome in zip(sectors, result.outcomes):
-            if sector.init is not None:
-                self.init = sector.init
             if outcome.kind not in ("good", "long"):
                 continue
 
             length = outcome.settings["length"]
             passes = outcome.settings["passes"]
             ctrl = outcome.settings["ctrl"]
+            mu = outcome.settings["mu"]
             if outcome.settings["reload"]:
-                self.state = Coefficients.from_init(self.init, self.num_taps)
+                self.state = Coefficients.from_init(outcome.settings["init"], self.num_taps)
             stored = tuple([int(v) for v in sector.samples[r][:length]] for r in (0, 1))
             llr_prev = None
             aborted = outcome.aborted or (passes, None)
