@@ -468,7 +468,7 @@ class Teq:
             for p in range(aborted[0] + 1 if outcome.aborted else passes):
                 final = p == passes - 1
                 stop = aborted[1] if p == aborted[0] else None
-                passed = run_pass(stored, length, self.state, self.mu, llr_prev, ctrl, self.num_taps, trace, stop)
+                passed = run_pass(stored, length, self.state, mu, llr_prev, ctrl, self.num_taps, trace, stop)
                 self.state = passed.state
                 outcome.states.append(passed.trajectory if trace else passed.state)
                 outcome.eq.append(passed.eq)
@@ -557,6 +557,19 @@ def self_check():
                         sector(900, 120, 0), sector(1100, 120)])
     expect("start numbers", [(o.kind, o.number) for o in numbered.outcomes],
            [("good", 0), ("good", 1), ("dropped", 2), ("short", 3), ("ignored", None), ("good", 4)])
+
+    # a reload uses the INIT copy taken when its fill started, though INIT and MU
+    # change before its pass 0
+    def copied(t, passes, reload=False, init=None, mu=None):
+        return SectorInput(t, ([0] * 240, [0] * 240), 240, passes, CTRL_ENABLE, reload, init, mu)
+    first = InitRegisters(gain=0x3050, delay_a=0x2000, taps_a0=0x10)
+    second = InitRegisters(gain=0x5020, delay_b=0x6000, taps_b0=0x30)
+    copies = Teq().run([copied(0, 2), copied(130, 1, True, first, Mu(1, 2, 3)), copied(300, 1, False, second, Mu(5, 5, 5))],
+                       lambda index, pass_index, eq: [0] * len(eq))
+    expect("INIT written before pass 0 of the reloading sector", copies.outcomes[1].pass_starts[0] > 300, True)
+    expect("reload from the sector's own INIT copy", copies.coef[7:], list(Coefficients.from_init(first).registers()))
+    expect("MU of the sector's own copy", [o.settings and o.settings["mu"] for o in copies.outcomes],
+           [Mu(), Mu(1, 2, 3), None])
 
     expect("sample word parity", sample_words([1, 0, 0, 0, 0, 0])[0] >> 36, 1)
     expect("inverted parity", sample_words([1, 0, 0, 0, 0, 0], True)[0] >> 36, 6)
