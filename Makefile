@@ -21,7 +21,7 @@ STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON := flow/common.tcl constraints/func.sdc
 
 .PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check check-reset check-gated check-idle check-scan checks signoff picture clean FORCE
-all: gds
+all: gds views
 
 # CONTENT STAMPS
 # Each stage restarts only when the md5 sums of its inputs change, so a touched

@@ -7,12 +7,13 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-.PHONY: cts route finish gds backend clock-report signoff-route
+.PHONY: cts route eco finish gds backend clock-report signoff-route views
 
 # CONTENT STAMPS
 $(ROUTE_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/cts.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/cts.odb flow/route.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/route.odb flow/finish.tcl scripts/clock_report.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb flow/eco.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb flow/finish.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/gds.sum: $(ROUTE_DIR)/final.odb flow/gds.py FORCE
 
 $(ROUTE_DIR)/%.sum:
@@ -33,6 +34,11 @@ $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/logs/route.log
 
+# Timing repair on the extracted parasitics of the routed database, with the
+# touched nets routed again.
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(ROUTE_DIR)/logs/eco.log
+
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/finish.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(ROUTE_DIR)/logs/finish.log
 
@@ -44,6 +50,7 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/gds.sum
 
 cts: $(ROUTE_DIR)/cts.odb
 route: $(ROUTE_DIR)/route.odb
+eco: $(ROUTE_DIR)/eco.odb
 finish: $(ROUTE_DIR)/final.odb
 gds: $(ROUTE_DIR)/final.gds
 backend: gds
@@ -62,3 +69,14 @@ signoff-route: $(ROUTE_DIR)/final.gds
 	  -e 's|^odb = .*|odb = "build/route/final.odb"|' \
 	  -e 's|^gds = .*|gds = "build/route/final.gds"|' signoff/teq.toml > $(ROUTE_DIR)/teq_route.toml
 	signoff run $(ROUTE_DIR)/teq_route.toml --only timing,layout --out $(ROUTE_DIR)/signoff
+
+# HAND-OFF VIEWS
+# LEF, netlist, SPEF and GDS from one session, then a Liberty model and a
+# resolved SDC for each corner from a session of its own.
+VIEWS_DIR := $(ROOT)/build/views
+
+views: $(ROUTE_DIR)/final.gds
+	for corner in none slow fast; do \
+	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/views.tcl 2>&1 | \
+	    tee $(VIEWS_DIR)-$$corner.log; \
+	done

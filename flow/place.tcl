@@ -116,6 +116,22 @@ puts "scan: [llength $clk_order] flops in $clk_chains chains on clk, [llength $a
 check_constraints
 save_stage global_place
 
+# CLOCK TREE MODEL
+# With ideal clocks every gating check would see its gate clocked together with
+# the registers. The tree clocks the coarse gates at the root about 600 ps
+# ahead of the registers, and every other gate about 240 ps ahead of its own
+# registers (run cts-2), so enables are repaired against those arrivals. The
+# clock tree stage reads the constraints again and drops these latencies.
+foreach cell [get_cells -filter "ref_name =~ ICGx*" *] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set at_root [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
+  if {$at_root && [string match *.u_icg [get_full_name $cell]]} {
+    set_clock_latency -600 $pin
+  } else {
+    set_clock_latency -240 $pin
+  }
+}
+
 # REPAIR
 # Repair sees scan_en and test_mode free, so that they get port buffers and
 # buffer trees, and shift paths are repaired too. Reports hold them again.

@@ -41,6 +41,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_incremental.rpt
 check_placement -verbose
 global_connect
+
+# ANTENNAS
+# Diodes go in on the global routes, ahead of detailed routing.
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
 report_paths
 report_figures grt $started
@@ -56,6 +62,7 @@ if {[file exists $build/drc.rpt]} {
   set violations [regexp -all {violation type} [read $drc]]
   close $drc
 }
+check_antennas -report_file $build/antenna.rpt
 save_stage route
 if {$violations} {
   error "route: $violations violations remain after detailed route, see $build/drc.rpt"

@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+set started [stage_clock]
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ROUTED TIMING
+extract_and_read_spef $build/eco_before.spef
+report_figures routed $started
+
+# Each instance's master and place before repair, to find what repair touched.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Setup first, then hold at the fast corner. Cells that repair leaves alone are
+# locked, so that legalization moves only new and resized ones.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin $hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were added, resized or moved lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/drc_eco.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+set violations 0
+if {[file exists $build/drc_eco.rpt]} {
+  set drc [open $build/drc_eco.rpt]
+  set violations [regexp -all {violation type} [read $drc]]
+  close $drc
+}
+check_antennas -report_file $build/antenna_eco.rpt
+save_stage eco
+if {$violations} {
+  error "eco: $violations violations remain after detailed route, see $build/drc_eco.rpt"
+}
+
+extract_and_read_spef $build/eco.spef
+report_paths
+report_figures eco $started [list drc $violations nets [dict size $touched]]
