@@ -141,7 +141,7 @@ module teq_sequencer (
   logic [2:0]  copy_adapt   [2];
   logic        copy_reload  [2];
   logic [3:0]  copy_sector  [2];
-  logic [3:0]  sector_count;
+  logic [3:0]  sector_count;           // number of the next sector start
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -150,22 +150,17 @@ module teq_sequencer (
         copy_passes[slot] <= passes;
         copy_adapt[slot]  <= {adapt_skew, adapt_gain, adapt_taps};
         copy_reload[slot] <= reload_pending;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (fill_done && fill_slot == 1'(slot)) begin
         copy_sector[slot] <= sector_count;
       end
     end
   end
 
+  // START NUMBERS
+  // Dropped starts count too, and a short sector has taken its number at its start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sector_count <= '0;
-    end else if (fill_done) begin
+    end else if (fill_start || sector_dropped) begin
       sector_count <= sector_count + 4'd1;
     end
   end
