@@ -53,6 +53,12 @@ foreach inst [find_macros_by_master] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 
+# The tree builder leaves some registers on long wires from high levels of the
+# tree, 90 clock pins over 85 ps of slew at SS and up to 279 ps in run cts-2.
+# Buffering every clock wire over 40 um left 4 of them.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
+
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the leaf net
 # of its gated clock's tree whose driver stands nearest. Its interface
 # registers sit behind fine gates in the pair channels, so the leaves that
@@ -148,7 +154,7 @@ proc net_loads {net} {
 }
 
 # A chain of buffers from net to the given loads (all of its loads by default)
-proc insert_delay {net count {loads {}}} {
+proc insert_delay {net count {loads {}} {place {}}} {
   global clock_root_buffer delay_count
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $clock_root_buffer]
@@ -156,7 +162,9 @@ proc insert_delay {net count {loads {}}} {
     set loads [net_loads $net]
   }
   set driver [net_driver $net]
-  if {$driver ne "NULL"} {
+  if {[llength $place]} {
+    lassign $place x y
+  } elseif {$driver ne "NULL"} {
     lassign [$driver getLocation] x y
   } else {
     set pin [[lindex [$net getBTerms] 0] getBBox]
@@ -300,6 +308,73 @@ while {$core_mean - $axi_mean > 12.0} {
   lassign [crossing_arrivals] core_mean axi_mean
   puts [format "cts: crossing registers, clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
 }
+
+# PORT REGISTERS
+# Registers on port paths, the scan chains' first and last flops among them,
+# must lie within 5% of the period of their clock's mean arrival. Each clk one
+# more than 30 ps off is moved: an early one behind delay buffers of its own, a
+# late one up to the net that feeds its leaf buffer.
+set chain_ends {}
+set listing [open $build/scan_chains.tsv]
+gets $listing
+set last {}
+while {[gets $listing line] >= 0} {
+  lassign [split $line \t] chain position flop
+  if {$position == 0} {
+    lappend chain_ends $flop
+  }
+  dict set last $chain $flop
+}
+close $listing
+lappend chain_ends {*}[dict values $last]
+set port_pins [port_registers]
+foreach flop $chain_ends {
+  lappend port_pins "[string map {\\ {}} $flop]/CLK"
+}
+
+estimate_parasitics -placement
+set arrivals {}
+dict for {pin time} [clock_arrivals clk] {
+  dict set arrivals [string map {\\ {}} $pin] $time
+}
+set mean [mean_of $arrivals [dict keys $arrivals]]
+set moved 0
+foreach pin [lsort -unique [lmap pin $port_pins {string map {\\ {}} $pin}]] {
+  if {![dict exists $arrivals $pin]} {
+    continue
+  }
+  set offset [expr {[dict get $arrivals $pin] - $mean}]
+  if {abs($offset) <= 30.0} {
+    continue
+  }
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "cts: port register pin $pin not found"
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$offset < 0} {
+    set place [[$iterm getInst] getLocation]
+    insert_delay $net [expr {max(1, int(round(-$offset / 22.0)))}] [list $iterm] $place
+  } else {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "cts: port register %s is %+.1f ps off and has no buffer above it" $pin $offset]
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  incr moved
+  puts [format "cts: port register %s moved from %+.1f ps" $pin $offset]
+}
+puts "cts: $moved port registers moved"
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree tree
@@ -313,9 +388,9 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 
-# Setup repair is left out for now. With the coarse gates at the root, every
-# move in an enable's cone re-times the gated trees behind it, and the first
-# pass had not ended after 13 minutes.
+# The coarse gates' enables are single registers now, so setup repair no
+# longer re-times the gated trees with every move in an enable's cone.
+repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
