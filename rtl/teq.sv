@@ -382,7 +382,6 @@ module teq #(
     .pass_slot     (pass_slot),
     .pass_len      (pass_len),
     .pass_reload   (pass_reload),
-    .pass_abort    (pass_abort),
     .pass_done     (pass_done),
     .active        (reader_active),
     .group_now     (group_now),
@@ -404,6 +403,7 @@ module teq #(
   // LLR STORE
   logic        llr_block;
   logic [11:0] ref_llr;
+  logic        ref_valid;
 
   teq_llr_store u_llr_store (
     .clk            (clk),
@@ -429,6 +429,7 @@ module teq #(
     .group_next     (group_next),
     .llr_block      (llr_block),
     .ref_llr        (ref_llr),
+    .ref_valid      (ref_valid),
     .parity_error   (parity_llr)
   );
 
@@ -451,6 +452,7 @@ module teq #(
   logic [8*NUM_TAPS-1:0] regressor_a;
   logic [8*NUM_TAPS-1:0] regressor_b;
   logic [6:0]            ref_sample;
+  logic                  ref_sample_valid;
 
   teq_interp u_interp_a (
     .clk          (pipe_clk),
@@ -491,9 +493,11 @@ module teq #(
   );
 
   teq_reference u_reference (
-    .clk        (pipe_clk),
-    .ref_llr    (ref_llr),
-    .ref_sample (ref_sample)
+    .clk              (pipe_clk),
+    .ref_llr          (ref_llr),
+    .ref_valid        (ref_valid),
+    .ref_sample       (ref_sample),
+    .ref_sample_valid (ref_sample_valid)
   );
 
   teq_lms #(.NUM_TAPS(NUM_TAPS)) u_lms (
@@ -502,6 +506,7 @@ module teq #(
     .eq_valid       (eq_out_valid),
     .eq_sample      (eq_out_data[7:0]),
     .ref_sample     (ref_sample),
+    .ref_valid      (ref_sample_valid),
     .q_a            (q_a),
     .q_b            (q_b),
     .regressor_a    (regressor_a),

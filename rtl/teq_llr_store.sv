@@ -29,6 +29,7 @@ module teq_llr_store (
 
   // LOOP
   output logic [11:0] ref_llr,            // llr_prev[4h-2] in 3:0, [4h-1] in 7:4, [4h] in 11:8
+  output logic        ref_valid,          // the group entered with its LLRs
   output logic        parity_error
 );
 
@@ -85,8 +86,31 @@ module teq_llr_store (
   logic        take_beat;
   logic        last_beat;
 
+  // DISCARDS
+  // An aborted pass leaves the beats still owed for its sector, which arrive ahead
+  // of every later stream. They are counted here and dropped as they come.
+  logic [15:0] discard_count;
+  logic [15:0] beats_owed;
+  logic [16:0] discard_sum;
+  logic        discard_beat;
+
+  assign discard_beat = beat && discard_count != 16'd0;
+  assign beats_owed   = ((streams_owed != 2'd0) ? 16'(beats_left) : 16'd0) +
+                        ((streams_owed == 2'd2) ? 16'(stream_beats) : 16'd0);
+  assign discard_sum  = 17'(discard_count) + 17'(beats_owed) - 17'(discard_beat) - 17'(take_beat);
+
+  always_ff @(posedge store_clk) begin
+    if (!rst_n) begin
+      discard_count <= '0;
+    end else if (pass_abort) begin
+      discard_count <= discard_sum[16] ? 16'hFFFF : discard_sum[15:0];
+    end else if (discard_beat) begin
+      discard_count <= discard_count - 16'd1;
+    end
+  end
+
   assign owe_new   = pass_start && !pass_final;
-  assign take_beat = beat && streams_owed != 2'd0;
+  assign take_beat = beat && discard_count == 16'd0 && streams_owed != 2'd0;
   assign last_beat = take_beat && beats_left == 14'd1;
 
   // WORD ASSEMBLY
@@ -419,9 +443,11 @@ module teq_llr_store (
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
-      ref_llr <= '0;
+      ref_llr   <= '0;
+      ref_valid <= 1'b0;
     end else begin
-      ref_llr <= (group_now && feed_on) ? extended[4*position_out +: 12] : 12'd0;
+      ref_llr   <= (group_now && feed_on) ? extended[4*position_out +: 12] : 12'd0;
+      ref_valid <= group_now && feed_on;
     end
   end
 

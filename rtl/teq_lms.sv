@@ -9,6 +9,7 @@ module teq_lms #(
   input  logic                  eq_valid,
   input  logic [7:0]            eq_sample,     // eq[4h]
   input  logic [6:0]            ref_sample,    // ref[4h]
+  input  logic                  ref_valid,     // the group may update the coefficients
   input  logic [23:0]           q_a,           // q_A[4h+3], q_A[4h+1], q_A[4h] from bit 23 down
   input  logic [23:0]           q_b,
   input  logic [8*NUM_TAPS-1:0] regressor_a,   // y_A[4h-k] one step later, tap k in bits 8k+7 to 8k
@@ -57,8 +58,10 @@ module teq_lms #(
   logic signed [7:0] lane3_last_a;   // q[n-1], lane 3 of the previous step
   logic signed [7:0] lane3_last_b;
   logic              adapting;
+  logic              update;
 
   assign adapting = adapt_taps | adapt_gain | adapt_skew;
+  assign update   = eq_valid & ref_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,14 +69,14 @@ module teq_lms #(
       lane3_last_a <= '0;
       lane3_last_b <= '0;
     end else begin
-      error_valid  <= eq_valid;
+      error_valid  <= update;
       lane3_last_a <= $signed(q_a[23:16]);
       lane3_last_b <= $signed(q_b[23:16]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (eq_valid && adapting) begin
+    if (update && adapting) begin
       error   <= 9'($signed(eq_sample)) - 9'($signed(ref_sample));
       level_a <= $signed(q_a[7:0]);
       level_b <= $signed(q_b[7:0]);

@@ -1,8 +1,10 @@
 // Soft symbols and the partial-response reference for lane 0 of each group.
 module teq_reference (
   input  logic        clk,
-  input  logic [11:0] ref_llr,    // llr_prev[4h-2] 3:0, [4h-1] 7:4, [4h] 11:8
-  output logic [6:0]  ref_sample   // ref[4h], with the group at the error stage
+  input  logic [11:0] ref_llr,         // llr_prev[4h-2] 3:0, [4h-1] 7:4, [4h] 11:8
+  input  logic        ref_valid,       // the group entered with its LLRs
+  output logic [6:0]  ref_sample,      // ref[4h], with the group at the error stage
+  output logic        ref_sample_valid
 );
 
   // SOFT SYMBOLS
@@ -20,16 +22,22 @@ module teq_reference (
   assign target = 7'(symbol_now) + 7'(symbol_previous) * 7'sd2 + 7'(symbol_older);
 
   // ALIGN WITH THE ERROR STAGE
+  // The valid bit needs no reset, because ref_valid is held low through a core
+  // reset, which lasts longer than this delay line.
   logic [6:0] target_delay [5];
+  logic [4:0] valid_delay;
 
   always_ff @(posedge clk) begin
     target_delay[0] <= target;
+    valid_delay[0]  <= ref_valid;
     for (int stage = 1; stage < 5; stage++) begin
       target_delay[stage] <= target_delay[stage-1];
+      valid_delay[stage]  <= valid_delay[stage-1];
     end
   end
 
-  assign ref_sample = target_delay[4];
+  assign ref_sample       = target_delay[4];
+  assign ref_sample_valid = valid_delay[4];
 
   function automatic logic signed [4:0] soft_symbol(input logic [3:0] llr);
     case (llr)

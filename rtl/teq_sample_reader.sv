@@ -13,7 +13,6 @@ module teq_sample_reader #(
   input  logic        pass_slot,
   input  logic [15:0] pass_len,
   input  logic        pass_reload,
-  input  logic        pass_abort,
   output logic        pass_done,
   output logic        active,
   output logic        group_now,          // a step now enters a group
@@ -67,8 +66,6 @@ module teq_sample_reader #(
       phase <= PHASE_IDLE;
     end else if (pass_start) begin
       phase <= PHASE_PREFETCH;
-    end else if (pass_abort && in_pass) begin
-      phase <= PHASE_DRAIN;
     end else if (advance) begin
       case (phase)
         PHASE_PREFETCH: if (bubble_count == 4'd0) phase <= PHASE_GROUPS;
@@ -82,8 +79,6 @@ module teq_sample_reader #(
   always_ff @(posedge clk) begin
     if (pass_start) begin
       bubble_count <= 4'(PREFETCH_STEPS - 1);
-    end else if (pass_abort && in_pass) begin
-      bubble_count <= 4'(DRAIN_STEPS - 1);
     end else if (advance && active) begin
       if (group_step) begin
         bubble_count <= 4'(DRAIN_STEPS - 1);
