@@ -59,7 +59,7 @@ The watchdog counts the consecutive cycles in which the pipeline waits on the in
 
 * Groups before ``g0`` entered with their LLRs. They finish as usual, and their coefficient updates are applied, including those still in the pipeline when the watchdog fires.
 * Group ``g0`` and every later group of the pass enter without the interlock, with ``ref_llr`` zero, and update none of the taps, gains and delays, whatever the slot's adaptation enables. The states ``C_h`` for ``h >= g0`` are therefore all equal to ``C_(g0-1)``.
-* The pass sends its ``L/4`` beats with its usual tags, and its last beat carries ``eq_last``. When the aborted pass is the sector's last, that beat also raises DONE.
+* The pass sends its ``L/4`` beats with its usual tags, and its last beat carries ``eq_last``. When the aborted pass is the sector's last, that beat also raises DONE. A sector aborted in an earlier pass raises no DONE.
 * No further pass of the sector is issued. The slot is freed when the aborted pass has drained, and the coefficient state it leaves carries over to the next sector.
 * Every LLR beat still owed for the sector is taken and discarded before any LLR beat is stored for a later sector. These are the rest of the stream that the aborted pass was reading and, when the aborted pass has ``eq_final`` low, its own whole stream of ``L/4`` beats, which the decoder returns as for any such pass.
 
