@@ -15,6 +15,7 @@
     "rtl/teq_output.sv",
     "rtl/teq_sequencer.sv",
     "rtl/teq_regfile.sv",
+    "rtl/teq_setting_copy.sv",
     "rtl/teq.sv"
   ],
   "inc": [],

@@ -219,7 +219,7 @@ module teq #(
     .adapt_taps         (adapt_taps),
     .adapt_gain         (adapt_gain),
     .adapt_skew         (adapt_skew),
-    .llr_watchdog       (llr_watchdog),
+    .llr_watchdog       (llr_watchdog_pass),
     .event_clear_toggle (event_clear_toggle),
     .event_clear_mask   (event_clear_mask),
     .reload_toggle      (reload_toggle),
@@ -256,6 +256,46 @@ module teq #(
     .count_short        (count_short),
     .count_timeout      (count_timeout),
     .count_parity       (count_parity)
+  );
+
+  // SETTING COPIES
+  logic [3:0]  mu_taps_pass;
+  logic [3:0]  mu_gain_pass;
+  logic [3:0]  mu_skew_pass;
+  logic [19:0] llr_watchdog_pass;
+  logic [7:0]  init_gain_a_pass;
+  logic [7:0]  init_gain_b_pass;
+  logic [15:0] init_delay_a_pass;
+  logic [15:0] init_delay_b_pass;
+  logic [63:0] init_taps_a_pass;
+  logic [63:0] init_taps_b_pass;
+
+  teq_setting_copy #(.NUM_TAPS(NUM_TAPS)) u_setting_copy (
+    .clk               (clk),
+    .rst_n             (rst_n_core),
+    .mu_taps           (mu_taps),
+    .mu_gain           (mu_gain),
+    .mu_skew           (mu_skew),
+    .llr_watchdog      (llr_watchdog),
+    .init_gain_a       (init_gain_a),
+    .init_gain_b       (init_gain_b),
+    .init_delay_a      (init_delay_a),
+    .init_delay_b      (init_delay_b),
+    .init_taps_a       (init_taps_a),
+    .init_taps_b       (init_taps_b),
+    .fill_start        (fill_start),
+    .fill_slot         (fill_slot),
+    .pass_slot         (pass_slot),
+    .mu_taps_pass      (mu_taps_pass),
+    .mu_gain_pass      (mu_gain_pass),
+    .mu_skew_pass      (mu_skew_pass),
+    .llr_watchdog_pass (llr_watchdog_pass),
+    .init_gain_a_pass  (init_gain_a_pass),
+    .init_gain_b_pass  (init_gain_b_pass),
+    .init_delay_a_pass (init_delay_a_pass),
+    .init_delay_b_pass (init_delay_b_pass),
+    .init_taps_a_pass  (init_taps_a_pass),
+    .init_taps_b_pass  (init_taps_b_pass)
   );
 
   // SAMPLE WRITER
@@ -515,15 +555,15 @@ module teq #(
     .adapt_taps     (adapt_taps_pass),
     .adapt_gain     (adapt_gain_pass),
     .adapt_skew     (adapt_skew_pass),
-    .mu_taps        (mu_taps),
-    .mu_gain        (mu_gain),
-    .mu_skew        (mu_skew),
-    .init_gain_a    (init_gain_a),
-    .init_gain_b    (init_gain_b),
-    .init_delay_a   (init_delay_a),
-    .init_delay_b   (init_delay_b),
-    .init_taps_a    (init_taps_a),
-    .init_taps_b    (init_taps_b),
+    .mu_taps        (mu_taps_pass),
+    .mu_gain        (mu_gain_pass),
+    .mu_skew        (mu_skew_pass),
+    .init_gain_a    (init_gain_a_pass),
+    .init_gain_b    (init_gain_b_pass),
+    .init_delay_a   (init_delay_a_pass),
+    .init_delay_b   (init_delay_b_pass),
+    .init_taps_a    (init_taps_a_pass),
+    .init_taps_b    (init_taps_b_pass),
     .offset_a       (offset_a),
     .coefficients_a (coefficients_a),
     .gain_a         (gain_a),
