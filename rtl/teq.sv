@@ -126,10 +126,17 @@ module teq #(
   logic [63:0] coef_taps_b;
 
   // REGISTER FILE
+  // Core-domain accesses are held from the cycle after rst_n is registered low,
+  // so a handshake never overlaps the core reset. The port register and both
+  // pipeline stages are all high only once the reset has ended in every core flop.
+  logic core_reset_clear;
+
+  assign core_reset_clear = core_reset_port & rst_n_core_next & rst_n_core;
+
   teq_regfile #(.NUM_TAPS(NUM_TAPS)) u_regfile (
     .axi_clk            (axi_clk),
     .rst_n              (rst_n_axi),
-    .core_rst_n         (rst_n_core),
+    .core_rst_n         (core_reset_clear),
     .s_axi_awaddr       (s_axi_awaddr[11:2]),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),

@@ -4,7 +4,7 @@ module teq_regfile #(
 ) (
   input  logic        axi_clk,
   input  logic        rst_n,              // AXI reset, distributed
-  input  logic        core_rst_n,         // core reset as seen by the last core flop
+  input  logic        core_rst_n,         // low from the core reset port register until the reset has left every core flop
 
   // AXI4-LITE
   input  logic [11:2] s_axi_awaddr,
