@@ -216,6 +216,7 @@ module teq #(
   logic        sector_sent;
   logic [1:0]  parity_sample;
   logic        parity_llr;
+  logic [19:0] llr_watchdog_pass;       // from the setting copies below
 
   teq_sequencer u_sequencer (
     .clk                (clk),
@@ -269,7 +270,6 @@ module teq #(
   logic [3:0]  mu_taps_pass;
   logic [3:0]  mu_gain_pass;
   logic [3:0]  mu_skew_pass;
-  logic [19:0] llr_watchdog_pass;
   logic [7:0]  init_gain_a_pass;
   logic [7:0]  init_gain_b_pass;
   logic [15:0] init_delay_a_pass;
