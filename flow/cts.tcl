@@ -375,6 +375,30 @@ foreach pin [lsort -unique [lmap pin $port_pins {string map {\\ {}} $pin}]] {
 }
 puts "cts: $moved port registers moved"
 
+# MACRO CLOCKS
+# Each SRAM's clock buffer hangs on the nearest leaf, which left the macros
+# 21 to 111 ps after the register mean in run cts-2, and hold at their inputs
+# pays for that. The buffer of a macro more than 30 ps late moves up one tree
+# level. Early macros stay: a delay buffer in front of one moved it by up to
+# 170 ps on that database.
+estimate_parasitics -placement
+foreach inst [find_macros_by_master] {
+  set offset [expr {[arrival_at [$inst getName]/clk] - $mean}]
+  if {$offset <= 30.0} {
+    continue
+  }
+  set buffer [net_driver [[$inst findITerm clk] getNet]]
+  set input [$buffer findITerm A]
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "cts: %s clock is %+.1f ps late and has no buffer above it" [$inst getName] $offset]
+    continue
+  }
+  $input disconnect
+  $input connect [[$driver findITerm A] getNet]
+  puts [format "cts: %s clock moved from %+.1f ps" [$inst getName] $offset]
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree tree
