@@ -120,8 +120,10 @@ save_stage global_place
 # With ideal clocks every gating check would see its gate clocked together with
 # the registers. The tree clocks the coarse gates at the root about 600 ps
 # ahead of the registers, and every other gate about 240 ps ahead of its own
-# registers (run cts-2), so enables are repaired against those arrivals. The
-# clock tree stage reads the constraints again and drops these latencies.
+# registers (run cts-2), so enables are repaired against those arrivals. A
+# latency on a gate's clock pin also reaches the registers behind it, so its
+# output is set back to none. The clock tree stage reads the constraints again
+# and drops these latencies.
 foreach cell [get_cells -filter "ref_name =~ ICGx*" *] {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   set at_root [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
@@ -130,6 +132,7 @@ foreach cell [get_cells -filter "ref_name =~ ICGx*" *] {
   } else {
     set_clock_latency -240 $pin
   }
+  set_clock_latency 0 [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
 }
 
 # REPAIR
