@@ -16,15 +16,19 @@ from teq_model import (  # noqa: E402
 ADAPT_ALL = CTRL_ENABLE | CTRL_ADAPT_TAPS | CTRL_ADAPT_GAIN | CTRL_ADAPT_SKEW
 MU_CASES = Mu(4, 4, 4)
 
-# Spacing rules. PROGRAM_CYCLES leaves room for the four register writes of a
-# sector, INIT_WINDOW for the seven INIT writes of a reloading sector, and
-# IDLE_CYCLES for the COEF reads after a sector of the adapt case.
+# Spacing rules. PROGRAM_CYCLES leaves room for the register writes of a sector,
+# RELOAD_CYCLES for the seven INIT writes of a reloading sector, and IDLE_CYCLES
+# for the COEF reads after a sector of the adapt case. The settings case takes
+# 300 cycles, because its bench run also changes MU, LLR_WATCHDOG and the INIT
+# registers after every sector start and restores them before the next one.
 PROGRAM_CYCLES = 100
-INIT_WINDOW = 200
+RELOAD_CYCLES = 100
 IDLE_CYCLES = 300
 MARGIN = 50
-FIRST_BEAT = 20
 SPACING_STEP = 10
+WATCHDOG = 20000
+NO_STALL = 0xFFFFFFFF
+TIMEOUT_WATCHDOG = 400
 
 
 def slow_pass_cycles(length):
@@ -48,6 +52,8 @@ class Plan:
     spacing: int = None          # fixed spacing, else the smallest that the rules allow
     dropped: bool = False        # expected to be dropped
     settled: bool = False        # starts after every earlier sector has ended
+    watchdog: int = WATCHDOG     # LLR_WATCHDOG in its setting copy
+    stall: int = None            # LLR beats returned before the decoder pauses beyond the watchdog
 
 
 @dataclass
@@ -60,6 +66,7 @@ class Case:
     decoder: Decoder = Decoder()
     timings: tuple = (full_rate_pass_cycles, slow_pass_cycles)
     idle_after: bool = False
+    program_cycles: int = PROGRAM_CYCLES
     inputs: list = field(default_factory=list)
 
 
@@ -69,7 +76,8 @@ def problems(case, inputs, plans):
     found = []
     for k in range(1, len(inputs)):
         spacing = inputs[k].start - inputs[k - 1].start
-        if spacing <= inputs[k - 1].run or spacing < PROGRAM_CYCLES:
+        program = case.program_cycles + (RELOAD_CYCLES if inputs[k].reload else 0)
+        if spacing <= inputs[k - 1].run or spacing < program:
             found.append(f"sector {k}: spacing {spacing}")
 
     kinds = None
@@ -89,10 +97,6 @@ def problems(case, inputs, plans):
                 found.append(f"sector {k}: starts before the earlier sectors have ended")
         good = [o for o in outcomes if o.kind in ("good", "long")]
         for previous, outcome in zip(good, good[1:]):
-            if outcome.settings["reload"]:
-                window = outcome.pass_starts[0] - previous.pass_starts[0] - FIRST_BEAT
-                if window < INIT_WINDOW:
-                    found.append(f"sector {outcome.index}: INIT window {window}")
             if case.idle_after and outcome.pass_starts[0] - previous.end < IDLE_CYCLES:
                 found.append(f"sector {outcome.index}: no idle time before its pass 0")
     return found
@@ -120,14 +124,15 @@ def build_inputs(case):
             raise SystemExit(f"{case.name}: sector {k} has settings that the registers would clamp")
         if plan.init is not None:
             init = plan.init
-        sector = SectorInput(0, samples, plan.length, plan.passes, plan.ctrl, plan.reload, init)
+        sector = SectorInput(0, samples, plan.length, plan.passes, plan.ctrl, plan.reload, init,
+                             llr_stall=plan.stall, watchdog=plan.watchdog)
         previous = inputs[-1].start if inputs else 0
         if k == 0:
             candidates = [0]
         elif plan.spacing is not None:
             candidates = [plan.spacing]
         else:
-            first = max(PROGRAM_CYCLES, inputs[-1].run + 1)
+            first = max(case.program_cycles, inputs[-1].run + 1)
             candidates = range(first, first + 200000, SPACING_STEP)
         for spacing in candidates:
             sector.start = previous + spacing
@@ -168,6 +173,8 @@ def settings_words(case):
         words += [spacing, sector.length, sector.passes, sector.ctrl, int(sector.reload)]
         words += list(sector.init.words(NUM_TAPS))
         words.append(sector.run)
+    for sector in case.inputs:
+        words += [sector.watchdog, NO_STALL if sector.llr_stall is None else sector.llr_stall]
     return words
 
 
@@ -262,9 +269,13 @@ def cases():
               Plan(36, passes=2, ctrl=CTRL_ENABLE | CTRL_ADAPT_TAPS | CTRL_ADAPT_SKEW),
               Plan(400, passes=2)]
              + [Plan(240, passes=1 + sector % 2, ctrl=CTRL_ENABLE, reload=True, init=booth_init(sector))
-                for sector in range(5)]),
+                for sector in range(5)]
+             + [Plan(400, passes=3, reload=True, init=odd_init)],
+             program_cycles=300),
         Case("short", 14, Mu(8, 8, 6),
-             [Plan(240, reload=(k == 0), init=InitRegisters() if k == 0 else None) for k in range(18)]),
+             [Plan(240, reload=True, init=InitRegisters()),
+              Plan(240, reload=True, init=short_init)]
+             + [Plan(240) for _ in range(16)]),
         Case("passes", 15, Mu(4, 5, 2),
              [Plan(240, passes=1, reload=True, init=InitRegisters()),
               Plan(240, passes=4),
@@ -282,7 +293,16 @@ def cases():
               Plan(240, spacing=130, dropped=True),
               Plan(240),
               Plan(240, run=119),
+              Plan(240, ctrl=ADAPT_ALL & ~CTRL_ENABLE),
               Plan(240)]),
+        Case("timeout", 17, MU_CASES,
+             [Plan(240, reload=True, init=InitRegisters(), watchdog=TIMEOUT_WATCHDOG),
+              Plan(240, watchdog=TIMEOUT_WATCHDOG, stall=30),
+              Plan(240, watchdog=TIMEOUT_WATCHDOG),
+              Plan(240, passes=3, watchdog=TIMEOUT_WATCHDOG, stall=59),
+              Plan(240, watchdog=TIMEOUT_WATCHDOG),
+              Plan(240, passes=3, watchdog=TIMEOUT_WATCHDOG, stall=60 + 10),
+              Plan(240, passes=3, watchdog=TIMEOUT_WATCHDOG)]),
     ]
 
 

@@ -267,8 +267,11 @@ module teq_tb;
   bit          sec_reload   [MAX_SECTORS] = '{default: 0};
   logic [31:0] sec_init     [MAX_SECTORS][7] = '{default: '{default: 0}};
   int          sec_run      [MAX_SECTORS] = '{default: 0};
+  logic [31:0] sec_watchdog [MAX_SECTORS] = '{default: 0};
+  logic [31:0] sec_stall    [MAX_SECTORS] = '{default: 0};     // LLR beats before the decoder pauses, all ones for none
   int          sec_offset   [MAX_SECTORS] = '{default: 0};     // first sample word in samples.hex
   int          sec_good     [MAX_SECTORS] = '{default: 0};     // output order, or -1 when short or dropped
+  int          sec_number   [MAX_SECTORS] = '{default: 0};     // start number, counted while ENABLE is set
   int          good_total = 0;
   int          good_sector  [MAX_SECTORS] = '{default: 0};     // case sector of each output sector
   int          good_beat    [MAX_SECTORS] = '{default: 0};     // first eq.hex beat of each output sector
@@ -298,7 +301,7 @@ module teq_tb;
     // sectors
     sector_total = case_settings[0];
     case_mu = case_settings[1];
-    if (sector_total < 1 || sector_total > MAX_SECTORS || case_settings.size() != 2 + 13 * sector_total) begin
+    if (sector_total < 1 || sector_total > MAX_SECTORS || case_settings.size() != 2 + 15 * sector_total) begin
       error($sformatf("case %s: settings.hex holds %0d words for %0d sectors", name, case_settings.size(), sector_total));
       finish_run();
     end
@@ -313,6 +316,8 @@ module teq_tb;
       for (int i = 0; i < 7; i++)
         sec_init[k][i] = case_settings[word + 5 + i];
       sec_run[k] = case_settings[word + 12];
+      sec_watchdog[k] = case_settings[2 + 13 * sector_total + 2 * k];
+      sec_stall[k] = case_settings[3 + 13 * sector_total + 2 * k];
       sec_offset[k] = offset;
       offset += sec_run[k];
     end
@@ -342,9 +347,27 @@ module teq_tb;
                    case_eq.size(), case_llr.size()));
   endtask
 
-  // A sector is good when its run covers its length and a slot is free at its start. Slot
-  // occupancy is estimated from nominal pass times, so the estimate must agree with the
-  // number of sectors in the tags.
+  // pass that the watchdog aborts, or -1, when the decoder pauses after sec_stall[k] beats
+  function automatic int aborted_pass(input int k);
+    if (sec_stall[k] >= (sec_passes[k] - 1) * (sec_len[k] / 4))
+      return -1;
+    return sec_stall[k] / (sec_len[k] / 4) + 1;
+  endfunction
+
+  // LLR streams that the decoder returns for a taken sector, one for each pass sent with eq_final low
+  function automatic int sector_streams(input int k);
+    int aborted;
+    aborted = aborted_pass(k);
+    if (aborted < 0 || aborted == sec_passes[k] - 1)
+      return sec_passes[k] - 1;
+    return aborted + 1;
+  endfunction
+
+  // A sector is good when ENABLE is set, its run covers its length and a slot is free at its
+  // start. Slot occupancy is estimated from nominal pass times, so the estimate must agree
+  // with the number of sectors in the tags.
+  int timeout_total = 0;               // passes that the case's decoder pauses make the watchdog abort
+
   task automatic map_good_sectors();
     longint start;
     longint busy_until [2];
@@ -352,14 +375,22 @@ module teq_tb;
     longint pass_start;
     int     slot;
     int     count;
+    int     passes_run;
+    int     started;
     start = 0;
+    started = 0;
     busy_until[0] = 0;
     busy_until[1] = 0;
     engine_free = 0;
     count = 0;
+    timeout_total = 0;
     for (int k = 0; k < sector_total; k++) begin
       start += sec_spacing[k];
       sec_good[k] = -1;
+      if (!sec_ctrl[k][0])
+        continue;
+      sec_number[k] = started % 16;
+      started++;
       slot = busy_until[0] <= start ? 0 : busy_until[1] <= start ? 1 : -1;
       if (slot < 0)
         continue;
@@ -367,11 +398,19 @@ module teq_tb;
         busy_until[slot] = start + sec_run[k] + 1;
         continue;
       end
+      passes_run = aborted_pass(k) < 0 ? sec_passes[k] : aborted_pass(k) + 1;
       pass_start = start + sec_len[k] / 2 > engine_free ? start + sec_len[k] / 2 : engine_free;
-      engine_free = pass_start + sec_passes[k] * (sec_len[k] / 4 + 40) + 20;
+      engine_free = pass_start + passes_run * (sec_len[k] / 4 + 40) + 20;
+      if (aborted_pass(k) >= 0) begin
+        engine_free += sec_watchdog[k] + 10;
+        timeout_total++;
+      end
       busy_until[slot] = engine_free;
       sec_good[k] = count;
       good_sector[count] = k;
+      if (count < good_total && case_tags[good_beat[count]][3:0] != sec_number[k])
+        error($sformatf("case %s: sector %0d carries number %0d in the tags, its start number is %0d", case_name, k,
+                        case_tags[good_beat[count]][3:0], sec_number[k]));
       count++;
     end
     if (count != good_total)
@@ -413,13 +452,10 @@ module teq_tb;
     return $sformatf("sector %0d pass %0d final %0d last %0d", tag[3:0], tag[5:4], tag[6], tag[7]);
   endfunction
 
-  int tag_offset = 0;                  // added to the case's sector numbers
-
   task automatic expect_case_beats(input int first, input int count);
     logic [7:0] tag;
     for (int i = first; i < first + count; i++) begin
       tag = case_tags[i][7:0];
-      tag[3:0] = tag[3:0] + 4'(tag_offset);
       exp_data.push_back(case_eq[i]);
       exp_tag.push_back(tag);
     end
@@ -536,15 +572,21 @@ module teq_tb;
   end
 
   // DECODER MODEL
-  typedef enum int {DECODER_WHOLE, DECODER_EAGER} decoder_mode_t;
+  // WHOLE returns a pass's LLRs once its last beat is taken. LATENCY returns each LLR beat
+  // llr_latency cycles after its equalized beat was taken, so with a latency longer than a
+  // pass the next pass waits at its first group and then reads right behind the return.
+  typedef enum int {DECODER_WHOLE, DECODER_LATENCY} decoder_mode_t;
 
   decoder_mode_t decoder_mode = DECODER_WHOLE;
+  int          llr_latency = 1;
+  longint      llr_due[$];             // cycle at which each taken beat's LLR beat is released
+  int          llr_pause_beat = -1;    // case_llr beat before which the decoder pauses
+  bit          llr_resume = 1'b0;      // ends that pause
   int          llr_queue[$];           // beats of case_llr released for return, -1 for zeros
   int          llr_released[$];        // released in this cycle, offered from the next
   int          llr_next = 0;           // next case_llr beat to release
   bit          llr_from_case = 1'b1;
   int          llr_gap_percent = 0;    // chance of an idle cycle between beats
-  int          llr_skip_beat = -1;     // case_llr beat that the decoder never returns
   longint      llr_returned = 0;
   bit          llr_prev_valid = 1'b0;
   bit          llr_prev_ready = 1'b0;
@@ -562,7 +604,7 @@ module teq_tb;
     end else begin
       if (llr_next >= case_llr.size())
         error($sformatf("the decoder owes LLR beat %0d, beyond the %0d of case %s", llr_next, case_llr.size(), case_name));
-      else if (llr_next != llr_skip_beat)
+      else
         llr_released.push_back(llr_next);
       llr_next++;
     end
@@ -574,6 +616,7 @@ module teq_tb;
     if (!rst_n) begin
       llr_queue = {};
       llr_released = {};
+      llr_due = {};
       llr_valid = 1'b0;
       llr_prev_valid = 1'b0;
       llr_prev_ready = 1'b0;
@@ -585,16 +628,24 @@ module teq_tb;
     while (llr_released.size() != 0)
       llr_queue.push_back(llr_released.pop_front());
 
-    // eager return: one LLR beat for each beat of a non-final pass
-    if (decoder_mode == DECODER_EAGER && prev_taken && !prev_tag[6])
-      push_llr();
+    // fixed latency: one LLR beat for each beat of a non-final pass
+    if (decoder_mode == DECODER_LATENCY) begin
+      if (prev_taken && !prev_tag[6])
+        llr_due.push_back(cycle + llr_latency);
+      while (llr_due.size() != 0 && llr_due[0] <= cycle) begin
+        void'(llr_due.pop_front());
+        push_llr();
+      end
+    end
 
     if (llr_prev_valid && llr_prev_ready) begin
       void'(llr_queue.pop_front());
       llr_returned++;
       llr_valid = 1'b0;
     end
-    if (!llr_valid && llr_queue.size() != 0 && $urandom_range(99) >= llr_gap_percent) begin
+    if (!llr_valid && llr_queue.size() != 0 && llr_pause_beat >= 0 && llr_queue[0] == llr_pause_beat && !llr_resume) begin
+      llr_data = 16'($urandom);
+    end else if (!llr_valid && llr_queue.size() != 0 && $urandom_range(99) >= llr_gap_percent) begin
       llr_valid = 1'b1;
       llr_data = llr_queue[0] < 0 ? 16'h0000 : case_llr[llr_queue[0]][15:0];
     end else if (!llr_valid) begin
@@ -857,17 +908,23 @@ module teq_tb;
   endtask
 
   // CASE PLAYER
-  int     extra_spacing = 0;           // added to every spacing of the case
-  longint sec_start_cycle [MAX_SECTORS] = '{default: 0};
-  bit     sec_programmed  [MAX_SECTORS] = '{default: 0};
+  int          extra_spacing = 0;      // added to every spacing of the case
+  longint      sec_start_cycle [MAX_SECTORS] = '{default: 0};
+  bit          sec_programmed  [MAX_SECTORS] = '{default: 0};
+  logic [31:0] watchdog_value = 20000; // LLR_WATCHDOG as last written
 
-  task automatic program_sector(input int k);
-    axi_write(REG_SECTOR_LEN, sec_len[k]);
-    axi_write(REG_PASSES, sec_passes[k]);
-    axi_write(REG_CTRL, sec_ctrl[k]);
-    if (sec_reload[k])
-      axi_write(REG_COMMAND, 32'h1);
-    sec_programmed[k] = 1'b1;
+  // Slot copy check: once a sector has started, MU and LLR_WATCHDOG are changed to values
+  // that no sector of the case uses, and so are the INIT registers when no reload follows.
+  // They get their case values back just before the next sector starts, so a sector that
+  // read any of them after its first cycle would go wrong.
+  bit                copy_check = 1'b0;
+  localparam int     RESTORE_LEAD = 60;
+  localparam logic [31:0] MU_FOREIGN = 32'h000F0F0F;
+  localparam logic [31:0] WATCHDOG_FOREIGN = 32'd1;
+
+  task automatic write_watchdog(input logic [31:0] value);
+    axi_write(REG_LLR_WATCHDOG, value);
+    watchdog_value = value;
   endtask
 
   task automatic write_init(input int k);
@@ -875,19 +932,37 @@ module teq_tb;
       axi_write(INIT_ADDR[i], sec_init[k][i]);
   endtask
 
-  // The INIT registers of a reloading sector are written once the first beat of the latest
-  // good sector before it has appeared, and must be in place before its fill completes.
-  task automatic init_writer(input int k, input int base_seen);
-    int earlier;
-    earlier = 0;
-    for (int j = 0; j < k; j++)
-      if (sec_good[j] >= 0)
-        earlier = sec_good[j] + 1;
-    while (sectors_seen - base_seen < earlier)
-      @(negedge clk);
-    write_init(k);
-    if (sec_start_cycle[k] != 0 && cycle > sec_start_cycle[k] + sec_len[k] / 2)
-      error($sformatf("INIT registers of sector %0d written after its fill", k));
+  task automatic program_sector(input int k);
+    if (sec_reload[k])
+      write_init(k);
+    axi_write(REG_SECTOR_LEN, sec_len[k]);
+    axi_write(REG_PASSES, sec_passes[k]);
+    axi_write(REG_CTRL, sec_ctrl[k]);
+    if (watchdog_value != sec_watchdog[k])
+      write_watchdog(sec_watchdog[k]);
+    if (sec_reload[k])
+      axi_write(REG_COMMAND, 32'h1);
+  endtask
+
+  // Register writes between the start of sector k and that of the next one, or -1 after the last
+  task automatic program_between(input int k, input int next);
+    if (copy_check && sec_reload[k] && (next < 0 || !sec_reload[next]))
+      for (int i = 0; i < 7; i++)
+        axi_write(INIT_ADDR[i], ~sec_init[k][i]);
+    if (next >= 0)
+      program_sector(next);
+    if (copy_check) begin
+      axi_write(REG_MU, MU_FOREIGN);
+      write_watchdog(WATCHDOG_FOREIGN);
+      if (next >= 0) begin
+        while (cycle + 1 + RESTORE_LEAD < sec_start_cycle[k] + sec_spacing[next] + extra_spacing)
+          @(negedge clk);
+        axi_write(REG_MU, case_mu);
+        write_watchdog(sec_watchdog[next]);
+      end
+    end
+    if (next >= 0)
+      sec_programmed[next] = 1'b1;
   endtask
 
   int     play_first;
@@ -928,18 +1003,8 @@ module teq_tb;
     if (first_due == 0) begin
       axi_write(REG_MU, case_mu);
       program_sector(first);
-      if (sec_reload[first])
-        write_init(first);
-    end else begin
-      sec_programmed[first] = 1'b1;
     end
-    for (int k = first; k <= last; k++) begin
-      if (sec_reload[k] && k != first)
-        fork
-          automatic int sector = k;
-          init_writer(sector, base_seen);
-        join_none
-    end
+    sec_programmed[first] = 1'b1;
 
     due = first_due != 0 ? first_due : cycle + 4;
     for (int k = first; k <= last; k++) begin
@@ -950,12 +1015,13 @@ module teq_tb;
       if (cycle + 1 > due && k != first)
         note($sformatf("sector %0d starts %0d cycles late, waiting for its register writes", k, cycle + 1 - due));
       sec_start_cycle[k] = cycle + 1;
-      if (k < last)
+      if (k < last || copy_check)
         fork
-          automatic int next = k + 1;
+          automatic int now = k;
+          automatic int next = k < last ? k + 1 : -1;
           begin
             @(negedge clk);
-            program_sector(next);
+            program_between(now, next);
           end
         join_none
       drive_run(sec_offset[k], sec_run[k], sec_len[k] / 2, sec_good[k] >= 0 ? base_seen + sec_good[k] : -1);
@@ -1010,6 +1076,7 @@ module teq_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     reset_done = 1'b1;
+    watchdog_value = 20000;
     wait_cycles(8);
   endtask
 
@@ -1097,7 +1164,7 @@ module teq_tb;
     int base;
     base = 0;
     for (int g = 0; g < good; g++)
-      base += (sec_passes[good_sector[g]] - 1) * sec_len[good_sector[g]] / 4;
+      base += sector_streams(good_sector[g]) * sec_len[good_sector[g]] / 4;
     return base;
   endfunction
 
@@ -1180,7 +1247,8 @@ module teq_tb;
     cycle_limit = 400000;
     start_case("short");
     axi_random_valid = 1'b1;
-    decoder_mode = DECODER_EAGER;
+    decoder_mode = DECODER_LATENCY;
+    llr_latency = 0;
     random_idle_samples = 1'b1;
     extra_spacing = 4 * max_pass_beats() + 200;
     fork
@@ -1558,7 +1626,6 @@ module teq_tb;
     check_reg(REG_CTRL, 32'h0000000E, " CTRL after the AXI reset");
     check_reg(REG_SECTOR_LEN, 36800, " SECTOR_LEN after the AXI reset");
     check_reg(REG_PASSES, 2, " PASSES after the AXI reset");
-    check_reg(REG_LLR_WATCHDOG, 20000, " LLR_WATCHDOG after the AXI reset");
     check_reg(REG_IRQ_ENABLE, 0, " IRQ_ENABLE after the AXI reset");
     for (int i = 0; i < 7; i++)
       check_reg(INIT_ADDR[i], init_default(i), " INIT after the AXI reset");
@@ -1579,7 +1646,6 @@ module teq_tb;
   // with case sector 0's first sample taken in the same cycle.
   task automatic release_with_replay(input int last);
     clear_expected();
-    tag_offset = 0;
     expect_case_beats(0, case_eq.size());
     llr_next = 0;
     fork
@@ -1688,6 +1754,7 @@ module teq_tb;
     finish_case(case_cycles());
   endtask
 
+
   // AXI RESET
   task automatic test_axi_reset();
     logic [31:0] data;
@@ -1700,10 +1767,12 @@ module teq_tb;
       error("axi_reset needs a case with three good sectors, the first two at its start");
       finish_run();
     end
-    if (case_mu != 32'h00040404 && sec_len[1] < 100)
-      note("sector 1 is short, so MU may be at its reset value when its pass 1 starts");
+    if (!sec_reload[1] || sec_init[1][0] == init_default(0) || case_mu == 32'h00040404)
+      error("axi_reset needs a case MU and INIT values for sector 1 that differ from the reset values");
 
-    // Sector 0 done with irq high, sector 1 filling. A counter clear and a W1C write before
+    // Sector 0 done with irq high, sector 1 filling with its own INIT values, MU and a reload.
+    // The AXI reset, a new MU and a tiny LLR_WATCHDOG that follow must not reach sector 1,
+    // whose pass 0 starts after the reset. A counter clear and a W1C write before
     // sector 0 ends leave their toggles flipped, so a toggle that acted on the AXI reset
     // would clear COUNT_DONE or EVENTS.DONE.
     play_sectors(0, 0, 0);
@@ -1746,7 +1815,7 @@ module teq_tb;
     read_done = 1'b0;
     fork
       begin
-        axi_write(REG_MU, case_mu);
+        axi_write(REG_MU, MU_FOREIGN);
         write_done = 1'b1;
       end
       begin
@@ -1761,10 +1830,15 @@ module teq_tb;
     if (write_done || read_done)
       error("an access finished during the AXI reset");
     axi_rst_n = 1'b1;
+    watchdog_value = 20000;
     while (!(write_done && read_done))
       @(negedge clk);
+    check_reg(REG_LLR_WATCHDOG, 20000, " LLR_WATCHDOG after the AXI reset");
+    write_watchdog(WATCHDOG_FOREIGN);
+    if (cycle >= sec_start_cycle[1] + sec_len[1] / 2)
+      error("sector 1's fill ended before the AXI reset and the writes after it");
     check_reset_values();
-    check_reg(REG_MU, case_mu, " written in the first cycle after the AXI reset");
+    check_reg(REG_MU, MU_FOREIGN, " written in the first cycle after the AXI reset");
     check_reg(REG_COUNT_DONE, 1, " after the AXI reset");
     axi_read(REG_EVENTS, data);
     if (!(data & EV_DONE))
@@ -1826,6 +1900,10 @@ module teq_tb;
     end
     if (changes[0] == 0 || changes[1] == 0 || changes[2] == 0 || changes[3] == 0)
       error("settings case does not change SECTOR_LEN, PASSES, CTRL and reload across its sectors");
+    // LLR gaps let the passes catch up with the decoder and wait on the interlock, which a
+    // watchdog limit of one cycle would not allow
+    copy_check = 1'b1;
+    llr_gap_percent = 40;
     coef_watch_on = 1'b1;
     play_sectors(0, sector_total - 1, 0);
     finish_case(case_cycles());
@@ -1833,82 +1911,90 @@ module teq_tb;
   endtask
 
   // WATCHDOG
+  // The decoder pauses in the LLR stream of each sector that the case stalls, until the pass
+  // that waits on it has been aborted and sent whole, and then returns every beat it owes.
+  // The block must discard those beats, so the sectors after it come out bit-exact.
+  longint first_stop = 0;              // last beat before the first abort's wait
+
+  task automatic stall_decoder();
+    int     g;
+    int     aborted;
+    int     last_beat;
+    longint since;
+    for (int k = 0; k < sector_total; k++) begin
+      if (sec_good[k] < 0 || aborted_pass(k) < 0)
+        continue;
+      g = sec_good[k];
+      aborted = aborted_pass(k);
+      last_beat = good_beat[g] + (aborted + 1) * sec_len[k] / 4 - 1;
+      llr_pause_beat = llr_base(g) + sec_stall[k];
+      llr_resume = 1'b0;
+      while (!(llr_queue.size() != 0 && llr_queue[0] == llr_pause_beat))
+        @(negedge clk);
+
+      // the beats of the waiting pass stop while its group waits on the interlock
+      if (first_stop == 0) begin
+        while (!(exp_ptr > good_beat[g] + aborted * sec_len[k] / 4 && cycle > last_taken_cycle + 60))
+          @(negedge clk);
+        first_stop = last_taken_cycle;
+      end
+
+      since = cycle;
+      while (exp_ptr <= last_beat && cycle < since + sec_watchdog[k] + 4000)
+        @(negedge clk);
+      since = cycle;
+      while (exp_ptr <= last_beat + 1 && cycle < since + 300)
+        @(negedge clk);
+      llr_resume = 1'b1;
+      @(negedge clk);
+    end
+    llr_pause_beat = -1;
+  endtask
+
   task automatic test_watchdog();
-    int          g;
-    int          k;
-    int          whole;
-    int          partial;
-    int          skip;
     logic [31:0] data;
-    longint      last;
-    start_case("short");
-    cycle_limit = cycle + 3 * case_cycles() + 20000;
-    g = good_total - 1;
-    k = good_sector[g];
-    if (good_total < 2 || k != sector_total - 1 || sec_passes[k] < 2 || sec_good[0] != 0) begin
-      error("watchdog needs a case whose first and last sectors are good, the last with two passes or more");
+    bit          played;
+    start_case("timeout");
+    cycle_limit = cycle + 2 * case_cycles() + 20000;
+    if (timeout_total < 2 || sec_watchdog[0] > 1000) begin
+      error("watchdog needs a case with two aborted passes or more and a short LLR_WATCHDOG");
       finish_run();
     end
-
-    // the decoder leaves out the last LLR beat of the last sector's pass 0, so pass 1 stops
-    // at the first group whose LLR word is never written
-    whole = sec_len[k] / 4;
-    partial = (9 * ((sec_len[k] - 4) / 9) + 3) / 4;
-    skip = llr_base(g) + whole - 1;
-    llr_skip_beat = skip;
-    clear_expected();
-    expect_case_beats(0, good_beat[g] + whole + partial);
-    axi_write(REG_LLR_WATCHDOG, 400);
     axi_write(REG_IRQ_ENABLE, EV_TIMEOUT);
-    play_sectors(0, k, 0);
+    coef_watch_on = 1'b1;
+    played = 1'b0;
+    fork
+      stall_decoder();
+      begin
+        play_sectors(0, sector_total - 1, 0);
+        played = 1'b1;
+      end
+    join_none
 
-    // The waiting group freezes the whole pipeline, so the beats stop with the groups ahead
-    // of it still inside. TIMEOUT must come about LLR_WATCHDOG cycles after the last beat
-    // before the stop, and the frozen groups drain after the abort.
-    while (!(exp_ptr > good_beat[g] + whole && cycle > last_taken_cycle + 60))
+    // TIMEOUT comes LLR_WATCHDOG cycles after the first waiting pass stopped
+    while (first_stop == 0)
       @(negedge clk);
-    last = last_taken_cycle;
     data = 0;
-    while (!(data & EV_TIMEOUT) && cycle < last + 2000)
+    while (!(data & EV_TIMEOUT) && cycle < first_stop + 2000)
       axi_read(REG_EVENTS, data);
     if (!(data & EV_TIMEOUT))
-      error("TIMEOUT not raised 2000 cycles after the beats stopped, with LLR_WATCHDOG at 400");
-    else if (cycle < last + 380 || cycle > last + 520)
-      error($sformatf("TIMEOUT seen %0d cycles after the beats stopped, with LLR_WATCHDOG at 400", cycle - last));
+      error($sformatf("TIMEOUT not raised 2000 cycles after the beats stopped, with LLR_WATCHDOG at %0d", sec_watchdog[0]));
+    else if (cycle < first_stop + sec_watchdog[0] - 20 || cycle > first_stop + sec_watchdog[0] + 120)
+      error($sformatf("TIMEOUT seen %0d cycles after the beats stopped, with LLR_WATCHDOG at %0d", cycle - first_stop,
+                      sec_watchdog[0]));
     else
-      note($sformatf("TIMEOUT seen %0d cycles after the beats stopped", cycle - last));
-    wait_expected(case_cycles());
-    check_reg(REG_COUNT_TIMEOUT, 1, " COUNT_TIMEOUT after the abort");
-    check_reg(REG_STATUS, 0, " STATUS after the abort");
+      note($sformatf("TIMEOUT seen %0d cycles after the beats stopped", cycle - first_stop));
+
+    while (!played)
+      @(negedge clk);
+    finish_case(case_cycles());
+    check_reg(REG_COUNT_TIMEOUT, timeout_total, " COUNT_TIMEOUT");
+    check_reg(REG_STATUS, 0, " STATUS at the end");
     if (!irq)
       error("irq low with TIMEOUT set and enabled");
-    check_quiet(100);
-
-    // the missing beat comes late and is discarded
-    llr_skip_beat = -1;
-    llr_queue.push_back(skip);
-    while (llr_queue.size() != 0)
-      @(negedge clk);
-    wait_cycles(20);
-
-    // the next sector is case sector 0 again, reloading the coefficients it started from
-    tag_offset = good_total;
-    clear_expected();
-    expect_case_beats(0, good_beat[1]);
-    llr_next = 0;
-    for (int i = 0; i < 7; i++)
-      sec_init[0][i] = sec_reload[0] ? sec_init[0][i] : init_default(i);
-    sec_reload[0] = 1'b1;
-    play_sectors(0, 0, sectors_seen);
-    wait_expected(case_cycles());
-    check_quiet(200);
-    check_reg(REG_COUNT_DONE, case_counts[0], " COUNT_DONE");
-    check_reg(REG_COUNT_DROPPED, case_counts[1], " COUNT_DROPPED");
-    check_reg(REG_COUNT_SHORT, case_counts[2], " COUNT_SHORT");
-    check_reg(REG_COUNT_TIMEOUT, 1, " COUNT_TIMEOUT");
-    check_reg(REG_COUNT_PARITY, case_counts[3], " COUNT_PARITY");
-    check_reg(REG_EVENTS, case_counts[4] | EV_TIMEOUT, " EVENTS");
-    check_coef(0, "replayed after the abort");
+    if (llr_next != case_llr.size() || llr_queue.size() != 0)
+      error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
+    note($sformatf("coefficients checked after %0d sectors, %0d skipped", coef_checked, coef_skipped));
   endtask
 
   // PARITY
@@ -2097,6 +2183,7 @@ module teq_tb;
     case (test_name)
       "workload":      return "workload";
       "sector_errors": return "errors";
+      "watchdog":      return "timeout";
       "settings":      return "settings";
       "adapt":         return "adapt";
       "passes":        return "passes";
