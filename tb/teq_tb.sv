@@ -677,6 +677,7 @@ module teq_tb;
   logic [31:0] write_data;
   logic [3:0]  write_strb;
   int          write_delay;
+  int          write_lag;              // axi_clk cycles from AW to W, -1 for the usual
   bit          write_request = 1'b0;
   logic [11:0] read_addr;
   logic [31:0] read_data;
@@ -684,7 +685,7 @@ module teq_tb;
   bit          read_request = 1'b0;
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
-                           input int delay = 0);
+                           input int delay = 0, input int lag = -1);
     while (write_busy)
       axi_tick();
     write_busy = 1'b1;
@@ -692,6 +693,7 @@ module teq_tb;
     write_data = data;
     write_strb = strb;
     write_delay = delay;
+    write_lag = lag;
     write_request = 1'b1;
     wait (!write_request);
     write_busy = 1'b0;
@@ -722,7 +724,7 @@ module teq_tb;
         repeat ($urandom_range(3)) axi_tick();
 
       // address and data, possibly one after the other
-      w_delay = axi_random_valid ? $urandom_range(2) : 0;
+      w_delay = write_lag >= 0 ? write_lag : axi_random_valid ? $urandom_range(2) : 0;
       s_axi_awaddr = write_addr;
       s_axi_awvalid = 1'b1;
       s_axi_wdata = write_data;
@@ -842,9 +844,12 @@ module teq_tb;
           error($sformatf("AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b irq %b not all low",
                           s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
       end
-      if (core_reset_low >= 8) begin
-        if (s_axi_awready && core_address(s_axi_awaddr))
-          error($sformatf("awready for core address %03h during the core reset", s_axi_awaddr));
+      // rst_n low at the falling edge three clk cycles back was sampled before the axi_clk
+      // cycle now ending began, so its readies must be low for core addresses.
+      if (core_reset_low >= 4) begin
+        if ((s_axi_awready || s_axi_wready) && core_address(s_axi_awaddr))
+          error($sformatf("awready %b wready %b for core address %03h during the core reset", s_axi_awready,
+                          s_axi_wready, s_axi_awaddr));
         if (s_axi_arready && core_address(s_axi_araddr))
           error($sformatf("arready for core address %03h during the core reset", s_axi_araddr));
       end
@@ -1752,8 +1757,80 @@ module teq_tb;
       @(negedge clk);
     check_reg(REG_LLR_WATCHDOG, 19999, " written during the core reset");
     finish_case(case_cycles());
+    commands_across_reset();
   endtask
 
+  // Resets across a reload command: AW first, then rst_n falls one to four clk cycles later,
+  // and W comes zero to two axi_clk cycles after AW. The axi_monitor holds the readies to
+  // the interface notes. A command accepted before the reset is cleared by it, and one held
+  // through it must be served after it and act, so the last one loads INIT values written
+  // after its reset into the next sector.
+  task automatic commands_across_reset();
+    logic [31:0] value [7];
+    longint      release_edge;
+    longint      last_allowed;
+    bit          command_done;
+    bit          last_held;
+    int          held;
+    check_data = 1'b0;
+    axi_write(REG_SECTOR_LEN, 8);
+    axi_write(REG_PASSES, 1);
+    axi_write(REG_CTRL, 32'h00000001);
+    held = 0;
+    for (int lag = 0; lag <= 2; lag++) begin
+      for (int fall = 1; fall <= 4; fall++) begin
+        wait_cycles(40);
+        command_done = 1'b0;
+        axi_tick();
+        fork
+          begin
+            axi_write(REG_COMMAND, 32'h1, 4'hF, -1, lag);
+            command_done = 1'b1;
+          end
+        join_none
+        repeat (fall) @(negedge clk);
+        rst_n = 1'b0;
+        last_allowed = axi_clk ? axi_cycle + 1 : axi_cycle + 2;
+        repeat (10) axi_tick();
+        rst_n = 1'b1;
+        release_edge = axi_cycle + 1;
+        while (!command_done && axi_cycle < release_edge + 40)
+          axi_tick();
+        last_held = 1'b0;
+        if (!command_done) begin
+          error($sformatf("command (W %0d axi_clk cycles after AW, rst_n %0d clk cycles after AW) not served within 40 axi_clk cycles of the reset's end",
+                          lag, fall));
+        end else if (last_aw_edge >= release_edge) begin
+          held++;
+          last_held = 1'b1;
+          check_reg(REG_STATUS, 32'h20, $sformatf(" after a command held through the core reset (W lag %0d, rst_n %0d)",
+                    lag, fall));
+        end else begin
+          if (last_aw_edge > last_allowed)
+            error($sformatf("command (W lag %0d, rst_n %0d) accepted at axi_clk edge %0d during the core reset, the last edge allowed was %0d",
+                            lag, fall, last_aw_edge, last_allowed));
+          check_reg(REG_STATUS, 0, $sformatf(" after a command accepted before the core reset (W lag %0d, rst_n %0d)",
+                    lag, fall));
+        end
+      end
+    end
+    note($sformatf("%0d of 12 commands held through the core reset", held));
+    if (held == 0)
+      error("no command was held through the core reset");
+
+    // the next sector reloads from INIT values written after the last reset
+    if (!last_held)
+      axi_write(REG_COMMAND, 32'h1);
+    for (int i = 0; i < 7; i++) begin
+      value[i] = $urandom;
+      axi_write(INIT_ADDR[i], value[i]);
+    end
+    small_sector(4);
+    wait_cycles(100);
+    check_reg(REG_STATUS, 0, " STATUS after the sector that took the held reload");
+    for (int i = 0; i < 7; i++)
+      check_reg(COEF_ADDR[i], coef_of_init(i, value[i]), " COEF after the sector that took the held reload");
+  endtask
 
   // AXI RESET
   task automatic test_axi_reset();
