@@ -1213,6 +1213,12 @@ module teq_tb;
   // BACKPRESSURE
   bit traffic_stop = 1'b0;
 
+  // Decoder latencies. The longest exceeds a pass of the short case at the slowest eq_ready,
+  // so the next pass waits at its first group and then reads each LLR word as soon as it is
+  // complete, and the middle ones give other offsets between the reads and the returns.
+  localparam int LONG_LATENCY = 300;
+  localparam int LATENCIES [4] = '{1, LONG_LATENCY, 80, 120};
+
   task automatic vary_readies();
     int phase;
     phase = 0;
@@ -1227,6 +1233,7 @@ module teq_tb;
       bready_mode = phase % 2 == 0 ? READY_TOGGLE : READY_RANDOM;
       rready_mode = phase % 2 == 0 ? READY_TOGGLE : READY_RANDOM;
       llr_gap_percent = 10 * (phase % 4);
+      llr_latency = LATENCIES[(phase / 4) % 4];
       phase++;
       wait_cycles(701);
     end
@@ -1253,9 +1260,8 @@ module teq_tb;
     start_case("short");
     axi_random_valid = 1'b1;
     decoder_mode = DECODER_LATENCY;
-    llr_latency = 0;
     random_idle_samples = 1'b1;
-    extra_spacing = 4 * max_pass_beats() + 200;
+    extra_spacing = 4 * max_pass_beats() + 200 + LONG_LATENCY;
     fork
       vary_readies();
       register_traffic();
