@@ -431,6 +431,7 @@ module teq_tb;
   bit          first_counted = 1'b0;
   int          passes_done = 0;        // beats with eq_last taken
   int          finals_done = 0;        // beats with eq_last and eq_final taken
+  int          sectors_done = 0;       // expected sectors whose last beat was taken, aborted ones too
   bit          prev_valid = 1'b0;
   bit          prev_taken = 1'b0;
   logic [31:0] prev_data;
@@ -492,6 +493,8 @@ module teq_tb;
                         beats_taken - 1, case_name, exp_ptr, exp_data[exp_ptr], tag_text(exp_tag[exp_ptr]),
                         eq_data, tag_text(tag)));
       end
+      if (exp_ptr < exp_tag.size() && exp_tag[exp_ptr][7] && (exp_ptr + 1 == exp_tag.size() || exp_tag[exp_ptr + 1][5:4] == 0))
+        sectors_done++;
       exp_ptr++;
     end
 
@@ -1126,7 +1129,7 @@ module teq_tb;
     logic [31:0] value [7];
     done = base_finals;
     forever begin
-      while (finals_done == done)
+      while (sectors_done == done)
         @(negedge clk);
       done++;
       good = done - base_finals - 1;
