@@ -1770,10 +1770,10 @@ module teq_tb;
   endtask
 
   // Resets across a reload command: AW first, then rst_n falls one to four clk cycles later,
-  // and W comes zero to two axi_clk cycles after AW. The axi_monitor holds the readies to
-  // the interface notes. A command accepted before the reset is cleared by it, and one held
-  // through it must be served after it and act, so the last one loads INIT values written
-  // after its reset into the next sector.
+  // and W comes zero to two axi_clk cycles after AW. The AXI monitor checks the readies. A
+  // command accepted before the reset is cleared by it, and one held through it must be
+  // served after it and act, so the last one loads INIT values written after its reset into
+  // the next sector.
   task automatic commands_across_reset();
     logic [31:0] value [7];
     longint      release_edge;
