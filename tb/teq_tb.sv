@@ -2081,6 +2081,46 @@ module teq_tb;
     if (llr_next != case_llr.size() || llr_queue.size() != 0)
       error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
     note($sformatf("coefficients checked after %0d sectors, %0d skipped", coef_checked, coef_skipped));
+    lost_stream();
+  endtask
+
+  // A decoder that stops returning leaves a whole stream owed after the abort. A core reset
+  // with the decoder must clear that debt, so case sector 0 played from the first cycle after
+  // it gets its own LLRs and comes out bit-exact.
+  task automatic lost_stream();
+    int finals;
+    check_data = 1'b0;
+    llr_from_case = 1'b0;
+    llr_gap_percent = 100;
+    axi_write(REG_SECTOR_LEN, 240);
+    axi_write(REG_PASSES, 2);
+    axi_write(REG_CTRL, 32'h0000000F);
+    finals = finals_done;
+    @(negedge clk);
+    drive_random_run(120);
+    wait_finals(finals + 1, 4000);
+    check_reg(REG_COUNT_TIMEOUT, timeout_total + 1, " COUNT_TIMEOUT after a stream that never came");
+    prepare_replay();
+    axi_tick();
+    rst_n = 1'b0;
+    wait_cycles(16);
+    axi_tick();
+    llr_gap_percent = 0;
+    llr_from_case = 1'b1;
+    check_data = 1'b1;
+    clear_expected();
+    expect_case_beats(0, good_beat[1]);
+    llr_next = 0;
+    fork
+      automatic int base = sectors_seen;
+      automatic longint due = cycle + 1;
+      play_sectors(0, 0, base, due);
+    join_none
+    rst_n = 1'b1;
+    wait_expected(case_cycles());
+    check_quiet(200);
+    check_reg(REG_COUNT_TIMEOUT, 0, " COUNT_TIMEOUT after the core reset");
+    check_coef(0, "played after the core reset");
   endtask
 
   // PARITY
