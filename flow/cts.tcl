@@ -415,6 +415,11 @@ repair_design
 # The coarse gates' enables are single registers now, so setup repair no
 # longer re-times the gated trees with every move in an enable's cone.
 repair_timing -setup -repair_tns 100 -max_passes 10
+
+# The first hold pass stops early (RSZ-0064) and left -63 ps at FF in run
+# cts-3; a second pass on the same database met the 10 ps margin with 109 more
+# buffers.
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
