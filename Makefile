@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check check-reset check-gated check-idle check-scan checks signoff picture clean FORCE
+.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check check-reset check-gated check-idle check-scan checks signoff picture congestion clean FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -126,6 +126,14 @@ picture:
 	mkdir -p build/picture
 	DATABASE=$(PICTURE_DB) BOXES=build/picture/boxes.tsv openroad -no_init -no_splash -threads 2 -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.tsv $(PICTURE)
+
+# Global-route demand per gcell from the router's guides, macros outlined
+CONGESTION_GUIDES ?= $(ROOT)/build/route/route.guide
+CONGESTION ?= build/picture/congestion.png
+congestion:
+	mkdir -p build/picture
+	DATABASE=$(PICTURE_DB) BOXES=build/picture/boxes.tsv openroad -no_init -no_splash -threads 2 -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/congestion_picture.py $(CONGESTION_GUIDES) $(CONGESTION) --boxes build/picture/boxes.tsv
 
 # MODEL AND CASES
 cases:

@@ -50,6 +50,7 @@ global_connect
 estimate_parasitics -global_routing
 report_paths
 report_figures grt $started
+write_guides $build/route.guide
 save_stage grt
 
 # DETAILED ROUTE
