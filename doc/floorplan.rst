@@ -6,13 +6,14 @@ The block is laid out from its data flow. Samples enter on the west, are written
 Outline
 -------
 
-The die is 384 by 262 um (aspect 1.47), with the core 1.08 um inside it on every side (381.84 by 259.84 um, 99,217 um2).
+The outline was fixed at RTL freeze (commit 3421cf3) from the synthesized area and the planned starting utilization of 54%, at the aspect of the first floorplan.
 
 * Macro area: 14 x 20.33 x 166.6 um = 47,418 um2.
-* Standard cells at synthesis: 5,759 um2 (4 taps per reader, synthesis at commit 7be0228).
-* Starting utilization: (47,418 + 5,759) / 99,217 = 53.6%, against the planned 54%. Taps and end caps add about 350 um2.
+* Standard cells at synthesis: 5,683 um2 (49,119 cells with the macros, 4 taps per reader).
+* Core for 54%: (47,418 + 5,683) / 0.54 = 98,336 um2, which at an aspect of 1.47 is 380.1 by 258.7 um.
+* Die: 382.3 by 260.8 um (99,706 um2, aspect 1.47), with the core 1.08 um inside it on every side (380.14 by 258.64 um, 98,319 um2, so 54.0%). Taps and end caps add about 350 um2.
 
-A core of exactly 54% would be about 380 by 259 um at the same aspect. The macro row needs 368.6 um, so the outline is near its smallest width already. The outline is fixed at RTL freeze from the synthesized area of that time.
+The first floorplan was 384 by 262 um (53.6% at the synthesis of commit 7be0228). The macro row needs 368.6 um, so the outline is near its smallest width.
 
 Macro row
 ---------
@@ -26,8 +27,8 @@ The macros stand in seven facing pairs. The left macro of a pair is mirrored (MY
 Facing slot 0 and slot 1 of one position puts both copies of a word address in one channel, so the reader's address and enable registers for a position serve a short, symmetric fan-out. The LLR pair sits in the middle, above the datapath, because the reference needs its LLRs beside the error stage.
 
 * Pair width: 2 x 20.33 + 12 = 52.66 um. Seven pairs take 368.62 um.
-* The 13.22 um left over are spread as six gaps of 2.2 um between the backs of the pairs, so the outer macros sit flush with the core edges. Each gap is narrower than two halos, so no row lies in it.
-* Every macro has a 2 um halo. The macros' tops sit at the core top, which leaves a logic band of about 91 um below them.
+* The 11.52 um left over are spread as six gaps of 1.92 um between the backs of the pairs, so the outer macros sit flush with the core edges. Each gap is narrower than two halos, so no row lies in it.
+* Every macro has a 2 um halo. The macros' tops sit at the core top, which leaves a logic band of about 90 um below them.
 * Each pin channel keeps 8 um of rows between the halos for the macro interface registers, the return buffers and the hold buffers that the macro pins need.
 
 The placer is free inside the band. The datapath is expected under the LLR pair, with the writer to the west and the output FIFO and LLR return to the east, and this is what the placed picture in runs/ is checked against.

@@ -3,8 +3,8 @@ set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "
 set build [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$root/build/flow"}]
 
 # FLOORPLAN SETTINGS
-set die_width 384.0
-set die_height 262.0
+set die_width 382.3
+set die_height 260.8
 set core_margin 1.08
 set macro_master fakeram7_2048x39
 set macro_halo 2.0                      ;# keep-out on every side of each macro
