@@ -597,10 +597,14 @@ def replay(folder, num_taps=NUM_TAPS):
     cycles = read_hex(os.path.join(folder, "samples.hex"))
     llr_words_in = read_hex(os.path.join(folder, "llr.hex"))
 
+    # Each sector's watchdog limit and LLR stall follow the per-sector words, if given.
+    count = settings[0]
+    tail = settings[2 + 13 * count:]
+    no_stall = 0xFFFFFFFF
     sectors = []
     start = 0
     offset = 0
-    for k in range(settings[0]):
+    for k in range(count):
         words = settings[2 + 13 * k:15 + 13 * k]
         start += words[0]
         run = words[12]
@@ -609,8 +613,12 @@ def replay(folder, num_taps=NUM_TAPS):
             x_a += [signed(word, 6), signed(word >> 6, 6)]
             x_b += [signed(word >> 12, 6), signed(word >> 18, 6)]
         offset += run
-        sectors.append(SectorInput(start, (x_a, x_b), words[1], words[2], words[3], bool(words[4]),
-                                   InitRegisters.from_words(words[5:12])))
+        sector = SectorInput(start, (x_a, x_b), words[1], words[2], words[3], bool(words[4]),
+                             InitRegisters.from_words(words[5:12]))
+        if len(tail) >= 2 * count:
+            sector.watchdog = tail[2 * k]
+            sector.llr_stall = None if tail[2 * k + 1] == no_stall else tail[2 * k + 1]
+        sectors.append(sector)
 
     position = [0]
 
