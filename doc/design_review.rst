@@ -40,7 +40,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - R6
      - After a core reset the decoder's held beats shift every later sector's LLRs, and a decoder that returns one beat short hangs the block.
      - serious
-     - The decoder's return side is reset with ``rst_n``. A programmable LLR watchdog aborts the pass, raises TIMEOUT and frees the slot.
+     - The decoder's return side is reset with ``rst_n``. A programmable LLR watchdog aborts the pass and raises TIMEOUT. The rest of the pass is sent unadapted, the LLR beats still owed for the sector are discarded, and the slot is freed once the pass has drained (see S1).
      - watchdog, core_reset
    * - R7
      - Pass 1's first reference read happens while pass 0's last groups are still in the gated pipeline, so the interlock freezes the pipeline and the decoder never gets pass 0's last beats.
@@ -107,3 +107,48 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - minor
      - 15 chains on ``clk`` and one on ``axi_clk``.
      - floorplan and scan check in CI
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases. Each was turned into a directed bench check or a constraint and run on the design as it stood (commit d4769f7) before anything was changed. The table gives the case, what that first run showed, and what covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 20 22 15
+
+   * - ID
+     - failing case
+     - on the design as it stood
+     - fix
+     - covered by
+   * - S1
+     - A decoder pauses past LLR_WATCHDOG in the middle of a stream and later returns the beats it still owes. They were stored as the next sector's LLRs, shifting every later sector, and the aborted pass ended without ``eq_last``.
+     - failed
+     - From the group that waited on, the pass is sent with zero reference and no adaptation, so it ends with ``eq_last``. Every LLR beat still owed for the sector is discarded before any beat is stored for a later sector. A decoder that loses beats needs a core reset.
+     - watchdog
+   * - S2
+     - Nothing inside the block joins the ``clk`` and ``axi_clk`` trees, so any skew between the two pins at the SoC eats the 8 ps hold uncertainty of the crossings unseen.
+     - not checked by timing
+     - The integration notes bound the pin skew to 30 ps either way at every corner, and both modes add it to the uncertainty between the clocks (65 ps setup, 38 ps hold).
+     - sign-off slack in both modes
+   * - S3
+     - An LLR word counted as returned while its macro write still waited behind a read, so the read-ahead could fetch the previous sector's word with good parity.
+     - passed: the read-ahead already counted a word only once its write had left the buffer
+     - None needed. The rule is now written in the specification.
+     - backpressure
+   * - S4
+     - A slot copied the reload request but not the INIT values, MU or the watchdog limit, so a write meant for the next sector, or an AXI reset, changed the values of a sector already filling.
+     - failed
+     - Each slot also copies INIT_GAIN, INIT_DELAY, INIT_TAPS, MU and LLR_WATCHDOG at fill start, and the running pass uses its slot's copies.
+     - settings, axi_reset
+   * - S5
+     - An AXI write to a core-domain address whose handshake completes as the core reset begins is acknowledged while its command toggle is ignored.
+     - failed when ``rst_n`` fell four ``clk`` cycles after the address: the handshake came one edge after ``rst_n`` was registered low, because the register file saw only the last reset stage
+     - The register file holds the core-domain handshakes from the cycle after ``rst_n`` is registered low.
+     - core_reset
+   * - S6
+     - ``eq_sector`` counted good sectors only, so after a dropped or short sector the controller's own start count and the tags disagreed.
+     - failed
+     - ``eq_sector`` is the sector start number modulo 16, counting every start while enabled, from 0 after a core reset.
+     - sector_errors
