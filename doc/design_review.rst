@@ -30,7 +30,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - R4
      - During a core reset alone, a tap reload written over AXI gets OKAY but is lost, and a counter read returns 0.
      - serious
-     - The register file holds ``awready`` and ``arready`` low for core-domain addresses until the core reset ends.
+     - The register file holds ``awready``, ``wready`` and ``arready`` low for core-domain addresses from the first ``axi_clk`` cycle after ``rst_n`` is registered low until the core reset ends (see S5).
      - core_reset
    * - R5
      - Synchronous reset never reaches flops behind closed clock gates, so ``eq_valid`` and FIFO pointers stay unknown after power-up.
