@@ -144,7 +144,7 @@ A second reading of the plan against the requirements found six more cases. Each
      - settings, axi_reset
    * - S5
      - An AXI write to a core-domain address whose handshake completes as the core reset begins is acknowledged while its command toggle is ignored.
-     - failed when ``rst_n`` fell four ``clk`` cycles after the address: the handshake came one edge after ``rst_n`` was registered low, because the register file saw only the last reset stage
+     - failed in 4 of 12 timings of ``rst_n`` (1 to 4 ``clk`` cycles after the address) and ``wvalid`` (0 to 2 ``axi_clk`` cycles after it): the handshake came after ``rst_n`` was registered low, because the register file saw only the last reset stage
      - The register file holds the core-domain handshakes from the cycle after ``rst_n`` is registered low.
      - core_reset
    * - S6

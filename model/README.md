@@ -30,13 +30,13 @@ The decoder stand-in does not decode. It returns, for every non-final pass, LLRs
 | `settings` | 9 sectors of 4 to 1,200 bits | SECTOR_LEN, PASSES, enables, reloads and INIT values that change from sector to sector |
 | `short` | 18 x 240 bits, 2 passes | backpressure, reset and register runs, sector numbers wrapping at 16 |
 | `passes` | 240 and 400 bits | PASSES of 1, 3 and 4 |
-| `errors` | 240 and 4 bits | a short run, a long run, the minimum length and a dropped sector |
+| `errors` | 240 and 4 bits | a short run, a long run, the minimum length and a dropped sector, with start numbers |
+| `timeout` | 7 x 240 bits, 2 and 3 passes | decoder pauses past LLR_WATCHDOG in three sectors' streams, aborting pass 1 of 2 and of 3 and pass 2 of 3, then returns every beat it owes |
 
 Spacing is the smallest, in steps of 10 cycles, that meets these rules under two pass timings (full rate, and a pass of `L/2 + 300` cycles for half-rate `eq_ready`):
 
-* at least 100 cycles between sector starts and one idle cycle between runs, for the register writes
+* at least 100 cycles between sector starts and one idle cycle between runs, for the register writes, and 100 more before a reloading sector, for the INIT writes (300 in `settings`, whose run also changes MU, LLR_WATCHDOG and INIT after every start)
 * no slot released within 50 cycles of a sector start, and no sector dropped unless the case means it
-* at least 200 cycles from the first beat of the previous good sector to the pass 0 of a reloading sector, for the INIT writes
 * in `adapt`, at least 300 idle cycles after each sector for the COEF reads, with passes taking up to `L/4 + 400` cycles
 
 `workload` is checked at full rate only, because its spacing is the minimum the specification allows.
