@@ -18,7 +18,12 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Setup first, then hold at the fast corner. Cells that repair leaves alone are
-# locked, so that legalization moves only new and resized ones.
+# locked, so that legalization moves only new and resized ones. The router gets
+# the layers and adjustments of the route stage again.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin $hold_margin
