@@ -17,14 +17,10 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup first, then hold at the fast corner. Cells that repair leaves alone are
-# locked, so that legalization moves only new and resized ones. The router gets
-# the layers and adjustments of the route stage again.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+# Setup first, then hold at the fast corner, on the extracted parasitics. Cells
+# that repair leaves alone are locked, so that legalization moves only new and
+# resized ones. Incremental global routing is not used: on a database read
+# from disk it stopped repair with GRT-0703.
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin $hold_margin
 
@@ -65,7 +61,23 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+
+# New guides for every net; the detailed router keeps the wires that are left
+# and routes the nets that have none.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete $build/congestion_eco.rpt
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/congestion_eco.rpt
+if {[file exists $build/congestion_eco.rpt]} {
+  set congestion [open $build/congestion_eco.rpt]
+  set markers [regexp -all {violation type} [read $congestion]]
+  close $congestion
+  if {$markers} {
+    error "eco: global route overflows in $markers places, see $build/congestion_eco.rpt"
+  }
+}
 global_connect
 
 # DETAILED ROUTE
