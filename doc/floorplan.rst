@@ -72,6 +72,18 @@ Clocking
 
 ``clk`` enters at the south center. The pass pipeline, each unit and each macro group sit behind coarse clock gates placed next to the root, and the fine gates that synthesis infers sit behind them. The register file runs on ``axi_clk``, which enters beside ``clk`` and is balanced against the core tree at the crossing registers, because every path between the two domains is timed in one ``clk`` cycle. The macro clock pins are hung on the register tree after it is built, so that a macro is not clocked far ahead of the registers that feed it. The clock tree stage is flow/cts.tcl, and scripts/clock_report.tcl reports insertion and skew per clock and at the port registers.
 
+The coarse gates see their clock about 600 ps before the registers behind them, since the gated trees are that deep. Each coarse gate's enable is therefore a register of its own, set one cycle ahead by the unit it serves, so the gating check at the root has a whole cycle less the tree's depth for one register and a wire. Before the tree exists, placement gives the coarse gates' clock pins 600 ps and the other gates' 240 ps ahead of the registers, so that the enables of the fine gates are repaired against the arrivals the tree will give.
+
+After the tree is built:
+
+* clock wires longer than 40 um are buffered, because the tree builder left registers on long wires from high levels of the tree;
+* the chains of delay buffers that balance the free branch against the gated ones are lengthened or shortened until each branch sits at the mean arrival;
+* the AXI tree gets a delay chain at its root until its crossing registers sit at the mean of the core registers they talk to;
+* port registers, the scan chains' first and last flops among them, more than 30 ps from the mean are moved (early ones behind a delay buffer, late ones up one tree level), and SRAM clock buffers more than 30 ps late move up one level;
+* setup is repaired, then hold twice.
+
+Routing is followed by an ECO stage (flow/eco.tcl) that repairs setup and hold on the extracted parasitics, routes the touched nets again, and hands its database to the finish stage.
+
 Scan
 ----
 

@@ -12,6 +12,9 @@ place-2     7be0228   detailed place  0.0     0.0      not repaired  \-        \
 backend-1   ea1b012+  routed, GDS     -224.1  -34,650  -54.3         0         1,138  54,853
 place-3     4952d91   detailed place  0.0     0.0      not repaired  \-        \-     54,335
 cts-2       4952d91   clock tree      -326.2  -15,317  +0.4          \-        \-     54,649
+place-4     2062a66   detailed place  0.0     0.0      not repaired  \-        \-     54,702
+cts-3       064b020   clock tree      -0.9    -0.9     -63.4         \-        \-     55,306
+grt-3       064b020   global route    -51.3   -10,161  +1.3          0         \-     55,401
 ==========  ========  ==============  ======  =======  ============  ========  =====  ==========
 
 Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements), backend-1.rst (the first clock tree, route, GDS and whole sign-off run), and the place-3 and cts-2 rows below. The placed picture is teq_placed.png and the routed one teq_routed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
