@@ -7,6 +7,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ROUTED TIMING
+# Resizing calls back into the global router, which crashed (signal 11 in
+# addDirtyNet) on a routed database read from disk. A global route first gives
+# the router its state; it leaves the detailed wires alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -allow_congestion
 extract_and_read_spef $build/eco_before.spef
 report_figures routed $started
 
@@ -64,10 +72,6 @@ puts "eco: [dict size $touched] nets to route again"
 
 # New guides for every net; the detailed router keeps the wires that are left
 # and routes the nets that have none.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 file delete $build/congestion_eco.rpt
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/congestion_eco.rpt
 if {[file exists $build/congestion_eco.rpt]} {
