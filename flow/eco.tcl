@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 # that repair leaves alone are locked, so that legalization moves only new and
 # resized ones. Incremental global routing is not used: on a database read
 # from disk it stopped repair with GRT-0703.
-repair_timing -setup -repair_tns 100 -max_passes 5
+# Setup repair keeps to resizing and pin swaps here: rebuffering a net needs its
+# global route as a tree, and failed with RSZ-0074 on this database.
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 set locked {}
