@@ -15,6 +15,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 -allow_congestion
+
+# Nets that repair changes are estimated from placement, the rest keep their
+# extracted parasitics: trees built from the new global routes failed with
+# RSZ-0074 on this database.
+estimate_parasitics -placement
 extract_and_read_spef $build/eco_before.spef
 report_figures routed $started
 
