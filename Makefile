@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt early cases model-check check-reset check-gated check-idle check-scan checks signoff picture congestion clean FORCE
+.PHONY: all platform synth floorplan pdn scan place flow ci ci-flow check-floorplan check-slvt check-slvt-routed early cases model-check check-reset check-gated check-idle check-scan checks signoff picture congestion clean FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -77,6 +77,11 @@ flow: place
 check-slvt: $(FLOW_DIR)/synth.v
 	python3 scripts/count_slvt.py $<
 
+# The routed design, in its DEF and its GDS
+check-slvt-routed: $(ROOT)/build/route/final.gds
+	python3 scripts/count_slvt.py $(ROOT)/build/route/final.def
+	python3 scripts/count_slvt.py $<
+
 check-floorplan: $(FLOW_DIR)/placed.odb
 	$(STAGE_ENV) DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -109,7 +114,7 @@ check-idle:
 check-scan:
 	bash scripts/scan_shift.sh $(CHECK_DB) $(CHECK_CHAINS)
 
-checks: check-slvt check-reset check-gated check-idle check-scan
+checks: check-slvt check-slvt-routed check-reset check-gated check-idle check-scan
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the command and our own checks.
