@@ -15,9 +15,10 @@ cts-2       4952d91   clock tree      -326.2  -15,317  +0.4          \-        \
 place-4     2062a66   detailed place  0.0     0.0      not repaired  \-        \-     54,702
 cts-3       064b020   clock tree      -0.9    -0.9     -63.4         \-        \-     55,306
 grt-3       064b020   global route    -51.3   -10,161  +1.3          0         \-     55,401
+release-1   27b584b   routed, GDS     -55.4   -950     -43.0         0         0      55,331
 ==========  ========  ==============  ======  =======  ============  ========  =====  ==========
 
-Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements), backend-1.rst (the first clock tree, route, GDS and whole sign-off run), and the place-3 and cts-2 rows below. The placed picture is teq_placed.png and the routed one teq_routed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
+Records: synth-taps.rst (cell counts at 4, 5 and 6 taps), place.rst (the first placements), backend-1.rst (the first clock tree, route, GDS and whole sign-off run), the place-3 and cts-2 rows below, backend-2.rst (place-4, cts-3 and grt-3: the registered gate enables and the clock-tree model) and release-1.rst (the frozen RTL to GDS, with a whole sign-off run; its hold figure and timing are sign-off's). The routed picture is teq_routed.png and the global-route demand teq_congestion.png, both of release-1. The placed picture is teq_placed.png (macros dark grey, flops coloured by unit, other logic light grey, clock cells black).
 A commit with + was run from a working tree with uncommitted flow changes after that commit.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote, against which sign-off's record check compares later runs.

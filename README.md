@@ -2,48 +2,59 @@
 
 Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read channel. It captures each sector's 6-bit samples from two readers into one of two slots, and in every outer pass interpolates each reader to its adapted delay, scales it by its adapted gain and combines both in a two-input FIR to a (1, 2, 1) partial-response target, sending four 8-bit samples per cycle to the LDPC decoder. From the second pass on, the decoder's extrinsic LLRs give the reference for LMS adaptation of gain, delay and taps. It is one flat block, `teq`, on ASAP7 (RVT and LVT only) at 850 MHz, with 14 fakeram7_2048x39 macros, 4 FIR taps per reader and about 50,000 cells.
 
-![placed teq](runs/teq_placed.png)
+![routed teq](runs/teq_routed.png)
 
-The picture is the placed block (run place-2): the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit.
+The picture is the routed block of run release-1: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black.
 
 ## Status
 
-The design is **not signed off**. RTL, bench, model and the flow through placement are in place and pass their checks, and CI (`make ci`) passes from a clean checkout. The first clock tree, route and GDS (run backend-1) went through a whole `signoff run`, which failed on slack, clocks, routing, DRC, LVS and the RTL comparison; each miss stands in `signoff/pending` with its cause, and runs/backend-1.rst records the diagnosis. RTL freeze has not been declared. Figures come from the runs named in the last column (runs/README.rst lists them with their commits).
+RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 cells at synthesis with 5,683 um2 of standard cells and 47,418 um2 of macros give a core of 98,336 um2 at the planned 54% starting utilization, so the die is 382.3 by 260.8 um (99,706 um2, aspect 1.47, core 380.14 by 258.64 um). From here on an RTL change needs a reason from a report, a review or a failing test.
+
+The design is **not signed off**. `make gds` built the frozen RTL to GDS from a clean clone (run release-1, flow at commit 27b584b), and a whole `signoff run signoff/teq.toml` in both modes at SS, TT and FF on its extracted parasitics ended **SIGNOFF OPEN**: 23 checks passed, and rtl, slack, clocks and electrical are open on the pending list (lock, frozen, antenna, rebuilt, levels, faults and record were not applicable; `signoff lock` passes in the project). The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause, and runs/release-1.rst has the diagnosis. Figures below come from run release-1 unless the last column names another run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | placed with ideal clocks: WNS 0 ps. Routed: WNS -224 ps, TNS -34.7 ns. Current RTL after the clock tree: WNS -326 ps, TNS -15.3 ns, all worst paths on coarse-gate enables (not met) | place-3; backend-1; cts-2 |
-| AXI clock | 425 MHz (2.352 ns) | routed setup met (worst +346 ps); hold at FF misses by up to 33 ps on AXI port registers | backend-1 |
-| hold at FF | 8 ps uncertainty | routed: -54 ps, 194 endpoints (not met) | backend-1 |
-| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | signoff bench, 83a5a26 |
-| bench | 12 runs pass | 12 of 12 on RTL, and on the synthesized and routed netlists from three random starts and all ones | signoff bench and gatesim, backend-1 |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches | signoff coverage, 83a5a26 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor is an equivalent counter enable whose proof was undecided | signoff mutants, 83a5a26 |
-| size | about 50,000 cells | 49,916 cells at synthesis (with the macros) | synthesis at 7be0228 |
-| SLVT instances | 0 | 0 in the synthesized and placed netlists | `make check-slvt`, place-2 |
-| flops behind clock gates | at least 90% | 98.9% on the placed database (92.1% on the routed one, whose synthesis predates the reset folding) | `make check-gated`, place-2 and backend-1 |
-| idle standard-cell power | at most 15% of full load | 9.5% at SS, 7.4% at TT on the routed database with its clock tree and extracted parasitics (clock network 1.0 of 1.4 mW idle at TT) | `make check-idle`, backend-1 |
-| power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | signoff power, backend-1 |
-| static IR drop | at most 3% per rail | 0.92% on VDD, 0.83% on VSS at SS, fed at the M9 pins | signoff ir, backend-1 |
-| outline | aspect 1:1 to 2:1, 54% starting utilization | 384 x 262 um (1.47), 53.6% at synthesis | doc/floorplan.rst |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | routed setup WNS -55.4 ps, TNS -0.95 ns on 70 of 10,745 endpoints, all from the sample reader's phase register through a 73-load select tree (not met) | release-1 sign-off |
+| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty | release-1 sign-off |
+| hold at FF | 8 ps uncertainty | -43.0 ps, 217 endpoints, led by `scan_in[15]`, whose func budget is against `clk` while chain 15 runs on `axi_clk`, then scan shift paths and SRAM inputs; -20 ps at SS on the LLR port registers (not met) | release-1 sign-off |
+| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-1 sign-off bench |
+| bench | 12 runs pass | 12 of 12 on RTL, and 24 of 24 on the synthesized and routed netlists | release-1 sign-off bench and gatesim |
+| coverage | 90% lines and branches | 100% lines (1,015 of 1,015), 99.6% branches (458 of 460) | release-1 sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, and 20 of 20 control | release-1 sign-off mutants |
+| size | about 50,000 cells | 49,119 cells at synthesis; 63,914 routed, about 5,000 of them hold buffers | release-1 |
+| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make check-slvt`, release-1 |
+| flops behind clock gates | at least 90% | 98.8% of 4,954 flops on the routed database | `make check-gated`, release-1 |
+| idle standard-cell power | at most 15% of full load | 8.7% at SS, 6.3% at TT on the routed database with extracted parasitics | `make check-idle`, release-1 |
+| power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-1 sign-off power |
+| static IR drop | at most 3% per rail | 0.98% on VDD, 1.02% on VSS at SS, fed at the M9 pins | release-1 sign-off ir |
+| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | one port register 101.6 ps late at SS; 11 clock pins at up to 84.7 ps in the SRAM channels (not met) | release-1 sign-off clocks |
+| DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck (258 rules, 211 of 1,053 windows) with markers only in the rules that stock blocks break too; LVS 0 shorts, 0 opens of 64,167 nets | release-1 sign-off |
+| scan | 16 chains shift | 15 of 16 chains shift on the routed netlist; chain 3 shows three wrong bits (not met) | `make check-scan`, release-1 |
+| outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% | doc/floorplan.rst |
 
 ## Known weaknesses
 
+- The ECO stage (flow/eco.tcl, `make eco`) that should repair the routed setup and hold misses stopped three times on this tool's router state when run on a routed database read from disk (a crash in GlobalRouter::addDirtyNet, then RSZ-0074). It is not in the chain to GDS, so the routed misses above stand.
+- The SRAM clocks end 18 to 151 ps after the register mean. Hold repair after the tree started from -194 ps at an SRAM address pin and inserted 4,576 buffers. Moving a late macro's buffer one tree level up did not bring it forward reliably.
 - The LLR watchdog counts every cycle in which the interlock holds the next group back, as the specification states. If `eq_ready` stays low for longer than LLR_WATCHDOG cycles, the previous pass's last beats never reach the decoder and the next pass is aborted without a decoder fault.
-- One control mutant survives: the enable of COUNT_TIMEOUT stuck at 1. With neither a clear nor an increment the counter loads its own value, so no input can show it; sign-off's proof of that was undecided.
+- After an aborted pass the LLR store discards the beats still owed in a 16-bit count, which stops at 65,535 beats (about three aborted full-length sectors). No test reaches that limit; beyond it only a core reset brings the decoder back into step.
+- The bench does not show that a slot's copy of LLR_WATCHDOG survives an AXI reset: in the axi_reset run the check could not fail, because the sector never waits long enough.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
 - The idle-power check drives the `clk` net with an ideal clock, because Verilator's SAIF misses the testbench's clock edges. Gated and buffered clocks are taken from the simulation.
-- The first routed database was built from a synthesis that predates the reset folding; its figures are not yet those of the current RTL and scripts.
+- The congestion picture (runs/teq_congestion.png, `make congestion`) counts global-route guides, which are wider than the wires, so its figures are an upper bound.
 
 ## Building
 
 ```
-make            # platform, synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS
+make            # platform, synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS, views
 make place      # through detailed placement
+make views      # LEF, netlist, SPEF, GDS, and a Liberty model and SDC per corner, in build/views
+make eco        # timing repair on the routed database (not in the chain to GDS, see above)
 make signoff    # the whole flow, then the sign-off command and the project checks
 make ci         # what CI runs (the test command)
 make cases      # regenerate the bench cases from the reference model
 make picture    # layout picture of a database (PICTURE_DB=...)
+make congestion # global-route demand picture from the router's guides
 ```
 
 `make ci` runs `signoff lock`, `signoff run signoff/teq.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the SLVT count, the floorplan and scan check, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
