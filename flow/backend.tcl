@@ -85,3 +85,23 @@ proc report_paths {} {
 
 # Global-route capacity held back a layer
 set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# The routing layers come from load_stage. M2 loses half its tracks to pin
+# access under the M1 rails.
+proc set_layer_adjustments {} {
+  global layer_adjustments
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Markers in a router's report, which is written only when there are some
+proc report_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set markers [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $markers
+}

@@ -10,15 +10,12 @@ set block [ord::get_db_block]
 # Resizing calls back into the global router, which crashed (signal 11 in
 # addDirtyNet) on a routed database read from disk. A global route first gives
 # the router its state; it leaves the detailed wires alone.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layer_adjustments
 global_route -congestion_iterations 100 -allow_congestion
 
 # Nets that repair changes are estimated from placement, the rest keep their
-# extracted parasitics: trees built from the new global routes failed with
-# RSZ-0074 on this database.
+# extracted parasitics, because trees built from the new global routes failed
+# with RSZ-0074. Run release-1's repair still stopped with RSZ-0074 this way.
 estimate_parasitics -placement
 extract_and_read_spef $build/eco_before.spef
 report_figures routed $started
@@ -81,25 +78,16 @@ puts "eco: [dict size $touched] nets to route again"
 # and routes the nets that have none.
 file delete $build/congestion_eco.rpt
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/congestion_eco.rpt
-if {[file exists $build/congestion_eco.rpt]} {
-  set congestion [open $build/congestion_eco.rpt]
-  set markers [regexp -all {violation type} [read $congestion]]
-  close $congestion
-  if {$markers} {
-    error "eco: global route overflows in $markers places, see $build/congestion_eco.rpt"
-  }
+set markers [report_markers $build/congestion_eco.rpt]
+if {$markers} {
+  error "eco: global route overflows in $markers places, see $build/congestion_eco.rpt"
 }
 global_connect
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/drc_eco.rpt \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-set violations 0
-if {[file exists $build/drc_eco.rpt]} {
-  set drc [open $build/drc_eco.rpt]
-  set violations [regexp -all {violation type} [read $drc]]
-  close $drc
-}
+set violations [report_markers $build/drc_eco.rpt]
 check_antennas -report_file $build/antenna_eco.rpt
 save_stage eco
 if {$violations} {

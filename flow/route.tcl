@@ -6,24 +6,13 @@ load_stage cts
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# Signals stay on M2 to M7, since M8 and M9 carry the grid. M2 loses half its
-# tracks to pin access under the M1 rails.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layer_adjustments
 pin_access
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $build/congestion.rpt -verbose
 
 # Overflow stops the stage here: the map must be read before detailed routing.
-# The router writes the map only when something overflows.
-set markers 0
-if {[file exists $build/congestion.rpt]} {
-  set congestion [open $build/congestion.rpt]
-  set markers [regexp -all {violation type} [read $congestion]]
-  close $congestion
-}
+set markers [report_markers $build/congestion.rpt]
 if {$markers} {
   write_db $build/grt_overflow.odb
   error "route: global route overflows in $markers places, see $build/congestion.rpt"
@@ -57,12 +46,7 @@ save_stage grt
 set routed [stage_clock]
 detailed_route -output_drc $build/drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-set violations 0
-if {[file exists $build/drc.rpt]} {
-  set drc [open $build/drc.rpt]
-  set violations [regexp -all {violation type} [read $drc]]
-  close $drc
-}
+set violations [report_markers $build/drc.rpt]
 check_antennas -report_file $build/antenna.rpt
 save_stage route
 if {$violations} {
