@@ -94,3 +94,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"   # FIGURE pass_cycles: the longest full-length pass of the workload run
 max = 9300
+
+# Outline fixed at RTL freeze: 382.3 x 260.8 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 99704
