@@ -37,6 +37,20 @@ def tie_delayed(text):
     return re.sub(r"^module\b.*?^endmodule\b", fix_module, text, flags=re.S | re.M)
 
 
+# Every model switches in zero time, so a flop behind more clock buffers than
+# the flop that feeds it sees its clock edge some events later and can take
+# the new data in the same edge: a race of the simulator, not of the layout.
+# A small clock-to-output delay on every flop makes each edge reach all flops
+# before any output moves.
+def delay_flop_outputs(text, picoseconds):
+    def fix_module(match):
+        body = match.group(0)
+        if "altos_dff" not in body:
+            return body
+        return re.sub(r"^(\s*)buf \((Q|QN), ", rf"\1buf #({picoseconds / 1000.0:.3f}) (\2, ", body, flags=re.M)
+    return re.sub(r"^module\b.*?^endmodule\b", fix_module, text, flags=re.S | re.M)
+
+
 def cell_modules(text):
     return set(re.findall(r"^module\s+(\w+)", text, flags=re.M))
 
@@ -52,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--netlist", help="add empty models for the netlist's physical-only cells")
+    parser.add_argument("--clock-to-q", type=int, default=0, metavar="PS",
+                        help="delay every flop's output by this many ps")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -61,6 +77,11 @@ def main():
         with open(os.path.join(KIT, "stdcell", name)) as source:
             cells += tie_delayed(strip_specify(source.read())) + "\n"
     cells += cells.replace("_ASAP7_75t_R", "_ASAP7_75t_L")
+    if args.clock_to_q:
+        delayed = delay_flop_outputs(cells, args.clock_to_q)
+        if delayed == cells:
+            sys.exit("kit_models: no flop output found to delay")
+        cells = "`timescale 1ns/1ps\n" + delayed
     known = cell_modules(cells)
 
     if args.netlist:

@@ -70,7 +70,7 @@ EOF
 ) || fail "chain list $chains: $plusargs"
 
 # SIMULATION
-python3 scripts/kit_models.py "$work/models" --netlist "$netlist" > "$work/models.log" 2>&1 ||
+python3 scripts/kit_models.py "$work/models" --netlist "$netlist" --clock-to-q 10 > "$work/models.log" 2>&1 ||
   fail "cell models not written ($work/models.log)"
 iverilog -g2012 -o "$work/sim.vvp" -s teq_scan_shift_tb tests/scan_shift_tb.sv "$netlist" \
   "$work/models/cells.v" "$work/models/sram.v" > "$work/compile.log" 2>&1 ||
