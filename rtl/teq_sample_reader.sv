@@ -42,8 +42,10 @@ module teq_sample_reader #(
 
   // PASS STEPS
   logic [1:0]  phase;
+  logic [1:0]  phase_next;
   logic [3:0]  bubble_count;
   logic [13:0] group_index;
+  logic [13:0] group_index_next;
   logic [13:0] last_group;
   logic        in_pass;
   logic        group_step;
@@ -61,18 +63,25 @@ module teq_sample_reader #(
   assign group_next = (phase == PHASE_PREFETCH && bubble_count == 4'd0) || (group_step && !final_group);
   assign pass_done  = advance && phase == PHASE_DRAIN && bubble_count == 4'd0;
 
+  always_comb begin
+    phase_next = phase;
+    if (pass_start) begin
+      phase_next = PHASE_PREFETCH;
+    end else if (advance) begin
+      case (phase)
+        PHASE_PREFETCH: if (bubble_count == 4'd0) phase_next = PHASE_GROUPS;
+        PHASE_GROUPS:   if (final_group) phase_next = PHASE_DRAIN;
+        PHASE_DRAIN:    if (bubble_count == 4'd0) phase_next = PHASE_IDLE;
+        default:        phase_next = PHASE_IDLE;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
-    end else if (pass_start) begin
-      phase <= PHASE_PREFETCH;
-    end else if (advance) begin
-      case (phase)
-        PHASE_PREFETCH: if (bubble_count == 4'd0) phase <= PHASE_GROUPS;
-        PHASE_GROUPS:   if (final_group) phase <= PHASE_DRAIN;
-        PHASE_DRAIN:    if (bubble_count == 4'd0) phase <= PHASE_IDLE;
-        default:        phase <= PHASE_IDLE;
-      endcase
+    end else begin
+      phase <= phase_next;
     end
   end
 
@@ -88,12 +97,17 @@ module teq_sample_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    group_index_next = group_index;
     if (pass_start) begin
-      group_index <= '0;
+      group_index_next = '0;
     end else if (advance && group_step) begin
-      group_index <= group_index + 14'd1;
+      group_index_next = group_index + 14'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group_index <= group_index_next;
   end
 
   // READS
@@ -108,11 +122,14 @@ module teq_sample_reader #(
   logic        pull_real;
   logic        pull_zero;
   logic [3:0]  queue_count;
+  logic [3:0]  queue_count_next;
   logic [2:0]  consume;
   logic        room;
   logic [1:0]  buffer_count;
+  logic [1:0]  buffer_count_next;
   logic        read_more;              // read_base < pass_len
   logic        pull_more;              // pull_base < pass_len
+  logic        pull_more_next;
 
   // The end-of-sector compares are registered one word ahead, because the
   // read request fans out to every macro's address register in the same cycle.
@@ -142,18 +159,28 @@ module teq_sample_reader #(
     end
   end
 
+  always_comb begin
+    pull_more_next   = pull_more;
+    queue_count_next = queue_count;
+    if (pass_start) begin
+      pull_more_next   = 1'b1;
+      queue_count_next = 4'd0;
+    end else if (advance && in_pass) begin
+      pull_more_next   = pull ? pull_base + 16'd6 < pass_len : pull_more;
+      queue_count_next = queue_count + (pull ? 4'd6 : 4'd0) - 4'(consume);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      owed        <= 2'd0;
-      pull_base   <= 16'd0;
-      pull_more   <= 1'b1;
-      queue_count <= 4'd0;
+      owed      <= 2'd0;
+      pull_base <= 16'd0;
     end else if (advance && in_pass) begin
-      owed        <= owed + 2'(issue) - 2'(pull_real);
-      pull_base   <= pull ? pull_base + 16'd6 : pull_base;
-      pull_more   <= pull ? pull_base + 16'd6 < pass_len : pull_more;
-      queue_count <= queue_count + (pull ? 4'd6 : 4'd0) - 4'(consume);
+      owed      <= owed + 2'(issue) - 2'(pull_real);
+      pull_base <= pull ? pull_base + 16'd6 : pull_base;
     end
+    pull_more   <= pull_more_next;
+    queue_count <= queue_count_next;
   end
 
   // RETURN BUFFERS
@@ -161,6 +188,8 @@ module teq_sample_reader #(
   logic [35:0] buffer_b [2];
   logic        buffer_write;
   logic        buffer_read;
+
+  assign buffer_count_next = pass_start ? 2'd0 : buffer_count + 2'(return_valid) - 2'(advance && pull_real);
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
@@ -174,7 +203,7 @@ module teq_sample_reader #(
       if (advance && pull_real) begin
         buffer_read <= ~buffer_read;
       end
-      buffer_count <= buffer_count + 2'(return_valid) - 2'(advance && pull_real);
+      buffer_count <= buffer_count_next;
     end
   end
 
@@ -183,6 +212,73 @@ module teq_sample_reader #(
       buffer_a[buffer_write] <= return_data_a;
       buffer_b[buffer_write] <= return_data_b;
     end
+  end
+
+  // GROUP SELECTS
+  // The step, first-group and pull decodes select every bit of both queues and
+  // windows, so they are registered from the next state, one copy per reader and
+  // three samples (18 loads at most). The copies are kept, or synthesis merges them.
+  logic       step_next;
+  logic       first_next;
+  logic [2:0] consume_next;
+  logic       pull_real_next;
+  logic [7:0] queue_hold;              // bit 4r+g: reader r, samples 3g to 3g+2
+  logic [7:0] queue_first;
+  logic [7:0] queue_later;
+  logic [7:0] window_first;
+  logic [7:0] window_later;
+  logic [3:0] pull_word;               // bit 2r+g: reader r, pulled samples 3g to 3g+2
+
+  assign step_next      = phase_next == PHASE_GROUPS;
+  assign first_next     = group_index_next == 14'd0;
+  assign consume_next   = step_next ? (first_next ? 3'd5 : 3'd4) : 3'd0;
+  assign pull_real_next = (phase_next == PHASE_PREFETCH || step_next) && pull_more_next && buffer_count_next != 2'd0 &&
+                          5'(queue_count_next) + 5'd6 <= 5'd12 + 5'(consume_next);
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_select
+    logic hold;
+    logic take_first;
+    logic take_later;
+    logic fill_first;
+    logic fill_later;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold       <= 1'b1;
+        take_first <= 1'b0;
+        take_later <= 1'b0;
+        fill_first <= 1'b0;
+        fill_later <= 1'b0;
+      end else begin
+        hold       <= !step_next;
+        take_first <= step_next && first_next;
+        take_later <= step_next && !first_next;
+        fill_first <= step_next && first_next;
+        fill_later <= step_next && !first_next;
+      end
+    end
+
+    assign queue_hold[copy]   = hold;
+    assign queue_first[copy]  = take_first;
+    assign queue_later[copy]  = take_later;
+    assign window_first[copy] = fill_first;
+    assign window_later[copy] = fill_later;
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pull
+    logic take_word;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        take_word <= 1'b0;
+      end else begin
+        take_word <= pull_real_next;
+      end
+    end
+
+    assign pull_word[copy] = take_word;
   end
 
   // SAMPLE QUEUE
@@ -197,6 +293,10 @@ module teq_sample_reader #(
   logic [107:0] joined_b;
   logic [71:0]  left_a;
   logic [71:0]  left_b;
+  logic [59:0]  first_window_a;
+  logic [59:0]  first_window_b;
+  logic [59:0]  later_window_a;
+  logic [59:0]  later_window_b;
   logic [59:0]  window_a;
   logic [59:0]  window_b;
 
@@ -206,20 +306,39 @@ module teq_sample_reader #(
     end
   end
 
-  assign pulled_a = (pull_real) ? buffer_a[buffer_read] : 36'd0;
-  assign pulled_b = (pull_real) ? buffer_b[buffer_read] : 36'd0;
+  always_comb begin
+    for (int sample = 0; sample < 6; sample++) begin
+      pulled_a[6*sample +: 6] = {6{pull_word[sample/3]}} & buffer_a[buffer_read][6*sample +: 6];
+      pulled_b[6*sample +: 6] = {6{pull_word[2+sample/3]}} & buffer_b[buffer_read][6*sample +: 6];
+    end
+  end
+
   assign joined_a = {36'd0, queue_a & queue_mask} | ({72'd0, pulled_a} << (6 * queue_count));
   assign joined_b = {36'd0, queue_b & queue_mask} | ({72'd0, pulled_b} << (6 * queue_count));
-  assign left_a   = 72'(joined_a >> (6 * consume));
-  assign left_b   = 72'(joined_b >> (6 * consume));
+
+  // shift by consume, one select copy per three samples
+  always_comb begin
+    for (int sample = 0; sample < 12; sample++) begin
+      left_a[6*sample +: 6] = ({6{queue_hold[sample/3]}} & joined_a[6*sample +: 6]) |
+                              ({6{queue_later[sample/3]}} & joined_a[6*(sample+4) +: 6]) |
+                              ({6{queue_first[sample/3]}} & joined_a[6*(sample+5) +: 6]);
+      left_b[6*sample +: 6] = ({6{queue_hold[4+sample/3]}} & joined_b[6*sample +: 6]) |
+                              ({6{queue_later[4+sample/3]}} & joined_b[6*(sample+4) +: 6]) |
+                              ({6{queue_first[4+sample/3]}} & joined_b[6*(sample+5) +: 6]);
+    end
+  end
+
+  assign first_window_a = {joined_a[29:0], win_a[59:30]};
+  assign first_window_b = {joined_b[29:0], win_b[59:30]};
+  assign later_window_a = {joined_a[23:0], win_a[59:24]};
+  assign later_window_b = {joined_b[23:0], win_b[59:24]};
 
   always_comb begin
-    if (first_group) begin
-      window_a = {joined_a[29:0], win_a[59:30]};
-      window_b = {joined_b[29:0], win_b[59:30]};
-    end else begin
-      window_a = {joined_a[23:0], win_a[59:24]};
-      window_b = {joined_b[23:0], win_b[59:24]};
+    for (int sample = 0; sample < 10; sample++) begin
+      window_a[6*sample +: 6] = ({6{window_first[sample/3]}} & first_window_a[6*sample +: 6]) |
+                                ({6{window_later[sample/3]}} & later_window_a[6*sample +: 6]);
+      window_b[6*sample +: 6] = ({6{window_first[4+sample/3]}} & first_window_b[6*sample +: 6]) |
+                                ({6{window_later[4+sample/3]}} & later_window_b[6*sample +: 6]);
     end
   end
 
@@ -243,8 +362,8 @@ module teq_sample_reader #(
       grp_valid <= group_step;
       grp_last  <= group_step && final_group;
       reload    <= phase == PHASE_PREFETCH && bubble_count == 4'(PREFETCH_STEPS - 1) && pass_reload;
-      win_a     <= group_step ? window_a : 60'd0;
-      win_b     <= group_step ? window_b : 60'd0;
+      win_a     <= window_a;
+      win_b     <= window_b;
     end
   end
 
