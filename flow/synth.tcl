@@ -4,7 +4,10 @@ hierarchy -check -top $::env(DESIGN_NAME)
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 
 # COARSE
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
+# Registers keep their RTL names for equivalence: state registers are not
+# recoded (-nofsm), and no register moves into a memory read port (-nordff),
+# where memory_map would rebuild it without its name.
+synth -flatten -run :fine -nofsm -nordff {*}$::env(SYNTH_ARGS)
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json

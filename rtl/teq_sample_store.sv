@@ -28,11 +28,10 @@ module teq_sample_store (
   // INTERFACE REGISTERS
   // Every macro has its own enable and address register, and the two facing macros
   // of a pair share the write data register, since only one slot fills at a time.
-  logic        access       [2][2][3];
-  logic        write_enable [2][2][3];
-  logic [10:0] address      [2][2][3];
+  // Both readers' registers hold equal values. They are kept one block per macro
+  // (reader, slot and position in that order), so that synthesis does not drive
+  // both rows of macros from one set.
   logic [38:0] write_word   [2][3];
-  logic        macro_ce     [2][2][3];
   logic [38:0] read_word    [2][2][3];
   logic [35:0] write_data   [2];
 
@@ -43,35 +42,42 @@ module teq_sample_store (
     return {(^data[35:24]) ^ invert, (^data[23:12]) ^ invert, (^data[11:0]) ^ invert, data};
   endfunction
 
-  always_ff @(posedge clk) begin
-    for (int reader = 0; reader < 2; reader++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int index = 0; index < 3; index++) begin
-          if (!rst_n) begin
-            access[reader][slot][index]       <= 1'b0;
-            write_enable[reader][slot][index] <= 1'b0;
-          end else begin
-            access[reader][slot][index]       <= (read_valid && read_slot == 1'(slot) && read_macro == 2'(index)) ||
-                                                 (write_valid && write_slot == 1'(slot) && write_macro == 2'(index));
-            write_enable[reader][slot][index] <= write_valid && write_slot == 1'(slot) && write_macro == 2'(index);
-          end
-        end
-      end
-    end
-  end
+  for (genvar macro = 0; macro < 12; macro++) begin : g_macro
+    localparam int SLOT  = (macro / 3) % 2;
+    localparam int INDEX = macro % 3;
 
-  always_ff @(posedge clk) begin
-    for (int reader = 0; reader < 2; reader++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int index = 0; index < 3; index++) begin
-          if (write_valid && write_slot == 1'(slot) && write_macro == 2'(index)) begin
-            address[reader][slot][index] <= write_addr;
-          end else if (read_valid && read_slot == 1'(slot) && read_macro == 2'(index)) begin
-            address[reader][slot][index] <= read_addr;
-          end
-        end
+    logic        select_write;
+    logic        select_read;
+    logic        access;
+    logic        write_enable;
+    logic [10:0] address;
+    logic        macro_ce;
+
+    assign select_write = write_valid && write_slot == 1'(SLOT) && write_macro == 2'(INDEX);
+    assign select_read  = read_valid && read_slot == 1'(SLOT) && read_macro == 2'(INDEX);
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        access       <= 1'b0;
+        write_enable <= 1'b0;
+      end else begin
+        access       <= select_read || select_write;
+        write_enable <= select_write;
       end
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (select_write) begin
+        address <= write_addr;
+      end else if (select_read) begin
+        address <= read_addr;
+      end
+    end
+
+    // No macro is enabled in test mode, so scan shift never disturbs a store.
+    assign macro_ce = access & ~test_mode;
   end
 
   always_ff @(posedge clk) begin
@@ -84,122 +90,111 @@ module teq_sample_store (
     end
   end
 
-  // No macro is enabled in test mode, so scan shift never disturbs a store.
-  always_comb begin
-    for (int reader = 0; reader < 2; reader++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int index = 0; index < 3; index++) begin
-          macro_ce[reader][slot][index] = access[reader][slot][index] & ~test_mode;
-        end
-      end
-    end
-  end
-
   // MACROS
   teq_sram u_sram_a0_0 (
     .clk   (clk),
-    .ce    (macro_ce[0][0][0]),
-    .we    (write_enable[0][0][0]),
-    .addr  (address[0][0][0]),
+    .ce    (g_macro[0].macro_ce),
+    .we    (g_macro[0].write_enable),
+    .addr  (g_macro[0].address),
     .wdata (write_word[0][0]),
     .rdata (read_word[0][0][0])
   );
 
   teq_sram u_sram_a0_1 (
     .clk   (clk),
-    .ce    (macro_ce[0][0][1]),
-    .we    (write_enable[0][0][1]),
-    .addr  (address[0][0][1]),
+    .ce    (g_macro[1].macro_ce),
+    .we    (g_macro[1].write_enable),
+    .addr  (g_macro[1].address),
     .wdata (write_word[0][1]),
     .rdata (read_word[0][0][1])
   );
 
   teq_sram u_sram_a0_2 (
     .clk   (clk),
-    .ce    (macro_ce[0][0][2]),
-    .we    (write_enable[0][0][2]),
-    .addr  (address[0][0][2]),
+    .ce    (g_macro[2].macro_ce),
+    .we    (g_macro[2].write_enable),
+    .addr  (g_macro[2].address),
     .wdata (write_word[0][2]),
     .rdata (read_word[0][0][2])
   );
 
   teq_sram u_sram_a1_0 (
     .clk   (clk),
-    .ce    (macro_ce[0][1][0]),
-    .we    (write_enable[0][1][0]),
-    .addr  (address[0][1][0]),
+    .ce    (g_macro[3].macro_ce),
+    .we    (g_macro[3].write_enable),
+    .addr  (g_macro[3].address),
     .wdata (write_word[0][0]),
     .rdata (read_word[0][1][0])
   );
 
   teq_sram u_sram_a1_1 (
     .clk   (clk),
-    .ce    (macro_ce[0][1][1]),
-    .we    (write_enable[0][1][1]),
-    .addr  (address[0][1][1]),
+    .ce    (g_macro[4].macro_ce),
+    .we    (g_macro[4].write_enable),
+    .addr  (g_macro[4].address),
     .wdata (write_word[0][1]),
     .rdata (read_word[0][1][1])
   );
 
   teq_sram u_sram_a1_2 (
     .clk   (clk),
-    .ce    (macro_ce[0][1][2]),
-    .we    (write_enable[0][1][2]),
-    .addr  (address[0][1][2]),
+    .ce    (g_macro[5].macro_ce),
+    .we    (g_macro[5].write_enable),
+    .addr  (g_macro[5].address),
     .wdata (write_word[0][2]),
     .rdata (read_word[0][1][2])
   );
 
   teq_sram u_sram_b0_0 (
     .clk   (clk),
-    .ce    (macro_ce[1][0][0]),
-    .we    (write_enable[1][0][0]),
-    .addr  (address[1][0][0]),
+    .ce    (g_macro[6].macro_ce),
+    .we    (g_macro[6].write_enable),
+    .addr  (g_macro[6].address),
     .wdata (write_word[1][0]),
     .rdata (read_word[1][0][0])
   );
 
   teq_sram u_sram_b0_1 (
     .clk   (clk),
-    .ce    (macro_ce[1][0][1]),
-    .we    (write_enable[1][0][1]),
-    .addr  (address[1][0][1]),
+    .ce    (g_macro[7].macro_ce),
+    .we    (g_macro[7].write_enable),
+    .addr  (g_macro[7].address),
     .wdata (write_word[1][1]),
     .rdata (read_word[1][0][1])
   );
 
   teq_sram u_sram_b0_2 (
     .clk   (clk),
-    .ce    (macro_ce[1][0][2]),
-    .we    (write_enable[1][0][2]),
-    .addr  (address[1][0][2]),
+    .ce    (g_macro[8].macro_ce),
+    .we    (g_macro[8].write_enable),
+    .addr  (g_macro[8].address),
     .wdata (write_word[1][2]),
     .rdata (read_word[1][0][2])
   );
 
   teq_sram u_sram_b1_0 (
     .clk   (clk),
-    .ce    (macro_ce[1][1][0]),
-    .we    (write_enable[1][1][0]),
-    .addr  (address[1][1][0]),
+    .ce    (g_macro[9].macro_ce),
+    .we    (g_macro[9].write_enable),
+    .addr  (g_macro[9].address),
     .wdata (write_word[1][0]),
     .rdata (read_word[1][1][0])
   );
 
   teq_sram u_sram_b1_1 (
     .clk   (clk),
-    .ce    (macro_ce[1][1][1]),
-    .we    (write_enable[1][1][1]),
-    .addr  (address[1][1][1]),
+    .ce    (g_macro[10].macro_ce),
+    .we    (g_macro[10].write_enable),
+    .addr  (g_macro[10].address),
     .wdata (write_word[1][1]),
     .rdata (read_word[1][1][1])
   );
 
   teq_sram u_sram_b1_2 (
     .clk   (clk),
-    .ce    (macro_ce[1][1][2]),
-    .we    (write_enable[1][1][2]),
-    .addr  (address[1][1][2]),
+    .ce    (g_macro[11].macro_ce),
+    .we    (g_macro[11].write_enable),
+    .addr  (g_macro[11].address),
     .wdata (write_word[1][2]),
     .rdata (read_word[1][1][2])
   );
@@ -265,8 +260,8 @@ module teq_sample_store (
     end
   end
 
-  assign active = access[0][0][0] | access[0][0][1] | access[0][0][2] |
-                  access[0][1][0] | access[0][1][1] | access[0][1][2] |
+  assign active = g_macro[0].access | g_macro[1].access | g_macro[2].access |
+                  g_macro[3].access | g_macro[4].access | g_macro[5].access |
                   read_pending | return_valid | (parity_error != 2'b00);
 
 endmodule

@@ -73,7 +73,8 @@ module teq_sample_writer #(
   localparam logic [1:0] MODE_FILL = 2'd1;
   localparam logic [1:0] MODE_SKIP = 2'd2;
 
-  logic [1:0]  mode;
+  (* fsm_encoding = "none" *)
+  logic [1:0]  mode;                  // not recoded, so that equivalence finds it by name
   logic        previous_valid;
   logic        long_armed;
   logic        run_start;
@@ -81,24 +82,24 @@ module teq_sample_writer #(
   logic        last_cycle;
   logic        filling;
   logic [14:0] cycle_count;
-  logic [14:0] last_count;            // sector_len/2 - 1 of this fill
+  logic [14:1] last_count;            // sector_len/2 - 1 of this fill, above bit 0, which is 1
   logic        slot_held;
 
-  logic [14:0] half_len;
-  logic        unused_len_bit;
+  logic [14:1] half_len;              // sector_len/2 above bit 0, which is 0
+  logic [1:0]  unused_len_bits;
 
-  assign half_len       = sector_len[15:1];
-  assign unused_len_bit = sector_len[0];
-  assign run_start      = sample_valid && !previous_valid;
-  assign take           = run_start && enable && (slot_free != 2'b00);
-  assign fill_start     = take;
-  assign fill_slot      = take ? !slot_free[0] : slot_held;
-  assign sector_dropped = run_start && enable && (slot_free == 2'b00);
-  assign filling        = mode == MODE_FILL && sample_valid;
-  assign last_cycle     = filling && cycle_count == last_count;
-  assign fill_done      = last_cycle;
-  assign fill_short     = mode == MODE_FILL && !sample_valid;
-  assign sector_long    = mode == MODE_SKIP && long_armed && sample_valid;
+  assign half_len        = sector_len[15:2];
+  assign unused_len_bits = sector_len[1:0];
+  assign run_start       = sample_valid && !previous_valid;
+  assign take            = run_start && enable && (slot_free != 2'b00);
+  assign fill_start      = take;
+  assign fill_slot       = take ? !slot_free[0] : slot_held;
+  assign sector_dropped  = run_start && enable && (slot_free == 2'b00);
+  assign filling         = mode == MODE_FILL && sample_valid;
+  assign last_cycle      = filling && cycle_count == {last_count, 1'b1};
+  assign fill_done       = last_cycle;
+  assign fill_short      = mode == MODE_FILL && !sample_valid;
+  assign sector_long     = mode == MODE_SKIP && long_armed && sample_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,7 +206,7 @@ module teq_sample_writer #(
   always_ff @(posedge fill_clk) begin
     if (take) begin
       cycle_count <= 15'd1;
-      last_count  <= half_len - 15'd1;
+      last_count  <= half_len - 14'd1;
       slot_held   <= !slot_free[0];
     end else if (filling) begin
       cycle_count <= cycle_count + 15'd1;
