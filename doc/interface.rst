@@ -43,6 +43,8 @@ Sector starts are counted from 0 after a core reset, and every start while CTRL.
 
 An LLR beat is stored only for a pass that owes one. After a pass aborted by the watchdog, every beat still owed for its sector is taken and discarded before any beat is stored for a later sector: the rest of the stream the aborted pass was reading and, when its beats carried ``eq_final`` low, its own stream of ``L/4`` beats. An aborted pass still sends all of its beats, the last with ``eq_last``. A beat that arrives while nothing is owed is also taken and discarded.
 
+The watchdog counts a cycle only when a pass waits on the LLR interlock and the decoder has taken every beat sent before that pass started. While ``eq_ready`` low keeps such an earlier beat at the output, the count holds its value, so that stall alone does not abort the pass. The specification gives the exact rule (Aborted passes).
+
 The decoder must return LLR beat ``h`` of a pass within 9,200 cycles of taking equalized beat ``h`` for the block to run at full rate, and must be reset with ``rst_n``.
 
 AXI4-Lite
@@ -80,7 +82,7 @@ address  name              access  reset        fields
 0x008    SECTOR_LEN        RW      36800        15:0 sector length in channel bits
 0x00C    PASSES            RW      2            2:0 passes per sector
 0x010    MU                RW      0x00040404   3:0 TAPS, 11:8 GAIN, 19:16 SKEW (step shifts)
-0x014    LLR_WATCHDOG      RW      20000        19:0 cycles that a pass may wait on the LLR interlock
+0x014    LLR_WATCHDOG      RW      20000        19:0 counted cycles that a pass may wait on the LLR interlock
 0x018    IRQ_ENABLE        RW      0            5:0 one enable per EVENTS bit
 0x020    INIT_GAIN         RW      0x00004040   7:0 reader A, 15:8 reader B (64 is 1.0)
 0x024    INIT_DELAY_A      RW      0x4000       15:0 delay, 2 integer and 14 fractional bits

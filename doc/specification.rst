@@ -46,7 +46,7 @@ For every pass with ``eq_final`` low, the decoder returns ``L/4`` LLR beats, bea
 
 * Pass ``p + 1`` is issued only after the last beat of pass ``p`` has entered the output FIFO and pass ``p`` has drained (see below). Only then does the LLR interlock apply.
 * Within a pass, group ``h`` enters the pipeline only when the LLR word that holds ``llr_prev[4h]`` has been written into its macro (see LLR store). A group never waits for an LLR of a later word.
-* If the pipeline waits on the interlock for more than LLR_WATCHDOG consecutive cycles, the pass is aborted (see Aborted passes below). It still sends all of its beats.
+* If the pipeline waits on the interlock for more than LLR_WATCHDOG counted cycles, the pass is aborted (see Aborted passes below). It still sends all of its beats.
 * The LLR store holds one pass. Pass ``p + 1`` of a sector writes its LLRs over those of pass ``p`` word by word, reading each word before it is overwritten.
 * After the last group of a pass, the pipeline advances through at least 12 empty groups before the next pass's group 0, so every coefficient update of a pass is applied before the next pass starts.
 
@@ -55,7 +55,7 @@ With ``eq_ready`` high and the decoder returning LLR beat ``h`` within 9,200 cyc
 Aborted passes
 ~~~~~~~~~~~~~~
 
-The watchdog counts the consecutive cycles in which the pipeline waits on the interlock. When the count passes LLR_WATCHDOG, the pass is aborted: the TIMEOUT event is raised and COUNT_TIMEOUT counts once. We call the group that was waiting ``g0``. The pass is not cut short, so the output stays aligned with the decoder:
+The watchdog counts the cycles in which the pipeline waits on the interlock and the output holds no beat of an earlier pass, that is once the decoder has taken every beat sent before the waiting pass started. A beat taken at a rising edge is no longer held in the cycle after that edge. While a beat of an earlier pass waits at the output, the count holds its value, because the decoder owes no LLRs for beats that it has not taken. The count returns to zero after every cycle in which the pipeline does not wait. When the count passes LLR_WATCHDOG, the pass is aborted: the TIMEOUT event is raised and COUNT_TIMEOUT counts once. We call the group that was waiting ``g0``. The pass is not cut short, so the output stays aligned with the decoder:
 
 * Groups before ``g0`` entered with their LLRs. They finish as usual, and their coefficient updates are applied, including those still in the pipeline when the watchdog fires.
 * Group ``g0`` and every later group of the pass enter without the interlock, with ``ref_llr`` zero, and update none of the taps, gains and delays, whatever the slot's adaptation enables. The states ``C_h`` for ``h >= g0`` are therefore all equal to ``C_(g0-1)``.
@@ -69,7 +69,7 @@ Which group waits follows from the LLRs returned. If the decoder returns the fir
 
 ``g0 = ceil(9 floor(4K/9) / 4)``
 
-provided that the pause lasts more than LLR_WATCHDOG cycles after pass ``p`` starts to wait. A pause that ends within LLR_WATCHDOG cycles only delays the pass.
+provided that the pause lasts for more than LLR_WATCHDOG counted cycles after pass ``p`` starts to wait. A pause that ends sooner only delays the pass.
 
 Data path
 ---------

@@ -213,6 +213,7 @@ module teq #(
   logic        pass_done;
   logic        pass_abort;
   logic        llr_wait;
+  logic        earlier_held;
   logic        sector_sent;
   logic [1:0]  parity_sample;
   logic        parity_llr;
@@ -253,6 +254,7 @@ module teq #(
     .adapt_skew_pass    (adapt_skew_pass),
     .pass_done          (pass_done),
     .llr_wait           (llr_wait),
+    .earlier_held       (earlier_held),
     .pass_abort         (pass_abort),
     .sector_sent        (sector_sent),
     .parity_sample      (parity_sample),
@@ -595,6 +597,7 @@ module teq #(
     .eq_out_valid (eq_out_valid),
     .eq_out_data  (eq_out_data),
     .eq_out_last  (eq_out_last),
+    .pass_start   (pass_start),
     .pass_sector  (pass_sector),
     .pass_number  (pass_number),
     .pass_final   (pass_final),
@@ -603,6 +606,7 @@ module teq #(
     .advance      (advance),
     .pipe_enable  (pipe_enable),
     .llr_wait     (llr_wait),
+    .earlier_held (earlier_held),
     .eq_data      (eq_data),
     .eq_sector    (eq_sector),
     .eq_pass      (eq_pass),

@@ -11,6 +11,7 @@ module teq_output (
   input  logic        eq_out_last,
 
   // PASS
+  input  logic        pass_start,
   input  logic [3:0]  pass_sector,
   input  logic [1:0]  pass_number,
   input  logic        pass_final,
@@ -19,6 +20,7 @@ module teq_output (
   output logic        advance,            // registered
   output logic        pipe_enable,        // advance or reset, for the pipeline gate
   output logic        llr_wait,
+  output logic        earlier_held,       // registered, a beat of an earlier pass waits here
 
   // EQUALIZED OUTPUT
   output logic [31:0] eq_data,
@@ -134,6 +136,38 @@ module teq_output (
       sector_sent <= 1'b0;
     end else begin
       sector_sent <= eq_valid && eq_ready && eq_last && eq_final;
+    end
+  end
+
+  // EARLIER PASSES
+  // Every beat held here when a pass starts belongs to an earlier pass and leaves
+  // before any beat of that pass. The watchdog holds its count while one is left.
+  // Both next counts are formed without eq_ready, which only selects between them,
+  // to keep its path from the port short.
+  logic [4:0] earlier_beats;
+  logic [4:0] earlier_kept;            // next count if no beat is taken
+  logic [4:0] earlier_taken;           // next count if one is
+  logic       take;
+
+  assign take = eq_valid && eq_ready;
+
+  always_comb begin
+    if (pass_start) begin
+      earlier_kept  = count + 5'(eq_valid) + 5'(push);
+      earlier_taken = count + 5'(push);
+    end else begin
+      earlier_kept  = earlier_beats;
+      earlier_taken = (earlier_beats != 5'd0) ? earlier_beats - 5'd1 : 5'd0;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      earlier_beats <= '0;
+      earlier_held  <= 1'b0;
+    end else begin
+      earlier_beats <= take ? earlier_taken : earlier_kept;
+      earlier_held  <= take ? earlier_taken != 5'd0 : earlier_kept != 5'd0;
     end
   end
 

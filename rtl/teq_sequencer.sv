@@ -42,6 +42,7 @@ module teq_sequencer (
   output logic        adapt_skew_pass,
   input  logic        pass_done,          // the pass has drained
   input  logic        llr_wait,           // the pipeline waits on the LLR interlock
+  input  logic        earlier_held,       // a beat of an earlier pass waits at the output
   output logic        pass_abort,
 
   // EVENT SOURCES
@@ -225,17 +226,19 @@ module teq_sequencer (
   end
 
   // LLR WATCHDOG
+  // The decoder owes no LLRs for beats that it has not taken, so the count holds
+  // while a beat of an earlier pass waits at the output.
   logic [19:0] wait_count;
   logic        timeout;
 
-  assign timeout = pass_busy && !pass_aborted && llr_wait && wait_count == llr_watchdog;
+  assign timeout = pass_busy && !pass_aborted && llr_wait && !earlier_held && wait_count == llr_watchdog;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
     end else if (!llr_wait || !pass_busy || pass_aborted) begin
       wait_count <= '0;
-    end else if (!timeout) begin
+    end else if (!timeout && !earlier_held) begin
       wait_count <= wait_count + 20'd1;
     end
   end
