@@ -27,8 +27,15 @@ IDLE_CYCLES = 300
 MARGIN = 50
 SPACING_STEP = 10
 WATCHDOG = 20000
-NO_STALL = 0xFFFFFFFF
+NONE = 0xFFFFFFFF
 TIMEOUT_WATCHDOG = 400
+HELD_WATCHDOG = 300
+HELD_CYCLES = 6 * HELD_WATCHDOG
+COPY_WATCHDOG = 300
+
+# Sector 0 of the discard case waits on the interlock while the decoder returns the
+# 65,535 beats that the aborts before it left owed, so its limit is well above that.
+DISCARD_WATCHDOG = 100000
 
 
 def slow_pass_cycles(length):
@@ -54,6 +61,8 @@ class Plan:
     settled: bool = False        # starts after every earlier sector has ended
     watchdog: int = WATCHDOG     # LLR_WATCHDOG in its setting copy
     stall: int = None            # LLR beats returned before the decoder pauses beyond the watchdog
+    hold_beat: int = None        # first beat, counted over its passes, that waits while eq_ready is held low
+    hold: int = 0                # cycles that eq_ready is held low
 
 
 @dataclass
@@ -125,7 +134,7 @@ def build_inputs(case):
         if plan.init is not None:
             init = plan.init
         sector = SectorInput(0, samples, plan.length, plan.passes, plan.ctrl, plan.reload, init,
-                             llr_stall=plan.stall, watchdog=plan.watchdog)
+                             llr_stall=plan.stall, watchdog=plan.watchdog, hold_beat=plan.hold_beat, hold=plan.hold)
         previous = inputs[-1].start if inputs else 0
         if k == 0:
             candidates = [0]
@@ -174,7 +183,8 @@ def settings_words(case):
         words += list(sector.init.words(NUM_TAPS))
         words.append(sector.run)
     for sector in case.inputs:
-        words += [sector.watchdog, NO_STALL if sector.llr_stall is None else sector.llr_stall]
+        words += [sector.watchdog, NONE if sector.llr_stall is None else sector.llr_stall]
+        words += [NONE if sector.hold_beat is None else sector.hold_beat, sector.hold]
     return words
 
 
@@ -303,6 +313,16 @@ def cases():
               Plan(240, watchdog=TIMEOUT_WATCHDOG),
               Plan(240, passes=3, watchdog=TIMEOUT_WATCHDOG, stall=60 + 10),
               Plan(240, passes=3, watchdog=TIMEOUT_WATCHDOG)]),
+        Case("held", 18, MU_CASES,
+             [Plan(240, reload=True, init=InitRegisters(), watchdog=HELD_WATCHDOG, hold_beat=56, hold=HELD_CYCLES),
+              Plan(240, passes=3, watchdog=HELD_WATCHDOG, hold_beat=60 + 56, hold=HELD_CYCLES),
+              Plan(240, passes=3, watchdog=HELD_WATCHDOG, hold_beat=56, hold=HELD_CYCLES, stall=30),
+              Plan(240, watchdog=HELD_WATCHDOG)]),
+        Case("discard", 19, MU_CASES,
+             [Plan(240, reload=True, init=InitRegisters(), watchdog=DISCARD_WATCHDOG)]),
+        Case("copy", 20, MU_CASES,
+             [Plan(240, reload=True, init=InitRegisters(), watchdog=COPY_WATCHDOG, stall=30),
+              Plan(240)]),
     ]
 
 

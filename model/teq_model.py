@@ -287,7 +287,9 @@ class SectorInput:
     init: InitRegisters = None   # INIT registers at its first cycle, None to leave them as they are
     mu: Mu = None                # MU at its first cycle, None to leave it as it is
     llr_stall: int = None        # LLR beats returned for it before a pause beyond the watchdog
-    watchdog: int = 20000        # LLR_WATCHDOG, for the length of an aborted pass
+    watchdog: int = 20000        # LLR_WATCHDOG of its setting copy
+    hold_beat: int = None        # its first beat, counted over its passes, that waits while eq_ready is held low
+    hold: int = 0                # cycles that eq_ready is held low
 
     @property
     def run(self):
@@ -411,13 +413,18 @@ def capture(sectors, pass_cycles=full_rate_pass_cycles, init=InitRegisters(), mu
         else:
             outcome.kind = "good"
 
-        # an aborted pass runs to its end, after waiting out the watchdog
+        # An aborted pass runs to its end, after waiting out the watchdog. A hold of eq_ready
+        # delays the pass it falls in and aborts nothing, because the next pass then waits on
+        # the interlock with beats of the held pass still in the output, and the watchdog does
+        # not count such cycles.
         outcome.aborted = abort_point(length, sector.passes, sector.llr_stall)
         passes_run = sector.passes if outcome.aborted is None else outcome.aborted[0] + 1
         begin = max(t + length // 2, pipe_free)
-        for _ in range(passes_run):
+        for p in range(passes_run):
             outcome.pass_starts.append(begin)
             begin += pass_cycles(length)
+            if sector.hold_beat is not None and sector.hold_beat // (length // 4) == p:
+                begin += sector.hold
         if outcome.aborted is not None:
             begin += sector.watchdog + 10
             result.count_timeout += 1
@@ -550,6 +557,18 @@ def self_check():
     expect("aborted pass matches up to group 36", cut.eq[:4 * 37] == whole.eq[:4 * 37], True)
     expect("aborted pass differs later", cut.eq != whole.eq, True)
 
+    # A hold of eq_ready for six watchdog limits at the end of pass 0 delays the sector and
+    # aborts nothing; a decoder pause in the same place aborts pass 1 at group 0.
+    def paused(hold_beat=None, hold=0, stall=None):
+        return SectorInput(0, ([0] * 240, [0] * 240), 240, 3, CTRL_ENABLE, llr_stall=stall, watchdog=300,
+                           hold_beat=hold_beat, hold=hold)
+    plain = capture([paused()]).outcomes[0]
+    held = capture([paused(56, 1800)]).outcomes[0]
+    stalled = capture([paused(stall=0)]).outcomes[0]
+    expect("hold at the end of pass 0", (held.aborted, len(held.pass_starts), held.end - plain.end), (None, 3, 1800))
+    expect("pass 1 starts after the hold", held.pass_starts[1] - plain.pass_starts[1], 1800)
+    expect("decoder pause at the end of pass 0", stalled.aborted, (1, 0))
+
     # start numbers count dropped and short sectors, not those started while disabled
     def sector(t, cycles, ctrl=CTRL_ENABLE):
         return SectorInput(t, ([0] * 2 * cycles, [0] * 2 * cycles), 240, 2, ctrl)
@@ -597,10 +616,13 @@ def replay(folder, num_taps=NUM_TAPS):
     cycles = read_hex(os.path.join(folder, "samples.hex"))
     llr_words_in = read_hex(os.path.join(folder, "llr.hex"))
 
-    # Each sector's watchdog limit and LLR stall follow the per-sector words, if given.
+    # Each sector's watchdog limit, LLR stall and hold of eq_ready follow the per-sector words.
     count = settings[0]
     tail = settings[2 + 13 * count:]
-    no_stall = 0xFFFFFFFF
+    if len(tail) != 4 * count:
+        print(f"settings.hex: {len(tail)} words after the sectors, {4 * count} expected")
+        return 1
+    none = 0xFFFFFFFF
     sectors = []
     start = 0
     offset = 0
@@ -615,9 +637,11 @@ def replay(folder, num_taps=NUM_TAPS):
         offset += run
         sector = SectorInput(start, (x_a, x_b), words[1], words[2], words[3], bool(words[4]),
                              InitRegisters.from_words(words[5:12]))
-        if len(tail) >= 2 * count:
-            sector.watchdog = tail[2 * k]
-            sector.llr_stall = None if tail[2 * k + 1] == no_stall else tail[2 * k + 1]
+        watchdog, stall, hold_beat, hold = tail[4 * k:4 * k + 4]
+        sector.watchdog = watchdog
+        sector.llr_stall = None if stall == none else stall
+        sector.hold_beat = None if hold_beat == none else hold_beat
+        sector.hold = hold
         sectors.append(sector)
 
     position = [0]

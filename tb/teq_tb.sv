@@ -40,6 +40,7 @@ module teq_tb;
   localparam logic [31:0] TAPS_HIGH_MASK = NUM_TAPS > 4 ? 32'hFFFFFFFF >> (8 * (8 - NUM_TAPS)) : 32'h0;
   localparam int FULL_LEN    = 36800;
   localparam int MAX_SECTORS = 64;
+  localparam logic [31:0] NONE = 32'hFFFFFFFF;   // no stall or hold in a case's per-sector words
 
   // INIT and COEF registers in coef.hex order
   localparam logic [11:0] INIT_ADDR [7] = '{12'h020, 12'h024, 12'h028, 12'h030, 12'h034, 12'h038, 12'h03C};
@@ -269,12 +270,21 @@ module teq_tb;
   int          sec_run      [MAX_SECTORS] = '{default: 0};
   logic [31:0] sec_watchdog [MAX_SECTORS] = '{default: 0};
   logic [31:0] sec_stall    [MAX_SECTORS] = '{default: 0};     // LLR beats before the decoder pauses, all ones for none
+  logic [31:0] sec_hold_beat[MAX_SECTORS] = '{default: 0};     // first beat that waits while eq_ready is held, all ones for none
+  int          sec_hold     [MAX_SECTORS] = '{default: 0};     // cycles that eq_ready is held low
   int          sec_offset   [MAX_SECTORS] = '{default: 0};     // first sample word in samples.hex
   int          sec_good     [MAX_SECTORS] = '{default: 0};     // output order, or -1 when short or dropped
   int          sec_number   [MAX_SECTORS] = '{default: 0};     // start number, counted while ENABLE is set
   int          good_total = 0;
   int          good_sector  [MAX_SECTORS] = '{default: 0};     // case sector of each output sector
   int          good_beat    [MAX_SECTORS] = '{default: 0};     // first eq.hex beat of each output sector
+
+  // holds of eq_ready that the case asks for, by expected beat
+  int          hold_at[$];             // beat of eq.hex that waits
+  int          hold_length[$];         // cycles that eq_ready stays low
+  int          hold_sector[$];         // case sector of the hold
+  int          hold_next = 0;          // next hold to apply
+  int          hold_left = 0;          // cycles of the current hold still to come
 
   task automatic load_case(input string name);
     string dir;
@@ -301,7 +311,7 @@ module teq_tb;
     // sectors
     sector_total = case_settings[0];
     case_mu = case_settings[1];
-    if (sector_total < 1 || sector_total > MAX_SECTORS || case_settings.size() != 2 + 15 * sector_total) begin
+    if (sector_total < 1 || sector_total > MAX_SECTORS || case_settings.size() != 2 + 17 * sector_total) begin
       error($sformatf("case %s: settings.hex holds %0d words for %0d sectors", name, case_settings.size(), sector_total));
       finish_run();
     end
@@ -316,8 +326,11 @@ module teq_tb;
       for (int i = 0; i < 7; i++)
         sec_init[k][i] = case_settings[word + 5 + i];
       sec_run[k] = case_settings[word + 12];
-      sec_watchdog[k] = case_settings[2 + 13 * sector_total + 2 * k];
-      sec_stall[k] = case_settings[3 + 13 * sector_total + 2 * k];
+      word = 2 + 13 * sector_total + 4 * k;
+      sec_watchdog[k] = case_settings[word];
+      sec_stall[k] = case_settings[word + 1];
+      sec_hold_beat[k] = case_settings[word + 2];
+      sec_hold[k] = case_settings[word + 3];
       sec_offset[k] = offset;
       offset += sec_run[k];
     end
@@ -339,6 +352,16 @@ module teq_tb;
       end
     end
     map_good_sectors();
+    hold_at = {};
+    hold_length = {};
+    hold_sector = {};
+    for (int g = 0; g < good_total; g++) begin
+      if (sec_hold_beat[good_sector[g]] != NONE) begin
+        hold_at.push_back(good_beat[g] + sec_hold_beat[good_sector[g]]);
+        hold_length.push_back(sec_hold[good_sector[g]]);
+        hold_sector.push_back(good_sector[g]);
+      end
+    end
     if (case_coef.size() != 7 * good_total)
       error($sformatf("case %s: coef.hex holds %0d words for %0d good sectors", name, case_coef.size(), good_total));
     if (error_count != 0)
@@ -405,6 +428,8 @@ module teq_tb;
         engine_free += sec_watchdog[k] + 10;
         timeout_total++;
       end
+      if (sec_hold_beat[k] != NONE)
+        engine_free += sec_hold[k];
       busy_until[slot] = engine_free;
       sec_good[k] = count;
       good_sector[count] = k;
@@ -466,6 +491,8 @@ module teq_tb;
     exp_data = {};
     exp_tag = {};
     exp_ptr = 0;
+    hold_next = 0;
+    hold_left = 0;
   endtask
 
   function automatic bit expected_done();
@@ -561,7 +588,17 @@ module teq_tb;
       first_counted = 1'b1;
     end
 
-    eq_ready = rst_n ? next_ready(eq_ready_mode, eq_ready) : 1'b0;
+    // A hold keeps eq_ready low from the cycle after the beat before it was taken.
+    if (hold_left == 0 && check_data && hold_next < hold_at.size() && exp_ptr == hold_at[hold_next]) begin
+      hold_left = hold_length[hold_next];
+      hold_next++;
+    end
+    if (hold_left > 0) begin
+      eq_ready = 1'b0;
+      hold_left--;
+    end else begin
+      eq_ready = rst_n ? next_ready(eq_ready_mode, eq_ready) : 1'b0;
+    end
     if (eq_valid && eq_ready) begin
       take_beat();
       first_counted = 1'b0;

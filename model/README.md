@@ -13,6 +13,8 @@ python3 model/teq_model.py --table                  # interpolator table of the 
 
 Sector numbers are start numbers: every start while CTRL.ENABLE is set takes the next number, dropped and short ones included, and a taken sector's beats carry its own. A watchdog abort is described per sector by `SectorInput.llr_stall`, the number of LLR beats the decoder returns for that sector (over its streams, in order) before it pauses for longer than LLR_WATCHDOG. `abort_point()` turns it into the aborted pass and its first group without LLRs, `g0 = ceil(9 floor(4K/9) / 4)` for `K` beats of the stream that pass reads. The aborted pass is sent whole, adapting only on groups before `g0`, and the sector gets no further pass. The decoder is still asked for the LLRs of an aborted pass with `eq_final` low, since it returns them and the block discards them, so the LLR beats of a case stay in order. The stalled pass is taken to last `LLR_WATCHDOG + 10` cycles longer (`SectorInput.watchdog`). `CaseResult.count_timeout` holds COUNT_TIMEOUT, which `counts` leaves out.
 
+A hold of `eq_ready` is described by `SectorInput.hold_beat` and `SectorInput.hold`, the first beat that waits and the cycles that it waits. It adds `hold` cycles to the pass it falls in and aborts nothing. The watchdog counts only the cycles in which a pass waits for an LLR word while no beat of an earlier pass is in the output, and while a held beat waits, the count holds its value. A hold on the last beats of a pass therefore makes the next pass wait without being counted, and the decoder, which can answer only once it has the beats, is prompt after that.
+
 `--check` and `--replay` exit with 1 on any mismatch. The case generator uses fixed seeds, so it writes the same files on every run, and it stops with an error when a case breaks a spacing rule (below).
 
 ## Channel and decoder
@@ -32,6 +34,9 @@ The decoder stand-in does not decode. It returns, for every non-final pass, LLRs
 | `passes` | 240 and 400 bits | PASSES of 1, 3 and 4 |
 | `errors` | 240 and 4 bits | a short run, a long run, the minimum length and a dropped sector, with start numbers |
 | `timeout` | 7 x 240 bits, 2 and 3 passes | decoder pauses past LLR_WATCHDOG in three sectors' streams, aborting pass 1 of 2 and of 3 and pass 2 of 3, then returns every beat it owes |
+| `held` | 4 x 240 bits, 2 and 3 passes, LLR_WATCHDOG 300 | `eq_ready` held low for 1,800 cycles on the last four beats of pass 0 and of pass 1 of 3, with no abort, then a hold followed by a decoder pause that aborts pass 1 of 3 at group 30 |
+| `discard` | 240 bits, 2 passes, LLR_WATCHDOG 100,000 | the sector that the discard_limit run plays behind more than 65,535 owed LLR beats |
+| `copy` | 2 x 240 bits | sector 0 filled with LLR_WATCHDOG 300 and its pass 1 aborted at group 30 across an AXI reset, then a plain sector |
 
 Spacing is the smallest, in steps of 10 cycles, that meets these rules under two pass timings (full rate, and a pass of `L/2 + 300` cycles for half-rate `eq_ready`):
 

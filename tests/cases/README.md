@@ -6,7 +6,7 @@ Each case folder holds text files for `$readmemh`, one hexadecimal word per line
 
 | file | word | contents |
 | --- | --- | --- |
-| `settings.hex` | 32 bits | word 0: sector count S; word 1: MU; then 13 words per sector, then 2 more per sector (below) |
+| `settings.hex` | 32 bits | word 0: sector count S; word 1: MU; then 13 words per sector, then 4 more per sector (below) |
 | `samples.hex` | 24 bits | `smp_data` of every cycle of every sector's run, sector after sector |
 | `eq.hex` | 32 bits | expected `eq_data` of every beat, in output order |
 | `tags.hex` | 8 bits | the same beats: bits 3:0 `eq_sector`, 5:4 `eq_pass`, 6 `eq_final`, 7 `eq_last` |
@@ -32,13 +32,17 @@ The 13 words of a sector in `settings.hex`:
 | 11 | INIT_TAPS_B1 |
 | 12 | RUN: cycles of `smp_valid` high (SECTOR_LEN/2 for a good sector of exact length) |
 
-After the 13 words of the last sector come two words for each sector, in sector order:
+After the 13 words of the last sector come four words for each sector, in sector order:
 
 | word | meaning |
 | --- | --- |
 | 0 | LLR_WATCHDOG |
 | 1 | STALL: LLR beats that the decoder returns for this sector, over its streams in order, before it pauses for longer than LLR_WATCHDOG (ffffffff for no pause) |
+| 2 | HOLD_BEAT: the sector's beat, counted from 0 over all its passes, before which the decoder holds `eq_ready` low (ffffffff for no hold) |
+| 3 | HOLD: cycles that `eq_ready` stays low, counted from the cycle after beat HOLD_BEAT - 1 was taken |
 
 The bench programs MU once, then for sector k, after sector k-1's first sample and before sector k's first sample: the INIT registers if RELOAD is set, SECTOR_LEN, PASSES, CTRL, LLR_WATCHDOG when it changes, and COMMAND if RELOAD is set. Every setting of a sector, the INIT values included, is therefore written while the sector before it is running. Cases leave room for these writes in their spacing. Written values are what the register holds after clamping.
 
 The decoder returns the beats of `llr.hex` in order. For a sector with a STALL, it pauses before beat STALL of that sector's streams until the pass that waits on it has been aborted and sent whole, and then returns every beat it still owes, those of an aborted pass with `eq_final` low included. The model leaves COUNT_TIMEOUT out of `counts.hex`, and the bench counts one abort for each good sector whose STALL falls before its last pass.
+
+A hold keeps the held beat and those behind it in the output. The cases place it on the last beats of a pass with `eq_final` low, so the next pass waits on the interlock for the whole hold. The watchdog does not count those cycles, because beats of an earlier pass are still in the output, so a hold never aborts a pass and only delays its sector. The decoder answers as usual once it has taken the held beats.
