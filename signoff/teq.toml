@@ -107,3 +107,11 @@ reason = "the register file ignores the protection bits and the byte offset with
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every access is answered OKAY, unmapped addresses included, as the interface notes state"
+
+# DIRECTED RUNS
+# The design's bench already has the twelve runs that a bench may hold, so the
+# directed watchdog and discard runs stand as a second bench of the same testbench.
+[[extra_bench]]
+top = "teq_tb"
+files = ["tb/teq_tb.sv"]
+plusargs = ["+test=held_output"]

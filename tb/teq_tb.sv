@@ -2160,6 +2160,97 @@ module teq_tb;
     check_coef(0, "played after the core reset");
   endtask
 
+  // Polls COUNT_TIMEOUT until it passes `earlier`, and checks that the abort came about
+  // `limit` cycles after the last beat before the wait.
+  task automatic expect_abort(input longint stop, input int limit, input int earlier, input longint give_up,
+                              input string what);
+    logic [31:0] data;
+    data = earlier;
+    while (data <= earlier && cycle < give_up)
+      axi_read(REG_COUNT_TIMEOUT, data);
+    if (data <= earlier)
+      error($sformatf("%s: no abort %0d cycles after the beats stopped, with LLR_WATCHDOG at %0d in the slot's copy",
+                      what, cycle - stop, limit));
+    else if (cycle < stop + limit - 20 || cycle > stop + limit + 120)
+      error($sformatf("%s: abort seen %0d cycles after the beats stopped, with LLR_WATCHDOG at %0d in the slot's copy",
+                      what, cycle - stop, limit));
+    else
+      note($sformatf("%s: abort seen %0d cycles after the beats stopped", what, cycle - stop));
+  endtask
+
+  // HELD OUTPUT
+  // The decoder keeps eq_ready low for six LLR_WATCHDOG limits while the last beats of a
+  // non-final pass wait in the output, then takes them and answers at once. The next pass
+  // waits on the interlock through the whole hold, but with beats of the earlier pass in the
+  // output, which the watchdog does not count, so no pass may be aborted. One sector of the
+  // case has such a hold and then a decoder stall past the limit, which must still abort.
+  task automatic test_held_output();
+    logic [31:0] data;
+    int          k;
+    int          beats;
+    int          aborted;
+    int          stalled;
+    bit          played;
+    start_case("held");
+    cycle_limit = cycle + 2 * case_cycles() + 20000;
+    for (int h = 0; h < hold_at.size(); h++) begin
+      k = hold_sector[h];
+      beats = sec_len[k] / 4;
+      if (sec_hold[k] < 3 * sec_watchdog[k] || sec_hold_beat[k] % beats < beats - 8
+          || sec_hold_beat[k] / beats >= sec_passes[k] - 1)
+        error($sformatf("case sector %0d: its hold is not several limits long at the end of a non-final pass", k));
+    end
+    stalled = -1;
+    for (int j = sector_total - 1; j >= 0; j--)
+      if (sec_good[j] >= 0 && aborted_pass(j) >= 0)
+        stalled = j;
+    if (hold_at.size() < 2 || stalled < 0 || sec_hold_beat[stalled] == NONE) begin
+      error("held_output needs a case with two holds or more and a held sector whose decoder then stalls");
+      finish_run();
+    end
+
+    played = 1'b0;
+    fork
+      stall_decoder();
+      begin
+        play_sectors(0, sector_total - 1, 0);
+        played = 1'b1;
+      end
+    join_none
+
+    // no abort once a hold has lasted twice the limit
+    for (int h = 0; h < hold_at.size(); h++) begin
+      k = hold_sector[h];
+      while (!(hold_next > h && hold_left <= sec_hold[k] - 2 * sec_watchdog[k]))
+        @(negedge clk);
+      aborted = 0;
+      for (int j = 0; j < k; j++)
+        aborted += sec_good[j] >= 0 && aborted_pass(j) >= 0;
+      axi_read(REG_COUNT_TIMEOUT, data);
+      if (data != aborted)
+        error($sformatf("case sector %0d: COUNT_TIMEOUT %0d, expected %0d, after eq_ready was held low for %0d cycles before beat %0d (LLR_WATCHDOG %0d)",
+                        k, data, aborted, sec_hold[k] - hold_left, sec_hold_beat[k], sec_watchdog[k]));
+      else
+        note($sformatf("case sector %0d: no abort after eq_ready was held low for %0d cycles", k, sec_hold[k] - hold_left));
+    end
+
+    // the stall after a hold
+    while (first_stop == 0)
+      @(negedge clk);
+    aborted = 0;
+    for (int j = 0; j < stalled; j++)
+      aborted += sec_good[j] >= 0 && aborted_pass(j) >= 0;
+    expect_abort(first_stop, sec_watchdog[stalled], aborted, first_stop + 2000,
+                 $sformatf("case sector %0d, stall after its hold", stalled));
+
+    while (!played)
+      @(negedge clk);
+    finish_case(case_cycles());
+    check_reg(REG_COUNT_TIMEOUT, timeout_total, " COUNT_TIMEOUT");
+    if (llr_next != case_llr.size() || llr_queue.size() != 0)
+      error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
+  endtask
+
   // PARITY
   task automatic test_parity();
     int          g;
@@ -2350,6 +2441,7 @@ module teq_tb;
       "settings":      return "settings";
       "adapt":         return "adapt";
       "passes":        return "passes";
+      "held_output":   return "held";
       "registers":     return "";
       "idle":          return "";
       default:         return "short";
@@ -2370,6 +2462,7 @@ module teq_tb;
       "adapt":         test_adapt();
       "passes":        test_passes();
       "idle":          test_idle();
+      "held_output":   test_held_output();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
   endtask
