@@ -2251,6 +2251,66 @@ module teq_tb;
       error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
   endtask
 
+  // WATCHDOG COPY
+  // Case sector 0 starts its fill with LLR_WATCHDOG at 300, and an AXI reset early in its
+  // pass 0 returns the register to 20,000. The decoder returns 30 beats of the stream that
+  // pass 1 reads and then pauses for COPY_PAUSE cycles, ten times the copy's limit and well
+  // under the register's, so the copy must abort pass 1 about 300 cycles into the wait. Had
+  // the block used the live register, the pause would only have delayed pass 1. No abort
+  // would be seen below, COUNT_TIMEOUT would read 0, and pass 1 would adapt from group 30 on,
+  // so that its later beats would not match the model's aborted pass. Each of these three
+  // checks would fail.
+  localparam int COPY_PAUSE = 3000;
+
+  task automatic test_watchdog_copy();
+    longint reset_end;
+    longint stop;
+    start_case("copy");
+    cycle_limit = cycle + 2 * case_cycles() + 2 * COPY_PAUSE + 20000;
+    if (sector_total != 2 || sec_good[0] != 0 || aborted_pass(0) != 1 || 4 * sec_watchdog[0] > COPY_PAUSE
+        || 4 * COPY_PAUSE > 20000 || aborted_pass(1) >= 0) begin
+      error("watchdog_copy needs a case whose sector 0 stalls pass 1 under a small LLR_WATCHDOG, then a plain sector");
+      finish_run();
+    end
+
+    // AXI reset once the first beat of pass 0 has been taken
+    llr_pause_beat = sec_stall[0];
+    llr_resume = 1'b0;
+    play_sectors(0, 0, 0);
+    while (exp_ptr == 0)
+      @(negedge clk);
+    axi_tick();
+    axi_rst_n = 1'b0;
+    repeat (10) axi_tick();
+    axi_rst_n = 1'b1;
+    watchdog_value = 20000;
+    reset_end = cycle;
+    check_reg(REG_LLR_WATCHDOG, 20000, " after the AXI reset in pass 0");
+    check_reg(REG_CTRL, 32'h0000000E, " after the AXI reset in pass 0");
+
+    // pause, from the last beat before pass 1 waits
+    while (!(exp_ptr > good_beat[0] + sec_len[0] / 4 && cycle > last_taken_cycle + 60))
+      @(negedge clk);
+    stop = last_taken_cycle;
+    if (stop <= reset_end)
+      error("pass 1 began to wait before the AXI reset ended");
+    expect_abort(stop, sec_watchdog[0], 0, stop + COPY_PAUSE - 100, "pause after the AXI reset");
+    while (cycle < stop + COPY_PAUSE)
+      @(negedge clk);
+    llr_resume = 1'b1;
+    wait_beats(good_beat[1], case_cycles());
+    wait_cycles(50);
+    llr_pause_beat = -1;
+    check_reg(REG_COUNT_TIMEOUT, 1, " COUNT_TIMEOUT after the pause");
+
+    // the next sector, programmed after the AXI reset, in step
+    play_sectors(1, 1, 0);
+    finish_case(case_cycles());
+    check_reg(REG_COUNT_TIMEOUT, 1, " COUNT_TIMEOUT at the end");
+    if (llr_next != case_llr.size() || llr_queue.size() != 0)
+      error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
+  endtask
+
   // PARITY
   task automatic test_parity();
     int          g;
@@ -2442,6 +2502,7 @@ module teq_tb;
       "adapt":         return "adapt";
       "passes":        return "passes";
       "held_output":   return "held";
+      "watchdog_copy": return "copy";
       "registers":     return "";
       "idle":          return "";
       default:         return "short";
@@ -2463,6 +2524,7 @@ module teq_tb;
       "passes":        test_passes();
       "idle":          test_idle();
       "held_output":   test_held_output();
+      "watchdog_copy": test_watchdog_copy();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
   endtask

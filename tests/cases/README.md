@@ -46,3 +46,5 @@ The bench programs MU once, then for sector k, after sector k-1's first sample a
 The decoder returns the beats of `llr.hex` in order. For a sector with a STALL, it pauses before beat STALL of that sector's streams until the pass that waits on it has been aborted and sent whole, and then returns every beat it still owes, those of an aborted pass with `eq_final` low included. The model leaves COUNT_TIMEOUT out of `counts.hex`, and the bench counts one abort for each good sector whose STALL falls before its last pass.
 
 A hold keeps the held beat and those behind it in the output. The cases place it on the last beats of a pass with `eq_final` low, so the next pass waits on the interlock for the whole hold. The watchdog does not count those cycles, because beats of an earlier pass are still in the output, so a hold never aborts a pass and only delays its sector. The decoder answers as usual once it has taken the held beats.
+
+The watchdog_copy run pauses the decoder of sector 0 for a fixed 3,000 cycles instead, since its point is a pause between the slot's limit and the register's reset value.
