@@ -114,4 +114,4 @@ reason = "every access is answered OKAY, unmapped addresses included, as the int
 [[extra_bench]]
 top = "teq_tb"
 files = ["tb/teq_tb.sv"]
-plusargs = ["+test=held_output", "+test=watchdog_copy"]
+plusargs = ["+test=held_output", "+test=watchdog_copy", "+test=discard_limit"]

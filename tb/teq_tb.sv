@@ -2251,6 +2251,115 @@ module teq_tb;
       error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
   endtask
 
+  // DISCARD LIMIT
+  // Three full-length sectors and one of 24,000 bits, each of three passes, are aborted in
+  // pass 1 at group 0 while the decoder returns nothing. Each leaves two whole streams owed,
+  // 67,200 beats in all, more than the 16-bit discard count holds. Their beats are random and
+  // not compared. The decoder then returns every beat it owes, in order, behind case sector
+  // 0's pass 0. The count stops at 65,535, so the block discards that many and stores the
+  // next ones as the case sector's stream. The decoder puts the case's LLRs at exactly those
+  // places and zeros everywhere else, so the case sector comes out bit-exact only with a
+  // count that stopped at 65,535. The beats left over arrive while nothing is owed and must be
+  // taken. A core reset with the decoder, while it still has beats to return, brings the two
+  // back into step, so the case sector played again after it gets its own LLRs.
+  localparam int DISCARD_LIMIT = 65535;
+  localparam int ABORT_WATCHDOG = 300;
+  localparam int ABORTED_LEN [4] = '{FULL_LEN, FULL_LEN, FULL_LEN, 24000};
+
+  task automatic test_discard_limit();
+    int     owed;
+    int     passes;
+    int     number;
+    longint returned;
+    start_case("discard");
+    cycle_limit = cycle + 200000;
+    if (sector_total != 1 || sec_passes[0] != 2 || !sec_reload[0] || sec_watchdog[0] < DISCARD_LIMIT + 20000) begin
+      error("discard_limit needs a case of one reloading sector of two passes, with LLR_WATCHDOG above 85,535");
+      finish_run();
+    end
+
+    // aborted sectors, each started once a slot is free
+    check_data = 1'b0;
+    llr_from_case = 1'b0;
+    llr_gap_percent = 100;
+    axi_write(REG_PASSES, 3);
+    axi_write(REG_CTRL, 32'h00000001);
+    write_watchdog(ABORT_WATCHDOG);
+    owed = 0;
+    for (int s = 0; s < 4; s++) begin
+      while (passes_done < 2 * (s - 1))
+        @(negedge clk);
+      if (s >= 2)
+        wait_cycles(100);
+      axi_write(REG_SECTOR_LEN, ABORTED_LEN[s]);
+      @(negedge clk);
+      drive_random_run(ABORTED_LEN[s] / 2);
+      owed += 2 * ABORTED_LEN[s] / 4;
+    end
+    while (passes_done < 8)
+      @(negedge clk);
+    wait_cycles(100);
+    if (passes_done != 8 || finals_done != 0)
+      error($sformatf("%0d passes and %0d final passes sent by four sectors aborted in pass 1 of 3", passes_done,
+                      finals_done));
+    if (llr_queue.size() != owed)
+      error($sformatf("the decoder owes %0d beats after the aborts, %0d expected", llr_queue.size(), owed));
+    check_reg(REG_COUNT_TIMEOUT, 4, " COUNT_TIMEOUT after four aborted sectors");
+    check_reg(REG_COUNT_DROPPED, 0, " COUNT_DROPPED after four aborted sectors");
+    check_reg(REG_COUNT_DONE, 0, " COUNT_DONE after four aborted sectors");
+    note($sformatf("%0d beats owed after four aborted sectors", owed));
+
+    // case sector 0, start number 4, behind the debt
+    number = 4;
+    clear_expected();
+    for (int i = 0; i < case_eq.size(); i++) begin
+      exp_data.push_back(case_eq[i]);
+      exp_tag.push_back({case_tags[i][7:4], 4'(case_tags[i][3:0] + number)});
+    end
+    check_data = 1'b1;
+    passes = passes_done;
+    play_sectors(0, 0, sectors_seen);
+    while (passes_done == passes)
+      @(negedge clk);
+    wait_cycles(2);
+    if (llr_queue.size() != owed + sec_len[0] / 4)
+      error($sformatf("the decoder owes %0d beats after the case sector's pass 0, %0d expected", llr_queue.size(),
+                      owed + sec_len[0] / 4));
+    for (int i = 0; i < sec_len[0] / 4; i++)
+      llr_queue[DISCARD_LIMIT + i] = i;
+    llr_gap_percent = 0;
+    wait_expected(DISCARD_LIMIT + 20000);
+    note($sformatf("case sector 0 bit-exact behind %0d owed beats, %0d returned so far", owed, llr_returned));
+
+    // leftover beats, with nothing owed
+    returned = llr_returned;
+    wait_cycles(500);
+    if (llr_returned - returned < 450)
+      error($sformatf("%0d beats taken in 500 cycles with nothing owed", llr_returned - returned));
+    if (llr_queue.size() == 0)
+      error("the decoder had returned every beat before the core reset");
+    check_reg(REG_COUNT_TIMEOUT, 4, " COUNT_TIMEOUT after the case sector");
+    check_reg(REG_COUNT_DONE, 1, " COUNT_DONE after the case sector");
+    check_reg(REG_EVENTS, case_counts[4] | EV_TIMEOUT, " EVENTS after the case sector");
+    check_coef(0, "behind the debt");
+
+    // core reset with the decoder, then the case sector again from the first cycle after it
+    prepare_replay();
+    axi_tick();
+    rst_n = 1'b0;
+    wait_cycles(16);
+    axi_tick();
+    llr_from_case = 1'b1;
+    release_with_replay(0);
+    wait_expected(case_cycles());
+    check_quiet(200);
+    check_reg(REG_COUNT_TIMEOUT, 0, " COUNT_TIMEOUT after the core reset");
+    check_counts();
+    check_coef(0, "played after the core reset");
+    if (llr_next != case_llr.size() || llr_queue.size() != 0)
+      error($sformatf("%0d of %0d LLR beats of the case returned after the core reset", llr_next, case_llr.size()));
+  endtask
+
   // WATCHDOG COPY
   // Case sector 0 starts its fill with LLR_WATCHDOG at 300, and an AXI reset early in its
   // pass 0 returns the register to 20,000. The decoder returns 30 beats of the stream that
@@ -2502,6 +2611,7 @@ module teq_tb;
       "adapt":         return "adapt";
       "passes":        return "passes";
       "held_output":   return "held";
+      "discard_limit": return "discard";
       "watchdog_copy": return "copy";
       "registers":     return "";
       "idle":          return "";
@@ -2524,6 +2634,7 @@ module teq_tb;
       "passes":        test_passes();
       "idle":          test_idle();
       "held_output":   test_held_output();
+      "discard_limit": test_discard_limit();
       "watchdog_copy": test_watchdog_copy();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
