@@ -40,6 +40,7 @@ module teq_tb;
   localparam logic [31:0] TAPS_HIGH_MASK = NUM_TAPS > 4 ? 32'hFFFFFFFF >> (8 * (8 - NUM_TAPS)) : 32'h0;
   localparam int FULL_LEN    = 36800;
   localparam int MAX_SECTORS = 64;
+  localparam logic [31:0] NONE = 32'hFFFFFFFF;   // no stall or hold in a case's per-sector words
 
   // INIT and COEF registers in coef.hex order
   localparam logic [11:0] INIT_ADDR [7] = '{12'h020, 12'h024, 12'h028, 12'h030, 12'h034, 12'h038, 12'h03C};
@@ -269,12 +270,21 @@ module teq_tb;
   int          sec_run      [MAX_SECTORS] = '{default: 0};
   logic [31:0] sec_watchdog [MAX_SECTORS] = '{default: 0};
   logic [31:0] sec_stall    [MAX_SECTORS] = '{default: 0};     // LLR beats before the decoder pauses, all ones for none
+  logic [31:0] sec_hold_beat[MAX_SECTORS] = '{default: 0};     // first beat that waits while eq_ready is held, all ones for none
+  int          sec_hold     [MAX_SECTORS] = '{default: 0};     // cycles that eq_ready is held low
   int          sec_offset   [MAX_SECTORS] = '{default: 0};     // first sample word in samples.hex
   int          sec_good     [MAX_SECTORS] = '{default: 0};     // output order, or -1 when short or dropped
   int          sec_number   [MAX_SECTORS] = '{default: 0};     // start number, counted while ENABLE is set
   int          good_total = 0;
   int          good_sector  [MAX_SECTORS] = '{default: 0};     // case sector of each output sector
   int          good_beat    [MAX_SECTORS] = '{default: 0};     // first eq.hex beat of each output sector
+
+  // holds of eq_ready that the case asks for, by expected beat
+  int          hold_at[$];             // beat of eq.hex that waits
+  int          hold_length[$];         // cycles that eq_ready stays low
+  int          hold_sector[$];         // case sector of the hold
+  int          hold_next = 0;          // next hold to apply
+  int          hold_left = 0;          // cycles of the current hold still to come
 
   task automatic load_case(input string name);
     string dir;
@@ -301,7 +311,7 @@ module teq_tb;
     // sectors
     sector_total = case_settings[0];
     case_mu = case_settings[1];
-    if (sector_total < 1 || sector_total > MAX_SECTORS || case_settings.size() != 2 + 15 * sector_total) begin
+    if (sector_total < 1 || sector_total > MAX_SECTORS || case_settings.size() != 2 + 17 * sector_total) begin
       error($sformatf("case %s: settings.hex holds %0d words for %0d sectors", name, case_settings.size(), sector_total));
       finish_run();
     end
@@ -316,8 +326,11 @@ module teq_tb;
       for (int i = 0; i < 7; i++)
         sec_init[k][i] = case_settings[word + 5 + i];
       sec_run[k] = case_settings[word + 12];
-      sec_watchdog[k] = case_settings[2 + 13 * sector_total + 2 * k];
-      sec_stall[k] = case_settings[3 + 13 * sector_total + 2 * k];
+      word = 2 + 13 * sector_total + 4 * k;
+      sec_watchdog[k] = case_settings[word];
+      sec_stall[k] = case_settings[word + 1];
+      sec_hold_beat[k] = case_settings[word + 2];
+      sec_hold[k] = case_settings[word + 3];
       sec_offset[k] = offset;
       offset += sec_run[k];
     end
@@ -339,6 +352,16 @@ module teq_tb;
       end
     end
     map_good_sectors();
+    hold_at = {};
+    hold_length = {};
+    hold_sector = {};
+    for (int g = 0; g < good_total; g++) begin
+      if (sec_hold_beat[good_sector[g]] != NONE) begin
+        hold_at.push_back(good_beat[g] + sec_hold_beat[good_sector[g]]);
+        hold_length.push_back(sec_hold[good_sector[g]]);
+        hold_sector.push_back(good_sector[g]);
+      end
+    end
     if (case_coef.size() != 7 * good_total)
       error($sformatf("case %s: coef.hex holds %0d words for %0d good sectors", name, case_coef.size(), good_total));
     if (error_count != 0)
@@ -405,6 +428,8 @@ module teq_tb;
         engine_free += sec_watchdog[k] + 10;
         timeout_total++;
       end
+      if (sec_hold_beat[k] != NONE)
+        engine_free += sec_hold[k];
       busy_until[slot] = engine_free;
       sec_good[k] = count;
       good_sector[count] = k;
@@ -466,6 +491,8 @@ module teq_tb;
     exp_data = {};
     exp_tag = {};
     exp_ptr = 0;
+    hold_next = 0;
+    hold_left = 0;
   endtask
 
   function automatic bit expected_done();
@@ -561,7 +588,17 @@ module teq_tb;
       first_counted = 1'b1;
     end
 
-    eq_ready = rst_n ? next_ready(eq_ready_mode, eq_ready) : 1'b0;
+    // A hold keeps eq_ready low from the cycle after the beat before it was taken.
+    if (hold_left == 0 && check_data && hold_next < hold_at.size() && exp_ptr == hold_at[hold_next]) begin
+      hold_left = hold_length[hold_next];
+      hold_next++;
+    end
+    if (hold_left > 0) begin
+      eq_ready = 1'b0;
+      hold_left--;
+    end else begin
+      eq_ready = rst_n ? next_ready(eq_ready_mode, eq_ready) : 1'b0;
+    end
     if (eq_valid && eq_ready) begin
       take_beat();
       first_counted = 1'b0;
@@ -2123,6 +2160,266 @@ module teq_tb;
     check_coef(0, "played after the core reset");
   endtask
 
+  // Polls COUNT_TIMEOUT until it passes `earlier`, and checks that the abort came about
+  // `limit` cycles after the last beat before the wait.
+  task automatic expect_abort(input longint stop, input int limit, input int earlier, input longint give_up,
+                              input string what);
+    logic [31:0] data;
+    data = earlier;
+    while (data <= earlier && cycle < give_up)
+      axi_read(REG_COUNT_TIMEOUT, data);
+    if (data <= earlier)
+      error($sformatf("%s: no abort %0d cycles after the beats stopped, with LLR_WATCHDOG at %0d in the slot's copy",
+                      what, cycle - stop, limit));
+    else if (cycle < stop + limit - 20 || cycle > stop + limit + 120)
+      error($sformatf("%s: abort seen %0d cycles after the beats stopped, with LLR_WATCHDOG at %0d in the slot's copy",
+                      what, cycle - stop, limit));
+    else
+      note($sformatf("%s: abort seen %0d cycles after the beats stopped", what, cycle - stop));
+  endtask
+
+  // HELD OUTPUT
+  // The decoder keeps eq_ready low for six LLR_WATCHDOG limits while the last beats of a
+  // non-final pass wait in the output, then takes them and answers at once. The next pass
+  // waits on the interlock through the whole hold, but with beats of the earlier pass in the
+  // output, which the watchdog does not count, so no pass may be aborted. One sector of the
+  // case has such a hold and then a decoder stall past the limit, which must still abort.
+  task automatic test_held_output();
+    logic [31:0] data;
+    int          k;
+    int          beats;
+    int          aborted;
+    int          stalled;
+    bit          played;
+    start_case("held");
+    cycle_limit = cycle + 2 * case_cycles() + 20000;
+    for (int h = 0; h < hold_at.size(); h++) begin
+      k = hold_sector[h];
+      beats = sec_len[k] / 4;
+      if (sec_hold[k] < 3 * sec_watchdog[k] || sec_hold_beat[k] % beats < beats - 8
+          || sec_hold_beat[k] / beats >= sec_passes[k] - 1)
+        error($sformatf("case sector %0d: its hold is not several limits long at the end of a non-final pass", k));
+    end
+    stalled = -1;
+    for (int j = sector_total - 1; j >= 0; j--)
+      if (sec_good[j] >= 0 && aborted_pass(j) >= 0)
+        stalled = j;
+    if (hold_at.size() < 2 || stalled < 0 || sec_hold_beat[stalled] == NONE) begin
+      error("held_output needs a case with two holds or more and a held sector whose decoder then stalls");
+      finish_run();
+    end
+
+    played = 1'b0;
+    fork
+      stall_decoder();
+      begin
+        play_sectors(0, sector_total - 1, 0);
+        played = 1'b1;
+      end
+    join_none
+
+    // no abort once a hold has lasted twice the limit
+    for (int h = 0; h < hold_at.size(); h++) begin
+      k = hold_sector[h];
+      while (!(hold_next > h && hold_left <= sec_hold[k] - 2 * sec_watchdog[k]))
+        @(negedge clk);
+      aborted = 0;
+      for (int j = 0; j < k; j++)
+        aborted += sec_good[j] >= 0 && aborted_pass(j) >= 0;
+      axi_read(REG_COUNT_TIMEOUT, data);
+      if (data != aborted)
+        error($sformatf("case sector %0d: COUNT_TIMEOUT %0d, expected %0d, after eq_ready was held low for %0d cycles before beat %0d (LLR_WATCHDOG %0d)",
+                        k, data, aborted, sec_hold[k] - hold_left, sec_hold_beat[k], sec_watchdog[k]));
+      else
+        note($sformatf("case sector %0d: no abort after eq_ready was held low for %0d cycles", k, sec_hold[k] - hold_left));
+    end
+
+    // the stall after a hold
+    while (first_stop == 0)
+      @(negedge clk);
+    aborted = 0;
+    for (int j = 0; j < stalled; j++)
+      aborted += sec_good[j] >= 0 && aborted_pass(j) >= 0;
+    expect_abort(first_stop, sec_watchdog[stalled], aborted, first_stop + 2000,
+                 $sformatf("case sector %0d, stall after its hold", stalled));
+
+    while (!played)
+      @(negedge clk);
+    finish_case(case_cycles());
+    check_reg(REG_COUNT_TIMEOUT, timeout_total, " COUNT_TIMEOUT");
+    if (llr_next != case_llr.size() || llr_queue.size() != 0)
+      error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
+  endtask
+
+  // DISCARD LIMIT
+  // Three full-length sectors and one of 24,000 bits, each of three passes, are aborted in
+  // pass 1 at group 0 while the decoder returns nothing. Each leaves two whole streams owed,
+  // 67,200 beats in all, more than the 16-bit discard count holds. Their beats are random and
+  // not compared. The decoder then returns every beat it owes, in order, behind case sector
+  // 0's pass 0. The count stops at 65,535, so the block discards that many and stores the
+  // next ones as the case sector's stream. The decoder puts the case's LLRs at exactly those
+  // places and zeros everywhere else, so the case sector comes out bit-exact only with a
+  // count that stopped at 65,535. The beats left over arrive while nothing is owed and must be
+  // taken. A core reset with the decoder, while it still has beats to return, brings the two
+  // back into step, so the case sector played again after it gets its own LLRs.
+  localparam int DISCARD_LIMIT = 65535;
+  localparam int ABORT_WATCHDOG = 300;
+  localparam int ABORTED_LEN [4] = '{FULL_LEN, FULL_LEN, FULL_LEN, 24000};
+
+  task automatic test_discard_limit();
+    int     owed;
+    int     passes;
+    int     number;
+    longint returned;
+    start_case("discard");
+    cycle_limit = cycle + 200000;
+    if (sector_total != 1 || sec_passes[0] != 2 || !sec_reload[0] || sec_watchdog[0] < DISCARD_LIMIT + 20000) begin
+      error("discard_limit needs a case of one reloading sector of two passes, with LLR_WATCHDOG above 85,535");
+      finish_run();
+    end
+
+    // aborted sectors, each started once a slot is free
+    check_data = 1'b0;
+    llr_from_case = 1'b0;
+    llr_gap_percent = 100;
+    axi_write(REG_PASSES, 3);
+    axi_write(REG_CTRL, 32'h00000001);
+    write_watchdog(ABORT_WATCHDOG);
+    owed = 0;
+    for (int s = 0; s < 4; s++) begin
+      while (passes_done < 2 * (s - 1))
+        @(negedge clk);
+      if (s >= 2)
+        wait_cycles(100);
+      axi_write(REG_SECTOR_LEN, ABORTED_LEN[s]);
+      @(negedge clk);
+      drive_random_run(ABORTED_LEN[s] / 2);
+      owed += 2 * ABORTED_LEN[s] / 4;
+    end
+    while (passes_done < 8)
+      @(negedge clk);
+    wait_cycles(100);
+    if (passes_done != 8 || finals_done != 0)
+      error($sformatf("%0d passes and %0d final passes sent by four sectors aborted in pass 1 of 3", passes_done,
+                      finals_done));
+    if (llr_queue.size() != owed)
+      error($sformatf("the decoder owes %0d beats after the aborts, %0d expected", llr_queue.size(), owed));
+    check_reg(REG_COUNT_TIMEOUT, 4, " COUNT_TIMEOUT after four aborted sectors");
+    check_reg(REG_COUNT_DROPPED, 0, " COUNT_DROPPED after four aborted sectors");
+    check_reg(REG_COUNT_DONE, 0, " COUNT_DONE after four aborted sectors");
+    note($sformatf("%0d beats owed after four aborted sectors", owed));
+
+    // case sector 0, start number 4, behind the debt
+    number = 4;
+    clear_expected();
+    for (int i = 0; i < case_eq.size(); i++) begin
+      exp_data.push_back(case_eq[i]);
+      exp_tag.push_back({case_tags[i][7:4], 4'(case_tags[i][3:0] + number)});
+    end
+    check_data = 1'b1;
+    passes = passes_done;
+    play_sectors(0, 0, sectors_seen);
+    while (passes_done == passes)
+      @(negedge clk);
+    wait_cycles(2);
+    if (llr_queue.size() != owed + sec_len[0] / 4)
+      error($sformatf("the decoder owes %0d beats after the case sector's pass 0, %0d expected", llr_queue.size(),
+                      owed + sec_len[0] / 4));
+    for (int i = 0; i < sec_len[0] / 4; i++)
+      llr_queue[DISCARD_LIMIT + i] = i;
+    llr_gap_percent = 0;
+    wait_expected(DISCARD_LIMIT + 20000);
+    note($sformatf("case sector 0 bit-exact behind %0d owed beats, %0d returned so far", owed, llr_returned));
+
+    // leftover beats, with nothing owed
+    returned = llr_returned;
+    wait_cycles(500);
+    if (llr_returned - returned < 450)
+      error($sformatf("%0d beats taken in 500 cycles with nothing owed", llr_returned - returned));
+    if (llr_queue.size() == 0)
+      error("the decoder had returned every beat before the core reset");
+    check_reg(REG_COUNT_TIMEOUT, 4, " COUNT_TIMEOUT after the case sector");
+    check_reg(REG_COUNT_DONE, 1, " COUNT_DONE after the case sector");
+    check_reg(REG_EVENTS, case_counts[4] | EV_TIMEOUT, " EVENTS after the case sector");
+    check_coef(0, "behind the debt");
+
+    // core reset with the decoder, then the case sector again from the first cycle after it
+    prepare_replay();
+    axi_tick();
+    rst_n = 1'b0;
+    wait_cycles(16);
+    axi_tick();
+    llr_from_case = 1'b1;
+    release_with_replay(0);
+    wait_expected(case_cycles());
+    check_quiet(200);
+    check_reg(REG_COUNT_TIMEOUT, 0, " COUNT_TIMEOUT after the core reset");
+    check_counts();
+    check_coef(0, "played after the core reset");
+    if (llr_next != case_llr.size() || llr_queue.size() != 0)
+      error($sformatf("%0d of %0d LLR beats of the case returned after the core reset", llr_next, case_llr.size()));
+  endtask
+
+  // WATCHDOG COPY
+  // Case sector 0 starts its fill with LLR_WATCHDOG at 300, and an AXI reset early in its
+  // pass 0 returns the register to 20,000. The decoder returns 30 beats of the stream that
+  // pass 1 reads and then pauses for COPY_PAUSE cycles, ten times the copy's limit and well
+  // under the register's, so the copy must abort pass 1 about 300 cycles into the wait. Had
+  // the block used the live register, the pause would only have delayed pass 1. No abort
+  // would be seen below, COUNT_TIMEOUT would read 0, and pass 1 would adapt from group 30 on,
+  // so that its later beats would not match the model's aborted pass. Each of these three
+  // checks would fail.
+  localparam int COPY_PAUSE = 3000;
+
+  task automatic test_watchdog_copy();
+    longint reset_end;
+    longint stop;
+    start_case("copy");
+    cycle_limit = cycle + 2 * case_cycles() + 2 * COPY_PAUSE + 20000;
+    if (sector_total != 2 || sec_good[0] != 0 || aborted_pass(0) != 1 || 4 * sec_watchdog[0] > COPY_PAUSE
+        || 4 * COPY_PAUSE > 20000 || aborted_pass(1) >= 0) begin
+      error("watchdog_copy needs a case whose sector 0 stalls pass 1 under a small LLR_WATCHDOG, then a plain sector");
+      finish_run();
+    end
+
+    // AXI reset once the first beat of pass 0 has been taken
+    llr_pause_beat = sec_stall[0];
+    llr_resume = 1'b0;
+    play_sectors(0, 0, 0);
+    while (exp_ptr == 0)
+      @(negedge clk);
+    axi_tick();
+    axi_rst_n = 1'b0;
+    repeat (10) axi_tick();
+    axi_rst_n = 1'b1;
+    watchdog_value = 20000;
+    reset_end = cycle;
+    check_reg(REG_LLR_WATCHDOG, 20000, " after the AXI reset in pass 0");
+    check_reg(REG_CTRL, 32'h0000000E, " after the AXI reset in pass 0");
+
+    // pause, from the last beat before pass 1 waits
+    while (!(exp_ptr > good_beat[0] + sec_len[0] / 4 && cycle > last_taken_cycle + 60))
+      @(negedge clk);
+    stop = last_taken_cycle;
+    if (stop <= reset_end)
+      error("pass 1 began to wait before the AXI reset ended");
+    expect_abort(stop, sec_watchdog[0], 0, stop + COPY_PAUSE - 100, "pause after the AXI reset");
+    while (cycle < stop + COPY_PAUSE)
+      @(negedge clk);
+    llr_resume = 1'b1;
+    wait_beats(good_beat[1], case_cycles());
+    wait_cycles(50);
+    llr_pause_beat = -1;
+    check_reg(REG_COUNT_TIMEOUT, 1, " COUNT_TIMEOUT after the pause");
+
+    // the next sector, programmed after the AXI reset, in step
+    play_sectors(1, 1, 0);
+    finish_case(case_cycles());
+    check_reg(REG_COUNT_TIMEOUT, 1, " COUNT_TIMEOUT at the end");
+    if (llr_next != case_llr.size() || llr_queue.size() != 0)
+      error($sformatf("%0d of %0d LLR beats of the case returned", llr_returned, case_llr.size()));
+  endtask
+
   // PARITY
   task automatic test_parity();
     int          g;
@@ -2313,6 +2610,9 @@ module teq_tb;
       "settings":      return "settings";
       "adapt":         return "adapt";
       "passes":        return "passes";
+      "held_output":   return "held";
+      "discard_limit": return "discard";
+      "watchdog_copy": return "copy";
       "registers":     return "";
       "idle":          return "";
       default:         return "short";
@@ -2333,6 +2633,9 @@ module teq_tb;
       "adapt":         test_adapt();
       "passes":        test_passes();
       "idle":          test_idle();
+      "held_output":   test_held_output();
+      "discard_limit": test_discard_limit();
+      "watchdog_copy": test_watchdog_copy();
       default:         error($sformatf("unknown test %s", test_name));
     endcase
   endtask
