@@ -63,7 +63,7 @@ The watchdog counts the cycles in which the pipeline waits on the interlock and 
 * No further pass of the sector is issued. The slot is freed when the aborted pass has drained, and the coefficient state it leaves carries over to the next sector.
 * Every LLR beat still owed for the sector is taken and discarded before any LLR beat is stored for a later sector. These are the rest of the stream that the aborted pass was reading and, when the aborted pass has ``eq_final`` low, its own whole stream of ``L/4`` beats, which the decoder returns as for any such pass.
 
-The block counts the beats to discard in a 16-bit register that stops at 65,535, which covers the debt of three aborted full-length sectors in a row. A decoder that loses beats instead of returning them late must be reset with a core reset, since no count can tell which beats are missing.
+The block counts the beats to discard in a 16-bit register that stops at 65,535, which covers the debt of three aborted full-length sectors in a row. When more beats are owed, the count stays at 65,535: the first 65,535 beats returned are discarded, and the next ones are stored as the LLRs of the next pass that owes a stream, or discarded while none does. The decoder is then out of step until a core reset with its return side. A decoder that loses beats instead of returning them late must be reset the same way, since no count can tell which beats are missing.
 
 Which group waits follows from the LLRs returned. If the decoder returns the first ``K`` beats of the stream that pass ``p`` reads (``K < L/4``) and then pauses, words 0 to ``floor(4K/9) - 1`` are written, and
 
