@@ -17,22 +17,68 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 # SCAN CHAINS
 # Chains 0 to 14 run on clk and chain 15 on axi_clk, so no chain mixes clocks.
-# Flops are ordered in a serpentine over 10 um columns and cut into chains of
-# equal length. SDFH has only QN, so every link inverts the shift data.
-set flops(clk) {}
-set flops(axi_clk) {}
+# Flops behind one clock gate follow each other, so that most links join two
+# flops of one gated tree: links between trees carry the skew between them,
+# and in run release-1 the shift links took 2,030 of the hold repairs after
+# the tree. The gates' groups are ordered by their centre and the flops of a
+# group by their place, each in a serpentine over 10 um columns. The order is
+# cut into chains of equal length. SDFH has only QN, so every link inverts the
+# shift data.
+proc serpentine {x y} {
+  set column [expr {int($x) / 10000}]
+  return [list $column [expr {$column % 2 ? -int($y) : int($y)}]]
+}
+
+proc serpentine_order {entries} {
+  return [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+}
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
-  if {![info exists flops($root)]} {
+  if {$root ni {clk axi_clk}} {
     error "scan: [$inst getName] is clocked from '$root', not from clk or axi_clk"
   }
-  lassign [$inst getLocation] x y
-  set column [expr {$x / 10000}]
-  set key [expr {$column % 2 ? -$y : $y}]
-  lappend flops($root) [list $column $key $inst]
+  dict lappend groups($root) [clock_source [$inst findITerm CLK]] $inst
+}
+
+proc chain_order {groups} {
+  set ordered {}
+  dict for {source members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set entries {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend entries [list {*}[serpentine $x $y] $inst]
+    }
+    set count [llength $members]
+    lappend ordered [list {*}[serpentine [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      [lmap entry [serpentine_order $entries] {lindex $entry 2}]]
+  }
+  set order {}
+  foreach group [serpentine_order $ordered] {
+    lappend order {*}[lindex $group 2]
+  }
+  puts "scan: [dict size $groups] clock gate groups"
+  return $order
 }
 
 proc stitch {chain members listing} {
@@ -89,8 +135,8 @@ proc remove_dangling {net} {
   }
 }
 
-set clk_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(clk)]] {lindex $entry 2}]
-set axi_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops(axi_clk)]] {lindex $entry 2}]
+set clk_order [chain_order $groups(clk)]
+set axi_order [chain_order $groups(axi_clk)]
 
 # The listing gives each flop's chain, position and whether the shift data
 # reaches it inverted (an odd number of QN links from scan_in).
