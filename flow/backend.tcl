@@ -4,9 +4,14 @@ source [file join [file dirname [info script]] common.tcl]
 set threads 8
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set port_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10                      ;# ps, at the fast corner
+set macro_clock_lead 60                 ;# ps, SRAM clock pins ahead of the clk register mean
+set macro_clock_window 25               ;# ps either side of that
+set clock_line_step 100                 ;# um between the buffers of an SRAM clock line
+set delay_step 18                       ;# ps, one delay buffer, first guess
 
 set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set decap_masters {DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
@@ -81,6 +86,21 @@ proc report_figures {stage started {extra {}}} {
 proc report_paths {} {
   report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
   report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+}
+
+# BOTH MODES
+# The constraints hold scan_en and test_mode low, so the flow would not see
+# the slew on the scan_en tree or hold on paths that only shift mode enables.
+# For a while both are left free, as placement does, so that repair sees the
+# paths of both modes. Hold does not depend on the period, so the functional
+# clocks serve for it.
+proc repair_both_modes {} {
+  global hold_margin
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 $test_ports
 }
 
 # Global-route capacity held back a layer

@@ -59,36 +59,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the leaf net
-# of its gated clock's tree whose driver stands nearest. Its interface
-# registers sit behind fine gates in the pair channels, so the leaves that
-# feed those gates are the nearest points of the SRAM's own clock.
-proc clock_leaf_nets {source} {
-  set leaves {}
-  set pending [list $source]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match BUF* $master] && $pin eq "A"} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(S?DFF?[HL]|ICG)} $master] && $pin eq "CLK"} {
-        incr sinks
-      }
-    }
-    if {$sinks} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -96,47 +66,6 @@ proc net_driver {net} {
     }
   }
   return NULL
-}
-
-set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
-foreach {inst clock_net} $macro_clocks {
-  if {![info exists leaf_nets($clock_net)]} {
-    set leaf_nets($clock_net) [clock_leaf_nets $clock_net]
-  }
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set macro_box [$inst getBBox]
-  # the pin face is the edge nearer the pin
-  if {abs([$box xMin] - [$macro_box xMin]) < abs([$box xMax] - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - round(($macro_halo + 1.0) * $dbu) - [$macro_buffer getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + round(($macro_halo + 1.0) * $dbu)}]
-  }
-  set y [$box yMin]
-  set best NULL
-  set best_distance 0
-  foreach net $leaf_nets($clock_net) {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set name [string map {.u_macro {}} [$inst getName]]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-  set tap [odb::dbNet_create $block clknet_macro_$name]
-  $tap setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $tap
-  $pin connect $tap
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "cts: [$inst getName] by [$buffer getName] on [$best getName], [expr {$best_distance / double($dbu)}] um away"
 }
 
 set_propagated_clock [all_clocks]
@@ -361,42 +290,195 @@ foreach pin [lsort -unique [lmap pin $port_pins {string map {\\ {}} $pin}]] {
     set place [[$iterm getInst] getLocation]
     insert_delay $net [expr {max(1, int(round(-$offset / 22.0)))}] [list $iterm] $place
   } else {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts [format "cts: port register %s is %+.1f ps off and has no buffer above it" $pin $offset]
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
+    # A late one gets a buffer of its own beside it, fed from the first net
+    # above its leaf that brings it within 30 ps, tried one level at a time:
+    # one level up was not enough for the sample port registers, which sit
+    # behind long-wire buffers at the west edge.
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] clkport_$moved]
+    set output [odb::dbNet_create $block clkportnet_$moved]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
     $iterm disconnect
-    $iterm connect $parent
+    $iterm connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set tap $net
+    set now $offset
+    while {$now > 30.0} {
+      set driver [net_driver $tap]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set tap [[$driver findITerm A] getNet]
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $tap
+      estimate_parasitics -placement
+      set now [expr {[arrival_at [$inst getName]/CLK] - $mean}]
+    }
+    if {[[$buffer findITerm A] getNet] eq "NULL"} {
+      [$buffer findITerm A] connect $net
+    }
+    if {$now < -30.0} {
+      insert_delay $output [expr {max(1, int(round(-$now / 22.0)))}] [list $iterm] [$inst getLocation]
+      estimate_parasitics -placement
+      set now [expr {[arrival_at [$inst getName]/CLK] - $mean}]
+    }
+    puts [format "cts: port register %s from %+.1f ps to %+.1f ps on %s" $pin $offset $now [$tap getName]]
   }
   incr moved
   puts [format "cts: port register %s moved from %+.1f ps" $pin $offset]
 }
 puts "cts: $moved port registers moved"
 
-# MACRO CLOCKS
-# Each SRAM's clock buffer hangs on the nearest leaf, which left the macros
-# 21 to 111 ps after the register mean in run cts-2, and hold at their inputs
-# pays for that. The buffer of a macro more than 30 ps late moves up one tree
-# level. Early macros stay: a delay buffer in front of one moved it by up to
-# 170 ps on that database.
+# SRAM CLOCKS
+# Each facing pair of macros is clocked by a line of its own from its clock
+# gate, so that the macros' arrival is planned instead of following the
+# nearest leaf. The clock pins sit at the north end of the pin faces, up to
+# 400 um from the gates. The lines are built short of the target and then
+# delayed at their start until the macros arrive macro_clock_lead ps before
+# the clk register mean: the SRAM input paths have several hundred ps of setup
+# slack to give, and hold at those inputs gains what they give.
+proc point_along {points distance} {
+  foreach {x0 y0} [lrange $points 0 1] break
+  foreach {x1 y1} [lrange $points 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length && $length > 0} {
+      set share [expr {double($distance) / $length}]
+      return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return [list $x0 $y0]
+}
+
+proc path_length {points} {
+  set total 0
+  set previous [lrange $points 0 1]
+  foreach {x y} [lrange $points 2 end] {
+    incr total [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    set previous [list $x $y]
+  }
+  return $total
+}
+
+set line_master [[ord::get_db] findMaster $macro_clock_buffer]
+set line_count 0
+proc line_buffer {input x y} {
+  global line_master line_count
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $line_master clkline_$line_count]
+  set output [odb::dbNet_create $block clklinenet_$line_count]
+  incr line_count
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Pin faces of the macros on one gated clock, paired across their channel
+set faces {}
+foreach {inst source} $macro_clocks {
+  set box [[$inst findITerm clk] getBBox]
+  dict lappend faces $source [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $inst]
+}
+set lines {}
+set line_step [expr {round($clock_line_step * $dbu)}]
+set turn_y [expr {round(($band_top - 4.0) * $dbu)}]
+dict for {source pins} $faces {
+  set gate [net_driver $source]
+  lassign [$gate getLocation] gate_x gate_y
+  set start [line_buffer $source [expr {$gate_x - [$line_master getWidth] - round(0.5 * $dbu)}] $gate_y]
+  set start_net [[$start findITerm Y] getNet]
+  set pins [lsort -integer -index 0 $pins]
+  while {[llength $pins]} {
+    set pins [lassign $pins first]
+    set group [list $first]
+    if {[llength $pins] && [lindex $pins 0 0] - [lindex $first 0] <= round(($pin_channel + 1.0) * $dbu)} {
+      set pins [lassign $pins second]
+      lappend group $second
+    }
+    set channel_x [expr {round(([lindex $group 0 0] + [lindex $group end 0]) / 2.0 - [$line_master getWidth] / 2.0)}]
+    set pin_y [expr {[lindex $group 0 1] - 2 * $row_height}]
+    set points [list $gate_x $gate_y $gate_x $turn_y $channel_x $turn_y $channel_x $pin_y]
+    set hops [expr {max(1, int(ceil([path_length $points] / double($line_step))))}]
+    set net $start_net
+    set first_hop ""
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      lassign [point_along $points [expr {$hop * [path_length $points] / $hops}]] x y
+      set buffer [line_buffer $net $x $y]
+      if {$first_hop eq ""} {
+        set first_hop $buffer
+      }
+      set net [[$buffer findITerm Y] getNet]
+    }
+    set macros {}
+    foreach face $group {
+      set inst [lindex $face 2]
+      [$inst findITerm clk] connect $net
+      lappend macros $inst
+    }
+    lappend lines [list $first_hop $macros]
+    puts [format "cts: clock line of %d buffers from %s to %s, %.0f um" $hops [$gate getName] \
+      [join [lmap inst $macros {$inst getName}] " and "] [expr {[path_length $points] / double($dbu)}]]
+  }
+}
+
+# Delay buffers between a line's start and its first hop, nearest first
+proc line_delays {first_hop} {
+  set found {}
+  set driver [net_driver [[$first_hop findITerm A] getNet]]
+  while {$driver ne "NULL" && [string match clkdelay_* [$driver getName]]} {
+    lappend found $driver
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $found
+}
+
+proc macro_offsets {macros mean} {
+  return [lmap inst $macros {expr {[arrival_at [$inst getName]/clk] - $mean}}]
+}
+
 estimate_parasitics -placement
-foreach inst [find_macros_by_master] {
-  set offset [expr {[arrival_at [$inst getName]/clk] - $mean}]
-  if {$offset <= 30.0} {
-    continue
+set mean [mean_of [clock_arrivals clk] [dict keys [clock_arrivals clk]]]
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach line $lines {
+    lassign $line first_hop macros
+    set offsets [macro_offsets $macros $mean]
+    set offset [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2.0 + $macro_clock_lead}]
+    set change [expr {int(round(-$offset / $delay_step))}]
+    if {$change > 0} {
+      set input [$first_hop findITerm A]
+      insert_delay [$input getNet] $change [list $input] [[net_driver [$input getNet]] getLocation]
+      incr changed
+    } elseif {$change < 0} {
+      foreach buffer [lrange [line_delays $first_hop] 0 [expr {-$change - 1}]] {
+        remove_delay $buffer
+        incr changed
+      }
+    }
   }
-  set buffer [net_driver [[$inst findITerm clk] getNet]]
-  set input [$buffer findITerm A]
-  set driver [net_driver [$input getNet]]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    puts [format "cts: %s clock is %+.1f ps late and has no buffer above it" [$inst getName] $offset]
-    continue
+  if {!$changed} {
+    break
   }
-  $input disconnect
-  $input connect [[$driver findITerm A] getNet]
-  puts [format "cts: %s clock moved from %+.1f ps" [$inst getName] $offset]
+  estimate_parasitics -placement
+  set mean [mean_of [clock_arrivals clk] [dict keys [clock_arrivals clk]]]
+}
+foreach line $lines {
+  lassign $line first_hop macros
+  foreach inst $macros offset [macro_offsets $macros $mean] {
+    set inside [expr {abs($offset + $macro_clock_lead) <= $macro_clock_window ? "inside" : "OUTSIDE"}]
+    puts [format "cts: %s clock %+.1f ps from the clk mean, %d delay buffers, %s the window of %+.0f +/- %.0f ps" \
+      [$inst getName] $offset [llength [line_delays $first_hop]] $inside [expr {-$macro_clock_lead}] $macro_clock_window]
+  }
 }
 
 detailed_placement
@@ -421,6 +503,11 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 # buffers.
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair may clone a clock gate onto the scan_en leaf of the original
+# (clone_1__91750_ at 420 ps of slew in run release-1), which only a repair
+# with scan_en free sees.
+repair_both_modes
 detailed_placement
 check_placement -verbose
 global_connect
