@@ -23,8 +23,11 @@ puts "route: global route has no overflow"
 estimate_parasitics -global_routing
 repair_design
 
-# Setup repair is left out, as after the tree.
+# Setup is repaired here as well, so that detailed routing starts from met
+# timing: run release-1 went from -8 ps after the tree to -52 ps here.
+repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin
+repair_both_modes
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_incremental.rpt
