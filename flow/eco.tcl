@@ -36,12 +36,17 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set changed 0
   foreach path $paths {
-    foreach point [get_property $path points] {
+    # The capturing register and clock gates keep their cells, so that no
+    # clock arrival moves.
+    foreach point [lrange [get_property $path points] 0 end-1] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
         continue
       }
       set inst [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $inst ref_name]]} {
+        continue
+      }
       set twin [lvt_twin [get_property $inst ref_name]]
       if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} {
         continue
