@@ -27,14 +27,12 @@ proc lvt_twin {master} {
   return ${stem}L
 }
 
+# Paths are read out before any edit, since an edit invalidates them.
 set swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set paths [find_timing_paths -scenes slow -path_delay max -slack_max 0 \
     -group_path_count 2000 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    break
-  }
-  set changed 0
+  set candidates [dict create]
   foreach path $paths {
     # The capturing register and clock gates keep their cells, so that no
     # clock arrival moves.
@@ -44,37 +42,39 @@ for {set round 0} {$round < 3} {incr round} {
         continue
       }
       set inst [get_cells -of_objects $pin]
-      if {[string match ICG* [get_property $inst ref_name]]} {
-        continue
+      set master [get_property $inst ref_name]
+      set twin [lvt_twin $master]
+      if {$twin ne "" && ![string match ICG* $master] && [get_lib_cells -quiet */$twin] ne ""} {
+        dict set candidates [get_full_name $inst] [list $inst $twin]
       }
-      set twin [lvt_twin [get_property $inst ref_name]]
-      if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} {
-        continue
-      }
-      replace_cell $inst [lindex [get_lib_cells */$twin] 0]
-      incr changed
     }
   }
-  incr swapped $changed
-  puts "eco: round $round, [llength $paths] setup endpoints, $changed cells to LVT"
-  if {!$changed} {
+  puts "eco: round $round, [llength $paths] setup endpoints, [dict size $candidates] cells to LVT"
+  if {![dict size $candidates]} {
     break
   }
+  dict for {name entry} $candidates {
+    lassign $entry inst twin
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+  }
+  incr swapped [dict size $candidates]
 }
 
 # HOLD
-# An endpoint that misses hold at FF gets a buffer in front of its pin, on a
-# net of its own, while its setup slack at SS (ps, as every time here) covers
-# the buffer twice over.
+# An endpoint that misses hold at FF gets a buffer beside its pin, on a net of
+# its own, while its setup slack at SS (ps, as every time here) covers the
+# buffer twice over.
 set hold_buffer BUFx2_ASAP7_75t_R
 set inserted 0
 set touched [dict create]
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin \
-    -group_path_count 2000 -endpoint_path_count 1]
+  set endpoints {}
+  foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
   set changed 0
-  foreach path $paths {
-    set pin [get_property $path endpoint]
+  foreach pin $endpoints {
     if {[get_property $pin is_port]} {
       continue
     }
@@ -82,20 +82,20 @@ for {set round 0} {$round < 4} {incr round} {
     if {$setup ne "" && $setup < 60.0} {
       continue
     }
-    set name [get_full_name $pin]
-    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $hold_buffer -net [$net getName] -load_pins [list $name] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
     dict set touched [$net getName] 1
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
     incr inserted
     incr changed
   }
-  puts "eco: round $round, [llength $paths] hold endpoints, $changed buffers"
+  puts "eco: round $round, [llength $endpoints] hold endpoints, $changed buffers"
   if {!$changed} {
     break
   }
