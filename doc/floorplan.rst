@@ -70,21 +70,35 @@ The static drop is judged at SS with every macro counted at 3.5 mW. The limit is
 Clocking
 --------
 
-``clk`` enters at the south center. The pass pipeline, each unit and each macro group sit behind coarse clock gates placed next to the root, and the fine gates that synthesis infers sit behind them. The register file runs on ``axi_clk``, which enters beside ``clk`` and is balanced against the core tree at the crossing registers, because every path between the two domains is timed in one ``clk`` cycle. The macro clock pins are hung on the register tree after it is built, so that a macro is not clocked far ahead of the registers that feed it. The clock tree stage is flow/cts.tcl, and scripts/clock_report.tcl reports insertion and skew per clock and at the port registers.
+``clk`` enters at the south center. The pass pipeline, each unit and each macro group sit behind coarse clock gates placed next to the root, and the fine gates that synthesis infers sit behind them. The register file runs on ``axi_clk``, which enters beside ``clk`` and is balanced against the core tree at the crossing registers, because every path between the two domains is timed in one ``clk`` cycle. The clock tree stage is flow/cts.tcl, and scripts/clock_report.tcl reports insertion and skew per clock, at the port registers and at the macros.
 
-The coarse gates see their clock about 600 ps before the registers behind them, since the gated trees are that deep. Each coarse gate's enable is therefore a register of its own, set one cycle ahead by the unit it serves, so the gating check at the root has a whole cycle less the tree's depth for one register and a wire. Before the tree exists, placement gives the coarse gates' clock pins 600 ps and the other gates' 240 ps ahead of the registers, so that the enables of the fine gates are repaired against the arrivals the tree will give.
+The coarse gates see their clock well before the registers behind them, since the gated trees are deep. Each coarse gate's enable is therefore a register of its own, set one cycle ahead by the unit it serves, so the gating check at the root has a whole cycle less the tree's depth for one register and a wire. Before the tree exists, placement gives the coarse gates' clock pins 600 ps and the other gates' 240 ps ahead of the registers, so that the enables of the fine gates are repaired against the arrivals the tree will give.
+
+The SRAM clocks are planned rather than left to the tree builder. The macros' clock pins sit at the north end of their pin faces, 260 to 440 um of wire from the gates at the root, and a macro hung on the nearest leaf arrived 18 to 151 ps after the register mean. That made hold at the macro inputs the worst in the block (-194 ps at an address pin before repair). The macro paths have setup slack to give: the interface registers sit in the pin channels a few um from the pins, and the macros' 50 ps setup and 218 ps clock-to-output leave most of the cycle on both sides. We clock the macros 60 ps ahead of the register mean, which turns that much of the input paths' setup slack into hold margin and leaves the output paths more time still.
+
+* The clock pins come off before the tree is built, so the tree builder does not put the macros on a tree of their own.
+* After the tree, each facing pair gets a line from its gate's output (the sample store's gate for the twelve sample macros, the LLR store's gate for the LLR pair): up from the gate to just below the macro row, along the band to the pair's channel and up the channel to the pins, with a BUFx16f every 100 um. The last buffer drives both macros of the pair.
+* The lines are built short of the target. Delay buffers go in at each line's start until its pair sits within 25 ps of 60 ps before the register mean, and the stage prints each macro against that window.
+
+Of the line spacings tried on one tree, BUFx8 every 40 um was too slow for the farthest pairs (up to 65 ps after the mean with no delay added), BUFx12 every 60 or 80 um left the farthest pair 0 and 25 ps before the mean, and BUFx16f every 100 um brought all seven pairs into the window (run records in runs/).
 
 After the tree is built:
 
 * clock wires longer than 40 um are buffered, because the tree builder left registers on long wires from high levels of the tree;
 * the chains of delay buffers that balance the free branch against the gated ones are lengthened or shortened until each branch sits at the mean arrival;
 * the AXI tree gets a delay chain at its root until its crossing registers sit at the mean of the core registers they talk to;
-* port registers, the scan chains' first and last flops among them, more than 30 ps from the mean are moved (early ones behind a delay buffer, late ones up one tree level), and SRAM clock buffers more than 30 ps late move up one level;
-* setup is repaired, then hold twice.
+* port registers, the scan chains' first and last flops among them, more than 30 ps from the mean are moved: an early one behind delay buffers, a late one onto a buffer of its own fed from the first net above its leaf that brings it within 30 ps;
+* the SRAM lines are built and delayed as above;
+* setup is repaired, then hold twice, then a last repair runs with ``scan_en`` and ``test_mode`` left free, so that the ``scan_en`` tree and the paths only shift mode enables are mended too.
 
-Routing is followed by an ECO stage (flow/eco.tcl) that repairs setup and hold on the extracted parasitics, routes the touched nets again, and hands its database to the finish stage.
+Global routing repairs slew, setup and hold on its own parasitics, then the same pass with the test ports free, before antennas and detailed routing. An ECO stage (flow/eco.tcl) then mends what the extracted parasitics of the routed database still miss: each RVT cell on a failing setup path takes its LVT twin, which needs no new wire, and each failing hold endpoint gets a buffer in front of it. The global router follows the edits incrementally, so only the nets they touch are routed again, and the finish stage starts from the ECO's database.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The standard cells fill about a quarter of the band, and at the placement density of 0.60 they gather under the LLR pair with the west and east thirds of the band nearly empty. We placed the same scan database once more at a density of 0.45 and routed both globally with ideal clocks. Neither overflowed. At 0.45 the cells spread over more of the band, the wirelength rose by 10% (387,411 um against 352,283 um) and setup on the global-route parasitics fell from -27.0 ps to -36.9 ps (TNS from -2.20 ns to -2.46 ns). The alignment loop wants the datapath compact, and the congestion in the middle does not overflow, so the density stays at 0.60.
 
 Scan
 ----
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement into 16 chains: chains 0 to 14 on ``clk`` (290 or 291 flops each) and chain 15 on ``axi_clk`` (284 flops). SDFH has only QN, so each chain's inversions are listed in the chain list beside the netlist. Every clock gate's test enable is joined to ``scan_en``.
+Flops are swapped to SDFH scan flops after the floorplan and stitched after global placement into 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``. A shift link between two flops of different gated trees carries the skew between those trees: of the hold buffers that the tree stage of run release-1 inserted, 2,030 drove a scan input directly. So the flops behind one clock gate follow each other in a chain, the gates' groups are ordered by their centres in a serpentine over 10 um columns, and the flops of a group by their places in the same way. The order is then cut into chains of equal length. SDFH has only QN, so each chain's inversions are listed in the chain list beside the netlist. Every clock gate's test enable is joined to ``scan_en``.
