@@ -73,12 +73,29 @@ signoff-route: $(ROUTE_DIR)/final.gds
 	signoff run $(ROUTE_DIR)/teq_route.toml --only timing,layout --out $(ROUTE_DIR)/signoff
 
 # HAND-OFF VIEWS
-# LEF, netlist, SPEF and GDS from one session, then a Liberty model and a
-# resolved SDC for each corner from a session of its own.
+# GDS, LEF, netlist and SPEF from one session, the SDC of each mode and the
+# Liberty model of each corner from sessions of their own.
 VIEWS_DIR := $(ROOT)/build/views
+VIEWS_WORK := $(ROOT)/build/views-work
+VIEWS_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FLOW_DIR=$(ROUTE_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+VIEWS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+
+.PHONY: check-views compare-model
 
 views: $(ROUTE_DIR)/final.gds
-	for corner in none slow fast; do \
-	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/views.tcl 2>&1 | \
-	    tee $(VIEWS_DIR)-$$corner.log; \
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	for view in layout func shift slews-ss ss slews-tt tt slews-ff ff; do \
+	  VIEW=$$view $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/$$view.log; \
 	done
+	for corner in ss tt ff; do \
+	  python3 scripts/derate_model.py $(VIEWS_WORK)/teq_$$corner.model.lib $(VIEWS_WORK)/teq_$$corner \
+	    $(VIEWS_DIR)/teq_$$corner.lib --corner $${corner^^}; \
+	done
+	cp scripts/make_platform.sh $(VIEWS_DIR)/
+
+check-views:
+	bash scripts/check_views.sh $(VIEWS_DIR)
+
+compare-model:
+	bash scripts/compare_model.sh $(VIEWS_DIR)
