@@ -84,6 +84,7 @@ if {$view eq "layout"} {
     file link -hard $views/teq_$corner.spef $build/final.spef
   }
   file copy -force $build/final.gds $views/teq.gds
+  file copy -force $build/scan_chains.tsv $views/teq_scan_chains.tsv
   exit
 }
 

@@ -13,7 +13,7 @@ faults=()
 
 # PRESENCE
 for file in teq.gds teq.lef teq.v teq_ss.lib teq_tt.lib teq_ff.lib teq_ss_min.lib teq_tt_min.lib teq_ff_min.lib \
-    teq_ss.spef teq_tt.spef teq_ff.spef teq_func.sdc teq_shift.sdc make_platform.sh; do
+    teq_ss.spef teq_tt.spef teq_ff.spef teq_func.sdc teq_shift.sdc teq_scan_chains.tsv make_platform.sh; do
   [ -s "$views/$file" ] || faults+=("$file is missing or empty")
 done
 
@@ -82,4 +82,4 @@ if [ ${#faults[@]} -gt 0 ]; then
   echo "FAIL check_views: ${#faults[@]} faults in $views"
   exit 1
 fi
-echo "PASS check_views: 15 views in $views read by OpenROAD, KLayout and sta"
+echo "PASS check_views: 16 views in $views read by OpenROAD, KLayout and sta"

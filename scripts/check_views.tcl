@@ -63,7 +63,23 @@ if {$part eq "netlist"} {
   if {$supplied != $macros} {
     fault "netlist: $supplied of $macros macros have VDD and VSS connected"
   }
-  puts "netlist: [llength [$block getInsts]] instances linked, $macros macros with supplies in the text, [llength [$block getBTerms]] ports"
+
+  # Scan chain list
+  set file [open $views/teq_scan_chains.tsv]
+  set chains {}
+  set missing 0
+  foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+    lassign [split $line \t] chain position flop inverted
+    dict incr chains $chain
+    if {[$block findInst $flop] eq "NULL"} {
+      incr missing
+    }
+  }
+  close $file
+  if {[dict size $chains] != 16 || $missing} {
+    fault "scan chains: [dict size $chains] chains, $missing flops not in the netlist"
+  }
+  puts "netlist: [llength [$block getInsts]] instances linked, $macros macros with supplies in the text, [llength [$block getBTerms]] ports, [dict size $chains] scan chains of [tcl::mathfunc::min {*}[dict values $chains]] to [tcl::mathfunc::max {*}[dict values $chains]] flops"
   exit [expr {[llength $faults] > 0}]
 }
 
