@@ -8,7 +8,7 @@ marked, and a second library with the earliest clock-to-output.
 WORK_PREFIX.margins.tsv, .outputs.tsv and .sram.txt are read beside it. OUT is
 the model for maximum delays, and OUT with _min before .lib the one for minimum
 delays (read_liberty -min), which differs only in its clock-to-output tables.
-Timers use only the first of two arcs between the same pins, so the earliest
+OpenSTA uses only the first of two arcs between the same pins, so the earliest
 arrival can't go into the same library.
 """
 import argparse

@@ -8,6 +8,8 @@ These scripts measure the targets that `signoff` does not judge. Each one prints
 | clock-gated share | `DATABASE=build/flow/placed.odb openroad -no_init -no_splash -threads 3 -exit scripts/gated_share.tcl` | a placed or routed database | at least 90% of flops are clocked through buffers and inverters only from the GCLK of an ICG whose enable is not tied high |
 | idle power | `scripts/idle_power.sh [DATABASE] [SPEF]` | a placed or routed database (default `build/flow/placed.odb`), and its SPEF when there is one, else parasitics estimated from placement | standard-cell power (total less macros) in the idle run is at most 15% of that in the workload run, at SS and at TT |
 | scan shift | `scripts/scan_shift.sh [DATABASE or NETLIST] [CHAIN_LIST]` | the scan-stitched database (default `build/flow/placed.odb`) or its netlist, and the flow's chain list (default `build/flow/scan_chains.tsv`) | with `scan_en` and `test_mode` high, a pseudo-random pattern on each of the 16 `scan_in` bits comes out of its `scan_out` after exactly the listed chain length, inverted as the listing says, and the chains hold every scan flop of the netlist |
+| hand-off views | `scripts/check_views.sh [VIEWS_DIR]` (`make check-views`) | the views that `make views` writes (default `build/views`) | all 16 files are there; OpenROAD reads the LEF (die size, every port's pin on its edge and layer, VDD and VSS on M9 only, M1 to M7 obstructed over the outline) and the six Liberty models (setup and hold on every input, clock-to-output on every output, except the ports that the integration notes list, and capacitance on both clock pins), and links the netlist (14 macros, every standard cell's supply connected, every flop of the scan chain list present); KLayout reads the GDS (top `teq`, 14 empty fakeram7_2048x39 by name, no other empty cell); sta reads each SPEF with every driver annotated and each mode's SDC; no warning beyond the three that the script names |
+| model against netlist | `scripts/compare_model.sh [VIEWS_DIR]` (`make compare-model`) | the same views | at SS, TT and FF, the wrapper `teq_wrapper` timed once with the Liberty models and once with the netlist and its SPEF, under `constraints/func.sdc`, gives every port's setup and hold slack (inputs) and latest and earliest arrival (outputs) within 5 ps; it also prints the clk and axi_clk pin skew that the crossings allow |
 
 ## Four-state reset
 
@@ -22,3 +24,12 @@ Note that the RTL run is optimistic about clock gates: a gate whose enable is X 
 The netlist is written from the database and simulated with Verilator on cell models that Yosys builds from the typical Liberty, with our own models for the ICG (which `read_liberty` leaves out) and for the SRAM (the kit's model ORs each write into the old word). The testbench `tb/teq_tb.sv` runs under `tests/power_window.sv`, which records SAIF from one clk cycle to another. The windows are clk cycles 2,000 to 12,000 of the idle run (`+test=idle`) and 30,000 to 40,000 of the workload run (`+test=workload`). Verilator counts SAIF time from zero whenever dumping starts, so each window is the difference of two runs that start dumping one cycle before it and stop at its two ends. The bench must report no error up to the end of each window.
 
 `scripts/idle_activity.py` turns the net activity of each window into pin activity for every cell of the netlist. The trace of the testbench's `clk` misses its falling edges, so the `clk` net is given the ideal clock of the window. The workload window must show `eq_valid` high in at least 90% of its cycles, and at least 95% of pins must be annotated. `scripts/idle_power.tcl` then reports power at SS and TT. A whole run takes about 11 minutes, of which the Verilator build takes 7.
+
+## Hand-off views
+
+`scripts/make_platform.sh` is the technology set-up that goes with the views. Before it links anything it checks every kit file by name and by content (Liberty cells and library names, LEF macros, GDS structure names, Verilog modules), and it builds nothing if an SLVT or SRAM-Vt library or cell would enter. A second argument replaces its own selection with a list of kit files, one path a line.
+
+`scripts/derate_model.py` finishes each model that `flow/views.tcl` writes with `write_timing_model`: it puts in the setup and hold values found again with the derates, writes the twin with the earliest clock-to-output (`teq_CORNER_min.lib`, for `read_liberty -min`), makes VDD and VSS supply pins, and marks with a comment every pin whose arcs reach an SRAM.
+
+In `scripts/compare_model.sh` the netlist side reads the block's SDC as it is, so its port delays count from the clock at the register nearest the mean arrival. The model has no registers, so there the same delays count from the clock port, shifted by that register's late (maximum) and early (minimum) arrival as the netlist side measured it. Both sides therefore launch and capture at the same times, and every difference is the model's.
+
