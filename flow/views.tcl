@@ -137,12 +137,14 @@ if {$view ne $corner} {
 
 # write_timing_model would count the ports' driving cell into every arc, so the
 # model is written from the functional SDC without it, with the slews that the
-# cell gives. The tool sets the port delays aside anyway, and without them the
-# checks below can launch every input at time 0.
+# cell gives. The tool sets port delays and loads aside, but the parasitics
+# that were reduced with the load keep it, which made every clock-to-output
+# 35 ps slow at SS on global-route parasitics. So the SDC goes without loads
+# and port delays, and the checks below can launch every input at time 0.
 set file [open $root/constraints/func.sdc]
 set text [read $file]
 close $file
-regsub -all -line {^(set_driving_cell|set_input_delay|set_output_delay) .*$} $text {} text
+regsub -all -line {^(set_driving_cell|set_load|set_input_delay|set_output_delay) .*$} $text {} text
 set file [open $work/func_undriven.sdc w]
 puts $file $text
 close $file

@@ -13,9 +13,10 @@ mkdir -p "$work"
 rm -f "$work"/*.tsv
 
 for corner in ss tt ff; do
+  python3 "$root/scripts/instance_spef.py" "$views/teq_$corner.spef" u_teq "$work/teq_${corner}_u_teq.spef" || exit 1
   for side in netlist model; do
     log=$work/${side}_$corner.log
-    if ! CORNER=$corner SIDE=$side timeout 1800 openroad -no_init -no_splash -threads 2 -exit \
+    if ! CORNER=$corner SIDE=$side timeout 1800 sta -no_init -no_splash -exit \
         "$root/scripts/compare_model.tcl" >"$log" 2>&1; then
       echo "FAIL compare_model: the $side session at $corner stopped (log $log)"
       exit 1

@@ -1,5 +1,8 @@
-# Run by scripts/compare_model.sh, once a side and corner:
-#   SIDE=netlist|model CORNER=ss|ff VIEWS=build/views WORK=... openroad -exit scripts/compare_model.tcl
+# Run by scripts/compare_model.sh in sta, once a side and corner:
+#   SIDE=netlist|model CORNER=ss|tt|ff VIEWS=build/views WORK=... sta -exit scripts/compare_model.tcl
+# The block's SPEF is read with its names under u_teq (scripts/instance_spef.py),
+# since read_spef -path leaves the nets that cross into the block partly
+# unannotated.
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set side $::env(SIDE)
@@ -38,18 +41,11 @@ puts $file "endmodule"
 close $file
 
 # DESIGN
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_list {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_2048x39.lef
 foreach lib $corner_libs($corner_libs_of($corner)) {
   read_liberty $lib
 }
 read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
-source $platform/liberty_suppressions.tcl
 if {$side eq "model"} {
-  read_lef $views/teq.lef
   read_liberty -max $views/teq_$corner.lib
   read_liberty -min $views/teq_${corner}_min.lib
 } else {
@@ -58,7 +54,7 @@ if {$side eq "model"} {
 read_verilog $work/teq_wrapper.v
 link_design teq_wrapper
 if {$side eq "netlist"} {
-  read_spef -path u_teq $views/teq_$corner.spef
+  read_spef $work/teq_${corner}_u_teq.spef
 }
 
 # CONSTRAINTS
