@@ -31,5 +31,5 @@ The netlist is written from the database and simulated with Verilator on cell mo
 
 `scripts/derate_model.py` finishes each model that `flow/views.tcl` writes with `write_timing_model`: it puts in the setup and hold values found again with the derates, writes the twin with the earliest clock-to-output (`teq_CORNER_min.lib`, for `read_liberty -min`), makes VDD and VSS supply pins, and marks with a comment every pin whose arcs reach an SRAM.
 
-In `scripts/compare_model.sh` the netlist side reads the block's SDC as it is, so its port delays count from the clock at the register nearest the mean arrival. The model has no registers, so there the same delays count from the clock port, shifted by that register's late (maximum) and early (minimum) arrival as the netlist side measured it. Both sides therefore launch and capture at the same times, and every difference is the model's. The netlist side reads the SPEF that `scripts/instance_spef.py` writes, with the inner names under `u_teq` and the port nets under their own names: with `read_spef -path u_teq`, sta leaves every net that crosses into the block partly unannotated, which made the clock 32 ps early at SS.
+In `scripts/compare_model.sh` the netlist side reads the block's SDC as it is, so its port delays count from the clock at the register nearest the mean arrival. The model has no registers, so there the same delays count from the clock port, shifted by that register's late (maximum) and early (minimum) arrival as the netlist side measured it. Both sides therefore launch and capture at the same times, and every difference is the model's. The netlist side reads the SPEF that `scripts/instance_spef.py` writes, with the inner names under `u_teq` and the port nets under their own names: with `read_spef -path u_teq`, sta leaves every net that crosses into the block partly unannotated, which made the clock 32 ps early at SS on global-route parasitics.
 
