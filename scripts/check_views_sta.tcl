@@ -25,13 +25,34 @@ read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
 read_verilog $views/teq.v
 link_design teq
 
+# Every driver with a load must be annotated. Those without one (the tree's
+# dummy loads, unread inputs, the supply ports) have no wire to extract.
 read_spef $views/teq_$corner.spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
-  puts "FAULT SPEF: not every driver of the netlist is annotated"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "FAULT SPEF: no annotation report"
+  exit 1
+}
+set loaded {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    lappend loaded $name
+  }
+}
+puts "Found $unannotated unannotated drivers, [llength $loaded] of them with a load"
+if {[llength $loaded]} {
+  puts "FAULT SPEF: drivers with a load and no parasitics: [lrange $loaded 0 4]"
   exit 1
 }
 
