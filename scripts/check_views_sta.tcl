@@ -45,7 +45,7 @@ foreach line [split $annotation \n] {
   } else {
     set net [get_nets -quiet -of_objects [get_pins $name]]
   }
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
       [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     lappend loaded $name
   }
