@@ -43,9 +43,9 @@ foreach line [split $annotation \n] {
   if {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
   } else {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set net [[get_pins $name] net]
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
       [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     lappend loaded $name
   }
