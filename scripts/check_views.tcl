@@ -162,6 +162,7 @@ foreach term [$master getMTerms] {
 }
 
 # Supply pins on M9 only
+array set supply_shapes {VDD 0 VSS 0}
 foreach {name use} {VDD POWER VSS GROUND} {
   set term [$master findMTerm $name]
   if {$term eq "NULL" || [$term getSigType] ne $use} {
