@@ -55,6 +55,24 @@ read_verilog $work/teq_wrapper.v
 link_design teq_wrapper
 if {$side eq "netlist"} {
   read_spef $work/teq_${corner}_u_teq.spef
+
+  # Every driver with a load is annotated, wholly
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found \d+ partially unannotated drivers} $annotation] ||
+      ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "the SPEF leaves drivers partly unannotated"
+  }
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name] || [get_ports -quiet $name] ne ""} {
+      continue
+    }
+    set net [[get_pins $name] net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      error "the SPEF leaves $name unannotated"
+    }
+  }
 }
 
 # CONSTRAINTS

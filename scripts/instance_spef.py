@@ -6,15 +6,30 @@ whose ports are wired to top-level nets of the same names.
 
 OpenSTA's read_spef -path INSTANCE finds no driver for a net that crosses the
 instance's boundary, so it leaves every port net of the block partly
-unannotated. Here the inner names get the instance's path and the port nets
-keep their own, so the file is read at the top without -path.
+unannotated. Here the inner names (in the name map too) get the instance's
+path and the port nets keep their own, so the file is read at the top without
+-path.
 """
 import sys
 
 
+def read_ports(source):
+    ports, section = set(), None
+    with open(source) as spef:
+        for line in spef:
+            fields = line.split()
+            if fields and fields[0].startswith("*") and not fields[0][1:].isdigit():
+                section = fields[0]
+                if section == "*D_NET":
+                    break
+            elif fields and section == "*PORTS":
+                ports.add(fields[0])
+    return ports
+
+
 def main():
     source, instance, target = sys.argv[1:4]
-    ports = set()
+    ports = read_ports(source)
     section = None
 
     def scoped(token):
@@ -41,9 +56,8 @@ def main():
                 else:
                     out.write(line)
                 continue
-            if section == "*PORTS":
-                ports.add(fields[0])
-                out.write(line)
+            if section == "*NAME_MAP":
+                out.write(f"{fields[0]} {scoped(fields[1])}\n")
             elif section in ("*CAP", "*RES"):
                 nodes = [scoped(token) for token in fields[1:-1]]
                 out.write(" ".join([fields[0], *nodes, fields[-1]]) + "\n")
