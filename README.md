@@ -10,6 +10,10 @@ The picture is the routed block of run release-1: the 14 macros in seven facing 
 
 RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 cells at synthesis with 5,683 um2 of standard cells and 47,418 um2 of macros give a core of 98,336 um2 at the planned 54% starting utilization, so the die is 382.3 by 260.8 um (99,706 um2, aspect 1.47, core 380.14 by 258.64 um). From here on an RTL change needs a reason from a report, a review or a failing test.
 
+Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline. On RTL the bench passes 12 of 12 runs and the three directed runs (held_output, watchdog_copy, discard_limit) pass too; coverage and mutants pass (`signoff run --only lock,design,bench,coverage` and `--only mutants` at commit 1e1dc3d).
+
+The closure flow (clock lines for the SRAMs, port-register taps, scan chains stitched by clock gate, setup repair at global route, repairs with the test ports free, and an ECO stage in the chain to GDS) is being taken to GDS as run release-2 from commit d6edc2c. Its tree stage met setup (+0.1 ps) and hold (+3.4 ps) with 2,587 hold buffers where release-1 needed 4,576, and its global route ended at -0.7 ps setup and -0.9 ps hold without overflow (runs/README.rst). The table below is still run release-1's until release-2's sign-off is recorded.
+
 The design is **not signed off**. `make gds` built the frozen RTL to GDS from a clean clone (run release-1, flow at commit 27b584b), and a whole `signoff run signoff/teq.toml` in both modes at SS, TT and FF on its extracted parasitics ended **SIGNOFF OPEN**: 23 checks passed, and rtl, slack, clocks and electrical are open on the pending list (lock, frozen, antenna, rebuilt, levels, faults and record were not applicable; `signoff lock` passes in the project). The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause, and runs/release-1.rst has the diagnosis. Figures below come from run release-1 unless the last column names another run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
@@ -34,12 +38,12 @@ The design is **not signed off**. `make gds` built the frozen RTL to GDS from a 
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl, `make eco`) that should repair the routed setup and hold misses stopped three times on this tool's router state when run on a routed database read from disk (a crash in GlobalRouter::addDirtyNet, then RSZ-0074). It is not in the chain to GDS, so the routed misses above stand.
-- The SRAM clocks end 18 to 151 ps after the register mean. Hold repair after the tree started from -194 ps at an SRAM address pin and inserted 4,576 buffers. Moving a late macro's buffer one tree level up did not bring it forward reliably.
-- The LLR watchdog counts every cycle in which the interlock holds the next group back, as the specification states. If `eq_ready` stays low for longer than LLR_WATCHDOG cycles, the previous pass's last beats never reach the decoder and the next pass is aborted without a decoder fault.
-- After an aborted pass the LLR store discards the beats still owed in a 16-bit count, which stops at 65,535 beats (about three aborted full-length sectors). No test reaches that limit; beyond it only a core reset brings the decoder back into step.
-- The bench does not show that a slot's copy of LLR_WATCHDOG survives an AXI reset: in the axi_reset run the check could not fail, because the sector never waits long enough.
+- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk. Its edits and incremental global route ran on run rerun-1's database, but its detailed routing there was stopped for memory; release-2 is its first complete run. LVT swaps alone cannot close a setup miss of tens of ps, so setup has to be met before detailed routing.
+- The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
+- Two of the sample reader's return-buffer registers (`buffer_a[1][10]` and `[33]`) count as port registers and sat 112 ps after the register mean in release-2's tree. Their leaf is driven straight by a clock gate, and the port-register step never moves a register above its gate, so the clocks check is expected to miss there.
+- After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
+- The scan shift check simulates the kit's cell models with a 10 ps clock-to-output added to every flop, because without delays a flop behind more clock buffers than its feeder took new data in the same edge. The check therefore shows that the chains are connected as listed; hold in shift mode is sign-off's.
 - The idle-power check drives the `clk` net with an ideal clock, because Verilator's SAIF misses the testbench's clock edges. Gated and buffered clocks are taken from the simulation.
 - The congestion picture (runs/teq_congestion.png, `make congestion`) counts global-route guides, which are wider than the wires, so its figures are an upper bound.
 
@@ -48,8 +52,10 @@ The design is **not signed off**. `make gds` built the frozen RTL to GDS from a 
 ```
 make            # platform, synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS, views
 make place      # through detailed placement
-make views      # LEF, netlist, SPEF, GDS, and a Liberty model and SDC per corner, in build/views
-make eco        # timing repair on the routed database (not in the chain to GDS, see above)
+make views      # GDS, LEF, Liberty per corner (with earliest-arrival twins), netlist, SPEF per corner, SDC per mode, in build/views
+make check-views     # every view present and read by its tool
+make compare-model   # the Liberty model against the routed netlist with its SPEF, by interface
+make eco        # LVT swaps and hold buffers on the routed database (in the chain to GDS)
 make signoff    # the whole flow, then the sign-off command and the project checks
 make ci         # what CI runs (the test command)
 make cases      # regenerate the bench cases from the reference model
