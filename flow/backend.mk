@@ -13,7 +13,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 $(ROUTE_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/cts.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/cts.odb flow/route.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb flow/eco.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb flow/finish.tcl scripts/clock_report.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/route.odb flow/finish.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/gds.sum: $(ROUTE_DIR)/final.odb flow/gds.py FORCE
 
 $(ROUTE_DIR)/%.sum:
@@ -34,8 +34,11 @@ $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/logs/route.log
 
-# The last misses are mended on the extracted parasitics of the routed
-# database, and the touched nets are routed again.
+# LVT swaps and hold buffers on the extracted parasitics of the routed
+# database, with the touched nets routed again. It is not part of the chain to
+# GDS: in run release-2 its edits and incremental global route ran, but the
+# detailed router then routed every net again over the existing wires and had
+# 511,045 markers at 30% of its first pass, so finish starts from route.
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(ROUTE_DIR)/logs/eco.log
 
