@@ -91,7 +91,7 @@ After the tree is built:
 * the SRAM lines are built and delayed as above;
 * setup is repaired, then hold twice, then a last repair runs with ``scan_en`` and ``test_mode`` left free, so that the ``scan_en`` tree and the paths only shift mode enables are mended too.
 
-Global routing repairs slew, setup and hold on its own parasitics, then the same pass with the test ports free, before antennas and detailed routing. An ECO stage (flow/eco.tcl) then mends what the extracted parasitics of the routed database still miss: each RVT cell on a failing setup path takes its LVT twin, which needs no new wire, and each failing hold endpoint gets a buffer in front of it. The global router follows the edits incrementally, so only the nets they touch are routed again, and the finish stage starts from the ECO's database.
+Global routing repairs slew, setup and hold on its own parasitics, then the same pass with the test ports free, before antennas and detailed routing. An ECO stage (flow/eco.tcl, ``make eco``) is meant to mend what the extracted parasitics of the routed database still miss: each RVT cell on a failing setup path takes its LVT twin, which needs no new wire, and each failing hold endpoint gets a buffer beside it, with the global router following the edits incrementally. Its edits ran in run release-2, but the detailed router then routed every net again over the existing wires instead of only the touched ones, so the stage is not in the chain to GDS and the finish stage starts from the routed database.
 
 Placement density
 ~~~~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ The design is **not signed off**. `make gds` built the frozen RTL to GDS from a 
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk. Its edits and incremental global route ran on run rerun-1's database, but its detailed routing there was stopped for memory; release-2 is its first complete run. LVT swaps alone cannot close a setup miss of tens of ps, so setup has to be met before detailed routing.
+- The ECO stage (flow/eco.tcl, `make eco`) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk. In run release-2 the edits mended every setup and hold miss on the extracted parasitics (19 cells to LVT, 192 hold buffers), but the detailed router then routed every net again over the existing wires and had 511,045 markers at 30% of its first pass, so it was stopped. The stage is not in the chain to GDS, and release-2's routed misses stand.
 - The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
 - Two of the sample reader's return-buffer registers (`buffer_a[1][10]` and `[33]`) count as port registers and sat 112 ps after the register mean in release-2's tree. Their leaf is driven straight by a clock gate, and the port-register step never moves a register above its gate, so the clocks check is expected to miss there.
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
@@ -55,7 +55,7 @@ make place      # through detailed placement
 make views      # GDS, LEF, Liberty per corner (with earliest-arrival twins), netlist, SPEF per corner, SDC per mode, in build/views
 make check-views     # every view present and read by its tool
 make compare-model   # the Liberty model against the routed netlist with its SPEF, by interface
-make eco        # LVT swaps and hold buffers on the routed database (in the chain to GDS)
+make eco        # LVT swaps and hold buffers on the routed database (not in the chain to GDS, see above)
 make signoff    # the whole flow, then the sign-off command and the project checks
 make ci         # what CI runs (the test command)
 make cases      # regenerate the bench cases from the reference model
