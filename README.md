@@ -4,43 +4,46 @@ Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read c
 
 ![routed teq](runs/teq_routed.png)
 
-The picture is the routed block of run release-1: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black.
+The picture is the routed block of run release-2: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black.
 
 ## Status
 
 RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 cells at synthesis with 5,683 um2 of standard cells and 47,418 um2 of macros give a core of 98,336 um2 at the planned 54% starting utilization, so the die is 382.3 by 260.8 um (99,706 um2, aspect 1.47, core 380.14 by 258.64 um). From here on an RTL change needs a reason from a report, a review or a failing test.
 
-Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline. On RTL the bench passes 12 of 12 runs and the three directed runs (held_output, watchdog_copy, discard_limit) pass too; coverage and mutants pass (`signoff run --only lock,design,bench,coverage` and `--only mutants` at commit 1e1dc3d).
+Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-The closure flow (clock lines for the SRAMs, port-register taps, scan chains stitched by clock gate, setup repair at global route, repairs with the test ports free, and an ECO stage in the chain to GDS) is being taken to GDS as run release-2 from commit d6edc2c. Its tree stage met setup (+0.1 ps) and hold (+3.4 ps) with 2,587 hold buffers where release-1 needed 4,576, and its global route ended at -0.7 ps setup and -0.9 ps hold without overflow (runs/README.rst). The table below is still run release-1's until release-2's sign-off is recorded.
-
-The design is **not signed off**. `make gds` built the frozen RTL to GDS from a clean clone (run release-1, flow at commit 27b584b), and a whole `signoff run signoff/teq.toml` in both modes at SS, TT and FF on its extracted parasitics ended **SIGNOFF OPEN**: 23 checks passed, and rtl, slack, clocks and electrical are open on the pending list (lock, frozen, antenna, rebuilt, levels, faults and record were not applicable; `signoff lock` passes in the project). The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause, and runs/release-1.rst has the diagnosis. Figures below come from run release-1 unless the last column names another run (runs/README.rst lists them with their commits).
+The design is **not signed off**. Run release-2 built the current RTL and the closure flow to GDS from a clean clone (commit d6edc2c, with the ECO script of commit 8b7681b and the finish stage of commit 9d7b7b8, as runs/release-2.rst describes), and a whole `signoff run signoff/teq.toml --record` on its database ended **SIGNOFF OPEN**: 25 checks passed, and slack and clocks are open on the pending list (lock, frozen, antenna, rebuilt, levels, faults and record were not applicable; `signoff lock` passes in the project). The project checks (`make checks`) passed on the same database. The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause. Figures below come from run release-2 unless the last column names another run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | routed setup WNS -55.4 ps, TNS -0.95 ns on 70 of 10,745 endpoints, all from the sample reader's phase register through a 73-load select tree (not met) | release-1 sign-off |
-| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty | release-1 sign-off |
-| hold at FF | 8 ps uncertainty | -43.0 ps, 217 endpoints, led by `scan_in[15]`, whose func budget is against `clk` while chain 15 runs on `axi_clk`, then scan shift paths and SRAM inputs; -20 ps at SS on the LLR port registers (not met) | release-1 sign-off |
-| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-1 sign-off bench |
-| bench | 12 runs pass | 12 of 12 on RTL, and 24 of 24 on the synthesized and routed netlists | release-1 sign-off bench and gatesim |
-| coverage | 90% lines and branches | 100% lines (1,015 of 1,015), 99.6% branches (458 of 460) | release-1 sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, and 20 of 20 control | release-1 sign-off mutants |
-| size | about 50,000 cells | 49,119 cells at synthesis; 63,914 routed, about 5,000 of them hold buffers | release-1 |
-| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make check-slvt`, release-1 |
-| flops behind clock gates | at least 90% | 98.8% of 4,954 flops on the routed database | `make check-gated`, release-1 |
-| idle standard-cell power | at most 15% of full load | 8.7% at SS, 6.3% at TT on the routed database with extracted parasitics | `make check-idle`, release-1 |
-| power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-1 sign-off power |
-| static IR drop | at most 3% per rail | 0.98% on VDD, 1.02% on VSS at SS, fed at the M9 pins | release-1 sign-off ir |
-| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | one port register 101.6 ps late at SS; 11 clock pins at up to 84.7 ps in the SRAM channels (not met) | release-1 sign-off clocks |
-| DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck (258 rules, 211 of 1,053 windows) with markers only in the rules that stock blocks break too; LVS 0 shorts, 0 opens of 64,167 nets | release-1 sign-off |
-| scan | 16 chains shift | 15 of 16 chains shift on the routed netlist; chain 3 shows three wrong bits (not met) | `make check-scan`, release-1 |
-| outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% | doc/floorplan.rst |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | routed setup WNS -9.3 ps, TNS -29.4 ps on 5 of 10,981 endpoints, from the registered advance into the sample reader's take_word copies (not met) | release-2 sign-off |
+| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty | release-2 sign-off |
+| hold at FF | 8 ps uncertainty | -18.4 ps on 45 endpoints, the crossings from `clk` registers into the AXI read data; -11.1 ps at SS and -12.7 ps at TT from `eq_ready` to `eq_valid` (not met) | release-2 sign-off |
+| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-2 sign-off bench |
+| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists; the directed runs held_output, watchdog_copy and discard_limit pass on RTL | release-2 sign-off bench, gatesim and coverage |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | release-2 sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), and 19 of 20 control; two survivors (below) | release-2 sign-off mutants |
+| size | about 50,000 cells | 50,880 cells at synthesis; 56,096 routed | release-2 |
+| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make check-slvt`, release-2 |
+| flops behind clock gates | at least 90% | 98.9% of 5,072 flops on the routed database | `make check-gated`, release-2 |
+| idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.7% at TT on the routed database with extracted parasitics | `make check-idle`, release-2 |
+| power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-2 sign-off power |
+| static IR drop | at most 3% per rail | 0.83% on VDD, 0.97% on VSS at SS, fed at the M9 pins | release-2 sign-off ir |
+| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | clock-pin slew met; two port registers 81.5 ps after the mean at SS, behind a clock gate (not met) | release-2 sign-off clocks |
+| DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck on 211 of 1,053 windows with markers only in the 16 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-2 sign-off |
+| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist | `make check-scan`, release-2 |
+| outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% at freeze | doc/floorplan.rst |
+
+The closure flow behind these figures: the SRAM clocks come from lines of their own, planned to arrive 60 ps before the register mean; late port registers get a buffer of their own higher in the tree; scan chains are stitched by clock gate; setup is repaired at global route too; and a last repair with the test ports free mends the `scan_en` tree. Hold buffers after the tree fell from 4,576 to 2,587 and the routed block from 63,914 to 56,096 cells, and routed setup from -55.4 ps to -9.3 ps (runs/release-2.rst, runs/closure-1.rst).
+
+The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-2's database; `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 1.9 ps of the flat routed netlist with its SPEF at SS, TT and FF (tolerance 5 ps). doc/integration.rst explains them; its figures name run rerun-1 where they were measured there. Release 1.0 has not been cut: no `--release` run was made.
 
 ## Known weaknesses
 
 - The ECO stage (flow/eco.tcl, `make eco`) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk. In run release-2 the edits mended every setup and hold miss on the extracted parasitics (19 cells to LVT, 192 hold buffers), but the detailed router then routed every net again over the existing wires and had 511,045 markers at 30% of its first pass, so it was stopped. The stage is not in the chain to GDS, and release-2's routed misses stand.
 - The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
 - Two of the sample reader's return-buffer registers (`buffer_a[1][10]` and `[33]`) count as port registers and sat 112 ps after the register mean in release-2's tree. Their leaf is driven straight by a clock gate, and the port-register step never moves a register above its gate, so the clocks check is expected to miss there.
+- Two mutants survive the bench: `u_sample_reader.g_select[7].take_later` stuck at 1 (one of the kept select copies) and `u_sample_reader.group_index[12]` stuck at 0 (a control mutant). Both bars pass (96.7% and 95.0%), but neither survivor has its better test yet.
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
 - The scan shift check simulates the kit's cell models with a 10 ps clock-to-output added to every flop, because without delays a flop behind more clock buffers than its feeder took new data in the same edge. The check therefore shows that the chains are connected as listed; hold in shift mode is sign-off's.
