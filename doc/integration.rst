@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-Figures come from the routed database of a full flow run from a clean clone at commit 5b16e96, which gave run release-1's routed figures again (setup -55.4 ps at SS, hold -36.7 ps at FF in the flow's own timing, 63,914 cells, no router markers), and from ``make views``, ``make check-views`` and ``make compare-model`` on that database at commit 15be65f. Figures of run release-1 say so.
+Figures come from two routed databases. The tables of port figures and model agreement were measured on run rerun-1 (the release-1 flow built again from a clean clone at commit 5b16e96, with release-1's routed figures: setup -55.4 ps at SS, hold -36.7 ps at FF in the flow's own timing), with ``make views``, ``make check-views`` and ``make compare-model`` at commit 15be65f. On run release-2, the current database, the same three targets were run again: every view was read by its tool, and the largest difference between model and netlist was 1.9 ps at SS, TT and FF. Figures of runs release-1 and release-2 say so.
 
 Hand-off views
 --------------
@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are VDD and VSS on M9, and M8 and M9 carry power only. The SoC feeds the block at those pins.
 
-Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 0.98% on VDD (6.2 mV) and 1.02% on VSS (6.4 mV) in run release-1, fed at the M9 pins, so the block uses about a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 2.02% (12.7 mV) on VDD and 1.98% (12.5 mV) on VSS. The block drew 93.4 mW on the workload at SS in the same run.
+Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 0.83% on VDD (5.3 mV) and 0.97% on VSS (6.1 mV) in run release-2, fed at the M9 pins, so the block uses about a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 2.17% (13.7 mV) on VDD and 2.03% (12.8 mV) on VSS. The block drew 93.4 mW on the workload at SS in the same run.
 
 Test
 ----
