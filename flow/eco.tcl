@@ -65,6 +65,7 @@ for {set round 0} {$round < 3} {incr round} {
 # its own, while its setup slack at SS (ps, as every time here) covers the
 # buffer twice over.
 set hold_buffer BUFx2_ASAP7_75t_R
+set dbu [$block getDbUnitsPerMicron]
 set inserted 0
 set touched [dict create]
 for {set round 0} {$round < 4} {incr round} {
@@ -87,7 +88,6 @@ for {set round 0} {$round < 4} {incr round} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set dbu [$block getDbUnitsPerMicron]
     dict set touched [$net getName] 1
     insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
