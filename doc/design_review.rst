@@ -152,3 +152,48 @@ A second reading of the plan against the requirements found six more cases. Each
      - failed
      - ``eq_sector`` is the sector start number modulo 16, counting every start while enabled, from 0 after a core reset.
      - sector_errors
+
+Closure findings
+----------------
+
+Reading run release-1's reports and layout found these faults. Each has the run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 20 22 15
+
+   * - ID
+     - failing case
+     - on the design as it stood
+     - fix
+     - covered by
+   * - C1
+     - A decoder holds ``eq_ready`` low for longer than LLR_WATCHDOG while the last beats of a non-final pass wait at the output. The watchdog counted those cycles and aborted the next pass, although the decoder owed no LLRs for beats it had not taken.
+     - failed (held_output: COUNT_TIMEOUT 1 after a 607-cycle hold, LLR_WATCHDOG 300)
+     - The watchdog holds its count while a beat of an earlier pass waits at the output.
+     - held_output
+   * - C2
+     - More than 65,535 LLR beats are owed after aborted passes. The specification did not say what the saturated discard count does with the beats beyond it.
+     - untested
+     - The specification states it: the count stays at 65,535, and later beats are stored for the next pass that owes a stream until a core reset.
+     - discard_limit
+   * - C3
+     - An AXI reset returns LLR_WATCHDOG to 20,000 while a slot filled with a smaller limit is in its passes. No run could show which limit the slot used.
+     - passed once observable: the slot keeps its copy
+     - None needed; the run now makes the copy observable.
+     - watchdog_copy
+   * - C4
+     - Synthesis merged reader B's store registers into reader A's, recoded the writer's mode register and moved registers into memory read ports, so 511 registers differed from the RTL in sign-off's equivalence check.
+     - failed (sign-off rtl, run release-1)
+     - Kept registers, no state recoding, no read-port register moves in synthesis.
+     - sign-off rtl, run release-2
+   * - C5
+     - The sample reader's phase register drove a 148-load select through a buffer tree into the read queue, 55 ps short of the cycle at SS.
+     - failed (sign-off slack, run release-1)
+     - The selects are registers decoded a cycle early, one kept copy per reader and three samples.
+     - sign-off slack, run release-2 (the reader's paths now meet)
+   * - C6
+     - Chain 15's scan ports were budgeted against ``clk`` while the chain shifts on ``axi_clk``, so the pin skew sat in their hold uncertainty.
+     - failed (hold -43.0 ps at FF, run release-1)
+     - Both ports are budgeted against ``axi_clk`` in the functional constraints.
+     - sign-off slack, run release-2
