@@ -191,7 +191,7 @@ Reading run release-1's reports and layout found these faults. Each has the run 
      - The sample reader's phase register drove a 148-load select through a buffer tree into the read queue, 55 ps short of the cycle at SS.
      - failed (sign-off slack, run release-1)
      - The selects are registers decoded a cycle early, one kept copy per reader and three samples.
-     - sign-off slack, run release-2 (the reader's paths now meet)
+     - sign-off slack, run release-2 (no path from the phase register misses; the worst setup path, -9.3 ps, now runs from the registered advance into the new copies)
    * - C6
      - Chain 15's scan ports were budgeted against ``clk`` while the chain shifts on ``axi_clk``, so the pin skew sat in their hold uncertainty.
      - failed (hold -43.0 ps at FF, run release-1)
