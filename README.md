@@ -16,7 +16,7 @@ The design is **not signed off**. Run release-2 built the current RTL and the cl
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | routed setup WNS -9.3 ps, TNS -29.4 ps on 5 of 10,981 endpoints, from the registered advance into the sample reader's take_word copies (not met) | release-2 sign-off |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | routed setup WNS -9.3 ps, TNS -29.4 ps on 5 of 10,981 endpoints, from the registered advance into the sample reader's take_word copies and from the registered core reset (not met) | release-2 sign-off |
 | AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty | release-2 sign-off |
 | hold at FF | 8 ps uncertainty | -18.4 ps on 45 endpoints, the crossings from `clk` registers into the AXI read data; -11.1 ps at SS and -12.7 ps at TT from `eq_ready` to `eq_valid` (not met) | release-2 sign-off |
 | full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-2 sign-off bench |
