@@ -8,6 +8,8 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set port_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10                      ;# ps, at the fast corner
+set route_setup_margin 10               ;# ps, at global route
+set route_hold_margin 20                ;# ps, at global route
 set macro_clock_lead 60                 ;# ps, SRAM clock pins ahead of the clk register mean
 set macro_clock_window 25               ;# ps either side of that
 set clock_line_step 100                 ;# um between the buffers of an SRAM clock line

@@ -293,7 +293,10 @@ foreach pin [lsort -unique [lmap pin $port_pins {string map {\\ {}} $pin}]] {
     # A late one gets a buffer of its own beside it, fed from the first net
     # above its leaf that brings it within 30 ps, tried one level at a time:
     # one level up was not enough for the sample port registers, which sit
-    # behind long-wire buffers at the west edge.
+    # behind long-wire buffers at the west edge. Where the search meets a
+    # clock gate, the buffer becomes a copy of that gate with the same
+    # enables, and the search goes on above it (the reader's return buffers
+    # were 81.5 ps late at SS in run release-2, behind a gate).
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] clkport_$moved]
     set output [odb::dbNet_create $block clkportnet_$moved]
@@ -303,15 +306,32 @@ foreach pin [lsort -unique [lmap pin $port_pins {string map {\\ {}} $pin}]] {
     $iterm connect $output
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
+    set input_pin A
     set tap $net
     set now $offset
     while {$now > 30.0} {
       set driver [net_driver $tap]
-      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      if {$driver eq "NULL"} {
         break
       }
-      set tap [[$driver findITerm A] getNet]
-      set input [$buffer findITerm A]
+      set driver_master [[$driver getMaster] getName]
+      if {[string match BUF* $driver_master]} {
+        set tap [[$driver findITerm A] getNet]
+      } elseif {[string match ICG* $driver_master] && $input_pin eq "A"} {
+        odb::dbInst_destroy $buffer
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkportgate_$moved]
+        foreach enable {ENA SE} {
+          [$buffer findITerm $enable] connect [[$driver findITerm $enable] getNet]
+        }
+        [$buffer findITerm GCLK] connect $output
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set input_pin CLK
+        set tap [[$driver findITerm CLK] getNet]
+      } else {
+        break
+      }
+      set input [$buffer findITerm $input_pin]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
@@ -319,8 +339,8 @@ foreach pin [lsort -unique [lmap pin $port_pins {string map {\\ {}} $pin}]] {
       estimate_parasitics -placement
       set now [expr {[arrival_at [$inst getName]/CLK] - $mean}]
     }
-    if {[[$buffer findITerm A] getNet] eq "NULL"} {
-      [$buffer findITerm A] connect $net
+    if {[[$buffer findITerm $input_pin] getNet] eq "NULL"} {
+      [$buffer findITerm $input_pin] connect $net
     }
     if {$now < -30.0} {
       insert_delay $output [expr {max(1, int(round(-$now / 22.0)))}] [list $iterm] [$inst getLocation]

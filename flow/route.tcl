@@ -24,9 +24,12 @@ estimate_parasitics -global_routing
 repair_design
 
 # Setup is repaired here as well, so that detailed routing starts from met
-# timing: run release-1 went from -8 ps after the tree to -52 ps here.
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin
+# timing: run release-1 went from -8 ps after the tree to -52 ps here. Both
+# repairs keep a margin for what detailed routing takes back, which in run
+# release-2 was 8.6 ps of setup (advance into the reader's pull copies) and
+# 17.5 ps of hold (the clk to axi_clk read-data crossings).
+repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 repair_both_modes
 global_route -start_incremental
 detailed_placement
