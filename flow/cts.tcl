@@ -82,6 +82,21 @@ proc net_loads {net} {
     expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] ""]
 }
 
+# A placed clock buffer with an output net of its own
+proc clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  if {$input ne "NULL"} {
+    [$buffer findITerm A] connect $input
+  }
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # A chain of buffers from net to the given loads (all of its loads by default)
 proc insert_delay {net count {loads {}} {place {}}} {
   global clock_root_buffer delay_count
@@ -102,15 +117,9 @@ proc insert_delay {net count {loads {}} {place {}}} {
   }
   set previous $net
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clkdelay_$delay_count]
-    set output [odb::dbNet_create $block clkdelaynet_$delay_count]
+    set buffer [clock_buffer $master clkdelay_$delay_count $previous $x [expr {$y + 2 * $index * 270}]]
     incr delay_count
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x [expr {$y + 2 * $index * 270}]
-    $buffer setPlacementStatus PLACED
-    set previous $output
+    set previous [[$buffer findITerm Y] getNet]
   }
   foreach iterm $loads {
     $iterm disconnect
@@ -298,14 +307,10 @@ foreach pin [lsort -unique [lmap pin $port_pins {string map {\\ {}} $pin}]] {
     # enables, and the search goes on above it (the reader's return buffers
     # were 81.5 ps late at SS in run release-2, behind a gate).
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] clkport_$moved]
-    set output [odb::dbNet_create $block clkportnet_$moved]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
+    set buffer [clock_buffer [[ord::get_db] findMaster $port_clock_buffer] clkport_$moved NULL {*}[$inst getLocation]]
+    set output [[$buffer findITerm Y] getNet]
     $iterm disconnect
     $iterm connect $output
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
     set input_pin A
     set tap $net
     set now $offset
@@ -391,15 +396,8 @@ set line_master [[ord::get_db] findMaster $macro_clock_buffer]
 set line_count 0
 proc line_buffer {input x y} {
   global line_master line_count
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $line_master clkline_$line_count]
-  set output [odb::dbNet_create $block clklinenet_$line_count]
+  set buffer [clock_buffer $line_master clkline_$line_count $input $x $y]
   incr line_count
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   return $buffer
 }
 
