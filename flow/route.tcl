@@ -24,12 +24,23 @@ estimate_parasitics -global_routing
 repair_design
 
 # Setup is repaired here as well, so that detailed routing starts from met
-# timing: run release-1 went from -8 ps after the tree to -52 ps here. Both
-# repairs keep a margin for what detailed routing takes back, which in run
-# release-2 was 8.6 ps of setup (advance into the reader's pull copies) and
-# 17.5 ps of hold (the clk to axi_clk read-data crossings).
+# timing: run release-1 went from -8 ps after the tree to -52 ps here. Setup
+# keeps a margin for what detailed routing takes back (8.6 ps in run
+# release-2, advance into the reader's pull copies).
 repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+
+# Detailed routing took 17.5 ps of hold from the clk to axi_clk read-data
+# crossings in run release-2, so they are repaired against a larger
+# uncertainty. A 20 ps margin on every endpoint found 4,020 of them in run
+# release-3's first global route, against 361 at 10 ps in release-2. The
+# constraints are read again afterwards.
+set crossing_hold_uncertainty 38
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -hold [expr {$crossing_hold_uncertainty + $route_hold_margin}] \
+    -from [get_clocks $from] -to [get_clocks $to]
+}
+repair_timing -hold -hold_margin $hold_margin
+read_constraints
 repair_both_modes
 global_route -start_incremental
 detailed_placement
