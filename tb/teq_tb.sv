@@ -2074,9 +2074,22 @@ module teq_tb;
     llr_pause_beat = -1;
   endtask
 
+  // Plays the whole case while the decoder pauses where the case asks
+  bit case_played = 1'b0;
+
+  task automatic play_with_stalls();
+    case_played = 1'b0;
+    fork
+      stall_decoder();
+      begin
+        play_sectors(0, sector_total - 1, 0);
+        case_played = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic test_watchdog();
     logic [31:0] data;
-    bit          played;
     start_case("timeout");
     cycle_limit = cycle + 2 * case_cycles() + 20000;
     if (timeout_total < 2 || sec_watchdog[0] > 1000) begin
@@ -2085,14 +2098,7 @@ module teq_tb;
     end
     axi_write(REG_IRQ_ENABLE, EV_TIMEOUT);
     coef_watch_on = 1'b1;
-    played = 1'b0;
-    fork
-      stall_decoder();
-      begin
-        play_sectors(0, sector_total - 1, 0);
-        played = 1'b1;
-      end
-    join_none
+    play_with_stalls();
 
     // TIMEOUT comes LLR_WATCHDOG cycles after the first waiting pass stopped
     while (first_stop == 0)
@@ -2108,7 +2114,7 @@ module teq_tb;
     else
       note($sformatf("TIMEOUT seen %0d cycles after the beats stopped", cycle - first_stop));
 
-    while (!played)
+    while (!case_played)
       @(negedge clk);
     finish_case(case_cycles());
     check_reg(REG_COUNT_TIMEOUT, timeout_total, " COUNT_TIMEOUT");
@@ -2190,7 +2196,6 @@ module teq_tb;
     int          beats;
     int          aborted;
     int          stalled;
-    bit          played;
     start_case("held");
     cycle_limit = cycle + 2 * case_cycles() + 20000;
     for (int h = 0; h < hold_at.size(); h++) begin
@@ -2209,14 +2214,7 @@ module teq_tb;
       finish_run();
     end
 
-    played = 1'b0;
-    fork
-      stall_decoder();
-      begin
-        play_sectors(0, sector_total - 1, 0);
-        played = 1'b1;
-      end
-    join_none
+    play_with_stalls();
 
     // no abort once a hold has lasted twice the limit
     for (int h = 0; h < hold_at.size(); h++) begin
@@ -2243,7 +2241,7 @@ module teq_tb;
     expect_abort(first_stop, sec_watchdog[stalled], aborted, first_stop + 2000,
                  $sformatf("case sector %0d, stall after its hold", stalled));
 
-    while (!played)
+    while (!case_played)
       @(negedge clk);
     finish_case(case_cycles());
     check_reg(REG_COUNT_TIMEOUT, timeout_total, " COUNT_TIMEOUT");
