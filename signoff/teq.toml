@@ -110,8 +110,8 @@ reason = "every access is answered OKAY, unmapped addresses included, as the int
 
 # DIRECTED RUNS
 # The design's bench already has the twelve runs that a bench may hold, so the
-# directed watchdog and discard runs stand as a second bench of the same testbench.
+# directed runs stand as a second bench of the same testbench.
 [[extra_bench]]
 top = "teq_tb"
 files = ["tb/teq_tb.sv"]
-plusargs = ["+test=held_output", "+test=watchdog_copy", "+test=discard_limit"]
+plusargs = ["+test=held_output", "+test=watchdog_copy", "+test=discard_limit", "+test=long_backpressure"]

@@ -449,6 +449,8 @@ module teq_tb;
   bit          check_data = 1'b1;      // off when a run sends sectors without a case
   longint      beats_taken = 0;
   longint      last_taken_cycle = 0;
+  bit          keep_take_cycles = 1'b0;
+  longint      take_cycles[$];         // cycle in which each beat was taken, while kept
   int          pass_beats = 0;         // beats taken in the current pass
   logic [3:0]  pass_sector = '0;
   logic [1:0]  pass_number = '0;
@@ -511,6 +513,8 @@ module teq_tb;
     pass_beats++;
     beats_taken++;
     last_taken_cycle = cycle + 1;
+    if (keep_take_cycles)
+      take_cycles.push_back(last_taken_cycle);
 
     if (check_data) begin
       if (exp_ptr >= exp_data.size()) begin
@@ -1317,6 +1321,67 @@ module teq_tb;
     check_coef(good_total - 1, "at the end");
     note($sformatf("%0d beats and %0d LLR beats under backpressure, %0d writes, %0d reads", beats_taken, llr_returned,
                    aw_handshakes, ar_handshakes));
+  endtask
+
+  // LONG BACKPRESSURE
+  // Case sector 0 of the workload, full length, with eq_ready random through both passes.
+  // The group counter of a pass must hold its value in every stall, so the pipeline has to
+  // stall at high group numbers too, which the short sectors of the backpressure run never
+  // reach. A stretch of beats that takes IN_FLIGHT cycles more than it has beats shows a
+  // stall while its own groups entered, because no more groups than that can be ahead of
+  // the beats taken. Every stretch of each pass is checked for it.
+  localparam int LONG_READY_PERCENT = 70;
+  localparam int STRETCH_BEATS = 1024;
+  localparam int IN_FLIGHT = 64;       // above the output FIFO, its port register and the loop
+
+  task automatic test_long_backpressure();
+    int     beats;
+    int     first;
+    int     last;
+    longint limit;
+    longint span;
+    start_case("workload");
+    beats = sec_len[0] / 4;
+    if (good_total < 2 || good_sector[0] != 0 || sec_len[0] != FULL_LEN || sec_passes[0] < 2) begin
+      error("long_backpressure needs a workload case whose sector 0 is a good full-length sector of two passes");
+      finish_run();
+    end
+    limit = 3 * (sec_run[0] + sec_passes[0] * (beats + 100));
+    cycle_limit = cycle + limit + 20000;
+    clear_expected();
+    expect_case_beats(0, good_beat[1]);
+
+    eq_ready_mode = READY_RANDOM;
+    ready_percent = LONG_READY_PERCENT;
+    keep_take_cycles = 1'b1;
+    play_sectors(0, 0, 0);
+    wait_expected(limit);
+    eq_ready_mode = READY_HIGH;
+    check_quiet(200);
+    check_reg(REG_COUNT_DONE, 1, " COUNT_DONE");
+    check_reg(REG_COUNT_DROPPED, 0, " COUNT_DROPPED");
+    check_reg(REG_COUNT_SHORT, 0, " COUNT_SHORT");
+    check_reg(REG_COUNT_PARITY, 0, " COUNT_PARITY");
+    check_reg(REG_EVENTS, EV_DONE, " EVENTS");
+    check_reg(REG_STATUS, 0, " STATUS at the end");
+    check_coef(0, "under backpressure");
+
+    // stalls all through each pass
+    if (take_cycles.size() != sec_passes[0] * beats) begin
+      error($sformatf("%0d beats taken, %0d expected", take_cycles.size(), sec_passes[0] * beats));
+      finish_run();
+    end
+    for (int p = 0; p < sec_passes[0]; p++) begin
+      for (first = 0; first < beats - IN_FLIGHT; first += STRETCH_BEATS) begin
+        last = first + STRETCH_BEATS - 1 < beats - IN_FLIGHT ? first + STRETCH_BEATS - 1 : beats - IN_FLIGHT;
+        span = take_cycles[p * beats + last] - take_cycles[p * beats + first];
+        if (span <= last - first + IN_FLIGHT)
+          error($sformatf("pass %0d: beats %0d to %0d taken in %0d cycles, too few to show a stall", p, first, last,
+                          span));
+      end
+    end
+    note($sformatf("%0d beats of a full-length sector in %0d cycles with eq_ready high %0d%% of the time",
+                   take_cycles.size(), take_cycles[take_cycles.size() - 1] - take_cycles[0], LONG_READY_PERCENT));
   endtask
 
   // REGISTERS
@@ -2603,6 +2668,7 @@ module teq_tb;
   function automatic string case_of_test();
     case (test_name)
       "workload":      return "workload";
+      "long_backpressure": return "workload";
       "sector_errors": return "errors";
       "watchdog":      return "timeout";
       "settings":      return "settings";
@@ -2621,6 +2687,7 @@ module teq_tb;
     case (test_name)
       "workload":      test_workload();
       "backpressure":  test_backpressure();
+      "long_backpressure": test_long_backpressure();
       "registers":     test_registers();
       "core_reset":    test_core_reset();
       "axi_reset":     test_axi_reset();
