@@ -156,7 +156,7 @@ A second reading of the plan against the requirements found six more cases. Each
 Closure findings
 ----------------
 
-Reading run release-1's reports and layout found these faults. Each has the run that now covers it.
+Reading run release-1's reports and layout found C1 to C6, and the mutants report of run release-2 found C7 and C8. Each has the run that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,21 @@ Reading run release-1's reports and layout found these faults. Each has the run 
      - failed (hold -43.0 ps at FF, run release-1)
      - Both ports are budgeted against ``axi_clk`` in the functional constraints.
      - sign-off slack, run release-2
+   * - C7
+     - A pipeline stall must keep the sample reader's group number. No run stalled the pipeline while the number had bit 12 set (groups 4,096 to 8,191), so a number that lost bit 12 in a stall went unseen, and sign-off's control mutant 94 (``group_index[12]`` read as 0 when the number holds) survived.
+     - passed once observable
+     - None needed in the design. The long_backpressure run plays workload sector 0 at full length with ``eq_ready`` random and checks that the pipeline stalls within every 1,024 beats of both passes.
+     - long_backpressure (mutant 94 caught, run mutants-1)
+   * - C8
+     - Copy 7 of the sample reader's later-take select (``g_select[7].take_later``, reader B, queue samples 9 to 11) stuck at 1 survived as mutant 0.
+     - cannot be observed (below)
+     - None. The mutant is equivalent, and sign-off's own proof did not finish in its time.
+     - the argument below
+
+C8 cannot be seen at any port. The reader's queue holds at most 12 samples, and a word of 6 samples joins only when the queue count plus 6 is at most 12 plus the samples that the step takes (0 in a prefetch step, 5 at group 0, 4 after it). Copy 7 adds joined samples 13 to 15 into samples 9 to 11 of reader B, and of the steps that write the queue it is meant to be low only in prefetch steps and at group 0. Those joined samples can hold data only when a word joins at a count of 8 or more:
+
+* In a prefetch step a word joins only at a count of 6 or less.
+* A pass starts at a count of 0 and prefetch adds whole words, so group 0 sees a count of 0, 6 or 12, and 12 lets no word join.
+* Group 0 is entered only from prefetch, because the group number never passes the pass's last group while the pass length holds, which it does from pass start to the end of the drain.
+
+So the stuck copy adds only zeros. A k-induction proof of the reader alone (SymbiYosys with yices, depth 4) passed, with the pipeline clock taken as the core clock enabled by the advance signal, the pass length held through each pass and the points above as helper assertions, and the same set-up finds a four-step trace for copy 6, which does change the queue.

@@ -20,9 +20,9 @@ The design is **not signed off**. Run release-2 built the current RTL and the cl
 | AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty | release-2 sign-off |
 | hold at FF | 8 ps uncertainty | -18.4 ps on 45 endpoints, the crossings from `clk` registers into the AXI read data; -11.1 ps at SS and -12.7 ps at TT from `eq_ready` to `eq_valid` (not met) | release-2 sign-off |
 | full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-2 sign-off bench |
-| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists; the directed runs held_output, watchdog_copy and discard_limit pass on RTL | release-2 sign-off bench, gatesim and coverage |
+| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists; the directed runs held_output, watchdog_copy and discard_limit pass on RTL, and long_backpressure in run mutants-1 | release-2 sign-off bench, gatesim and coverage; mutants-1 |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | release-2 sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), and 19 of 20 control; two survivors (below) | release-2 sign-off mutants |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), and 20 of 20 control; one survivor, itself equivalent (below) | mutants-1 sign-off function checks |
 | size | about 50,000 cells | 50,880 cells at synthesis; 56,096 routed | release-2 |
 | SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make check-slvt`, release-2 |
 | flops behind clock gates | at least 90% | 98.9% of 5,072 flops on the routed database | `make check-gated`, release-2 |
@@ -43,7 +43,7 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 - The ECO stage (flow/eco.tcl, `make eco`) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk. In run release-2 the edits mended every setup and hold miss on the extracted parasitics (19 cells to LVT, 192 hold buffers), but the detailed router then routed every net again over the existing wires and had 511,045 markers at 30% of its first pass, so it was stopped. The stage is not in the chain to GDS, and release-2's routed misses stand.
 - The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
 - Two of the sample reader's return-buffer registers (`buffer_a[1][10]` and `[33]`) count as port registers and sat 112 ps after the register mean in release-2's tree. Their leaf is driven straight by a clock gate, and the port-register step never moves a register above its gate, so the clocks check is expected to miss there.
-- Two mutants survive the bench: `u_sample_reader.g_select[7].take_later` stuck at 1 (one of the kept select copies) and `u_sample_reader.group_index[12]` stuck at 0 (a control mutant). Both bars pass (96.7% and 95.0%), but neither survivor has its better test yet.
+- One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. It is equivalent (the design review's closure finding C8 gives the argument and a proof of the reader alone), but sign-off's own proof does not finish in its time. The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
 - The scan shift check simulates the kit's cell models with a 10 ps clock-to-output added to every flop, because without delays a flop behind more clock buffers than its feeder took new data in the same edge. The check therefore shows that the chains are connected as listed; hold in shift mode is sign-off's.
@@ -79,7 +79,7 @@ Every stage restarts only when the content of its inputs changes, and each saves
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `teq.sv` is the top |
-| `tb/` | the self-checking top-level testbench, twelve runs |
+| `tb/` | the self-checking top-level testbench, twelve runs and four directed runs |
 | `model/` | bit-accurate reference model, channel model, case generator |
 | `tests/cases/` | generated bench cases; `tests/*.sv` harnesses of the project checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |

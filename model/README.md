@@ -27,7 +27,7 @@ The decoder stand-in does not decode. It returns, for every non-final pass, LLRs
 
 | case | sectors | what it covers |
 | --- | --- | --- |
-| `workload` | 3 x 36,800 bits, 2 passes, 18,700 cycles apart | sustained full-rate traffic with adaptation, reload on the first sector |
+| `workload` | 3 x 36,800 bits, 2 passes, 18,700 cycles apart | sustained full-rate traffic with adaptation, reload on the first sector; its sector 0 alone under random `eq_ready` in the long_backpressure run |
 | `adapt` | 8,000, 6,000 and 6,000 bits, 4 passes | convergence from gains 25% low and 31% high, with reader B's delay starting at 1.5625 samples where about 0.7 aligns it, across the integer boundary at 1.0 |
 | `settings` | 9 sectors of 4 to 1,200 bits | SECTOR_LEN, PASSES, enables, reloads and INIT values that change from sector to sector |
 | `short` | 18 x 240 bits, 2 passes | backpressure, reset and register runs, sector numbers wrapping at 16 |

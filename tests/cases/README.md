@@ -47,4 +47,4 @@ The decoder returns the beats of `llr.hex` in order. For a sector with a STALL, 
 
 A hold keeps the held beat and those behind it in the output. The cases place it on the last beats of a pass with `eq_final` low, so the next pass waits on the interlock for the whole hold. The watchdog does not count those cycles, because beats of an earlier pass are still in the output, so a hold never aborts a pass and only delays its sector. The decoder answers as usual once it has taken the held beats.
 
-Two runs use their case differently. The watchdog_copy run pauses the decoder of sector 0 for a fixed 3,000 cycles, since its point is a pause between the slot's limit and the register's reset value. The discard_limit run plays the single sector of `discard` behind 67,200 owed beats of four aborted sectors that it drives itself. It returns the 60 beats of `llr.hex` at the places in that debt where the block stores them, and zeros for every other owed beat.
+Three runs use their case differently. The watchdog_copy run pauses the decoder of sector 0 for a fixed 3,000 cycles, since its point is a pause between the slot's limit and the register's reset value. The discard_limit run plays the single sector of `discard` behind 67,200 owed beats of four aborted sectors that it drives itself. It returns the 60 beats of `llr.hex` at the places in that debt where the block stores them, and zeros for every other owed beat. The long_backpressure run plays only sector 0 of `workload`, with `eq_ready` random, and compares that sector's beats, coefficients and counters.
