@@ -214,4 +214,4 @@ C8 cannot be seen at any port. The reader's queue holds at most 12 samples, and 
 * A pass starts at a count of 0 and prefetch adds whole words, so group 0 sees a count of 0, 6 or 12, and 12 lets no word join.
 * Group 0 is entered only from prefetch, because the group number never passes the pass's last group while the pass length holds, which it does from pass start to the end of the drain.
 
-So the stuck copy adds only zeros. A k-induction proof of the reader alone (SymbiYosys with yices, depth 4) passed, with the pipeline clock taken as the core clock enabled by the advance signal, the pass length held through each pass and the points above as helper assertions, and the same set-up finds a four-step trace for copy 6, which does change the queue.
+So the stuck copy adds only zeros. A k-induction proof of the reader alone (SymbiYosys with yices, depth 4) passed, with the pipeline clock taken as the core clock enabled by the advance signal, the pass length held through each pass and the points above as helper assertions, and the same set-up finds a four-step trace for copy 6, which does change the queue. The proof ran on a copy of the reader with these edits and assertions, which the repository does not keep, so it cannot be rerun from here.
