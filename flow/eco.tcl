@@ -7,7 +7,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ROUTED TIMING
-extract_and_read_spef $build/eco_before.spef
+# The route stage's SPEF is read rather than extracted again here.
+# Extraction rewrites the routed wires and drops the router's patches, and the
+# detailed router then found markers all over the block (347,481 a fifth of
+# the way through its first pass in run release-2).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
 report_figures routed $started
 
 # The edits below are plain cell swaps and buffer insertions, because
@@ -131,6 +137,8 @@ if {$markers} {
 global_connect
 
 # DETAILED ROUTE
+# Nets that kept their wires are not routed again in the first pass, so only
+# the touched and new nets are routed before markers are repaired.
 detailed_route -output_drc $build/drc_eco.rpt \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 set violations [report_markers $build/drc_eco.rpt]
