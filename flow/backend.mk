@@ -12,8 +12,8 @@ KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 # CONTENT STAMPS
 $(ROUTE_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/cts.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/cts.odb flow/route.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb flow/eco.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/route.odb flow/finish.tcl scripts/clock_report.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef flow/eco.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb flow/finish.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/gds.sum: $(ROUTE_DIR)/final.odb flow/gds.py FORCE
 
 $(ROUTE_DIR)/%.sum:
@@ -34,11 +34,13 @@ $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/logs/route.log
 
-# LVT swaps and hold buffers on the extracted parasitics of the routed
-# database, with the touched nets routed again. It is not part of the chain to
-# GDS: in run release-2 its edits and incremental global route ran, but the
-# detailed router then routed every net again over the existing wires and had
-# 511,045 markers at 30% of its first pass, so finish starts from route.
+# The route stage extracts its SPEF after saving the database.
+$(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
+	test -f $@
+
+# LVT swaps and hold buffers on the routed database, with the touched nets
+# routed again. It reads the route stage's SPEF, because extracting again
+# rewrites the routed wires.
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(ROUTE_DIR)/logs/eco.log
 

@@ -33,10 +33,11 @@ proc lvt_twin {master} {
   return ${stem}L
 }
 
-# Paths are read out before any edit, since an edit invalidates them.
+# Paths are read out before any edit, since an edit invalidates them. The
+# swaps aim 5 ps above zero, for the load of the hold buffers that follow.
 set swapped 0
 for {set round 0} {$round < 3} {incr round} {
-  set paths [find_timing_paths -scenes slow -path_delay max -slack_max 0 \
+  set paths [find_timing_paths -scenes slow -path_delay max -slack_max 5 \
     -group_path_count 2000 -endpoint_path_count 1]
   set candidates [dict create]
   foreach path $paths {
@@ -67,8 +68,8 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # HOLD
-# An endpoint that misses hold at FF gets a buffer beside its pin, on a net of
-# its own, while its setup slack at SS (ps, as every time here) covers the
+# An endpoint that misses hold at SS or FF gets a buffer beside its pin, on a
+# net of its own, while its setup slack at SS (ps, as every time here) covers the
 # buffer twice over.
 set hold_buffer BUFx2_ASAP7_75t_R
 set dbu [$block getDbUnitsPerMicron]
@@ -76,7 +77,7 @@ set inserted 0
 set touched [dict create]
 for {set round 0} {$round < 4} {incr round} {
   set endpoints {}
-  foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin \
+  foreach path [find_timing_paths -scenes {slow fast} -path_delay min -slack_max $hold_margin \
       -group_path_count 2000 -endpoint_path_count 1] {
     lappend endpoints [get_property $path endpoint]
   }
@@ -108,18 +109,20 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Only the new buffers move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$inserted} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Nets whose pins were split lose their wires and are routed again.
 foreach name [dict keys $touched] {
@@ -138,9 +141,13 @@ global_connect
 
 # DETAILED ROUTE
 # Nets that kept their wires are not routed again in the first pass, so only
-# the touched and new nets are routed before markers are repaired.
-detailed_route -output_drc $build/drc_eco.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+# the touched and new nets are routed before markers are repaired. LVT swaps
+# alone need no routing.
+file delete $build/drc_eco.rpt
+if {$inserted} {
+  detailed_route -output_drc $build/drc_eco.rpt \
+    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+}
 set violations [report_markers $build/drc_eco.rpt]
 check_antennas -report_file $build/antenna_eco.rpt
 save_stage eco

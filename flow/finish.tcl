@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set started [stage_clock]
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # FILL
