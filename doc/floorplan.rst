@@ -87,11 +87,13 @@ After the tree is built:
 * clock wires longer than 40 um are buffered, because the tree builder left registers on long wires from high levels of the tree;
 * the chains of delay buffers that balance the free branch against the gated ones are lengthened or shortened until each branch sits at the mean arrival;
 * the AXI tree gets a delay chain at its root until its crossing registers sit at the mean of the core registers they talk to;
-* port registers, the scan chains' first and last flops among them, more than 30 ps from the mean are moved: an early one behind delay buffers, a late one onto a buffer of its own fed from the first net above its leaf that brings it within 30 ps;
+* port registers, the scan chains' first and last flops among them, more than 30 ps from the mean are moved: an early one behind delay buffers, a late one onto a buffer of its own fed from the first net above its leaf that brings it within 30 ps, and where that search meets a clock gate, onto a copy of the gate with the same enables, fed from above it;
 * the SRAM lines are built and delayed as above;
 * setup is repaired, then hold twice, then a last repair runs with ``scan_en`` and ``test_mode`` left free, so that the ``scan_en`` tree and the paths only shift mode enables are mended too.
 
-Global routing repairs slew, setup and hold on its own parasitics, then the same pass with the test ports free, before antennas and detailed routing. An ECO stage (flow/eco.tcl, ``make eco``) is meant to mend what the extracted parasitics of the routed database still miss: each RVT cell on a failing setup path takes its LVT twin, which needs no new wire, and each failing hold endpoint gets a buffer beside it, with the global router following the edits incrementally. Its edits ran in run release-2, but the detailed router then routed every net again over the existing wires instead of only the touched ones, so the stage is not in the chain to GDS and the finish stage starts from the routed database.
+Global routing repairs slew, setup and hold on its own parasitics, then the same pass with the test ports free, before antennas and detailed routing. Detailed routing takes some of that back: in run release-2, 8.6 ps of setup on the sample reader's pull copies and 17.5 ps of hold on the ``clk`` to ``axi_clk`` read-data crossings. Setup is therefore repaired to 10 ps above zero at global route, and the crossings' hold against 20 ps more uncertainty than the constraints give. The same 20 ps on every endpoint found 4,020 hold endpoints instead of 361, which is why the margin is kept to the crossings.
+
+The ECO stage (flow/eco.tcl) mends what the routed database still misses on the route stage's extracted parasitics. Each RVT cell on a setup path with less than 5 ps of slack at SS takes its LVT twin, which has the same footprint and pins, so no wire changes. Each hold endpoint under 10 ps at SS or FF gets a buffer beside its pin. Only the new buffers are legalized, the nets whose pins were split lose their wires, and the global and detailed routers route those nets and the new ones. The stage reads the route stage's SPEF instead of extracting again, because extraction in the session rewrites the routed wires and drops the router's patches. After that the detailed router saw markers all over the block (347,481 a fifth of the way through its first pass on release-2's database), whereas on the saved wires it keeps every routed net in its first pass.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
