@@ -143,10 +143,60 @@ global_connect
 # Nets that kept their wires are not routed again in the first pass, so only
 # the touched and new nets are routed before markers are repaired. LVT swaps
 # alone need no routing.
+#
+# A pin of an untouched net can lose its access points next to a new buffer,
+# and the router then stops (DRT-1231, init_taps_a[12] SE in run release-3).
+# That net loses its wires as well and the router starts again. The pins are
+# kept in a file, so that a new run of the stage strips them up front.
+proc strip_pin_net {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: pin $name not found"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set strip_file $build/eco_strip.txt
+set stripped {}
+if {[file exists $strip_file]} {
+  set stream [open $strip_file]
+  set stripped [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $stripped {
+    if {[catch {strip_pin_net $name} message]} {
+      puts "eco: $message, skipped"
+    }
+  }
+}
+
 file delete $build/drc_eco.rpt
 if {$inserted} {
-  detailed_route -output_drc $build/drc_eco.rpt \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+  for {set attempt 0} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $build/drc_eco.rpt \
+      -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    puts "eco: $pin has no access point, its net is routed again"
+    lappend stripped $pin
+    set stream [open $strip_file w]
+    puts $stream [join $stripped \n]
+    close $stream
+    strip_pin_net $pin
+  }
 }
 set violations [report_markers $build/drc_eco.rpt]
 check_antennas -report_file $build/antenna_eco.rpt
