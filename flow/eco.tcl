@@ -125,11 +125,15 @@ if {$inserted} {
 }
 
 # Nets whose pins were split lose their wires and are routed again.
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
+proc strip_net {net} {
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+
+foreach name [dict keys $touched] {
+  strip_net [$block findNet $name]
 }
 file delete $build/congestion_eco.rpt
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
@@ -157,10 +161,7 @@ proc strip_pin_net {name} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco: pin $name not found"
   }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  strip_net [$iterm getNet]
 }
 
 set strip_file $build/eco_strip.txt
@@ -179,11 +180,10 @@ if {[file exists $strip_file]} {
 file delete $build/drc_eco.rpt
 if {$inserted} {
   for {set attempt 0} {1} {incr attempt} {
-    utl::redirectStringBegin
+    utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $build/drc_eco.rpt \
       -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1} message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
+    set log [utl::teeStringEnd]
     if {!$failed} {
       break
     }
