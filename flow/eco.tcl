@@ -144,59 +144,21 @@ if {$markers} {
 global_connect
 
 # DETAILED ROUTE
-# Nets that kept their wires are not routed again in the first pass, so only
-# the touched and new nets are routed before markers are repaired. LVT swaps
-# alone need no routing.
-#
-# A pin of an untouched net can lose its access points next to a new buffer,
-# and the router then stops (DRT-1231, init_taps_a[12] SE in run release-3).
-# That net loses its wires as well and the router starts again. The pins are
-# kept in a file, so that a new run of the stage strips them up front.
-proc strip_pin_net {name} {
-  set block [ord::get_db_block]
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $name]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: pin $name not found"
-  }
-  strip_net [$iterm getNet]
-}
-
-set strip_file $build/eco_strip.txt
-set stripped {}
-if {[file exists $strip_file]} {
-  set stream [open $strip_file]
-  set stripped [split [string trim [read $stream]] \n]
-  close $stream
-  foreach name $stripped {
-    if {[catch {strip_pin_net $name} message]} {
-      puts "eco: $message, skipped"
-    }
-  }
-}
-
+# Every net loses its wires and the router starts again from the guides, which
+# are global route's own for the nets that the edits left alone. Routing only the
+# touched nets saved no time on this block: the router's first three passes still
+# visit every tile (44 and 45 minutes for the first two in run release-3), and
+# twice it stopped with DRT-1231 on a pin of a net that it had kept
+# (init_taps_a[12] SE, u_output.entry[6][32] D). LVT swaps alone need no routing.
 file delete $build/drc_eco.rpt
 if {$inserted} {
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/drc_eco.rpt \
-      -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      strip_net $net
     }
-    if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-      error $message
-    }
-    puts "eco: $pin has no access point, its net is routed again"
-    lappend stripped $pin
-    set stream [open $strip_file w]
-    puts $stream [join $stripped \n]
-    close $stream
-    strip_pin_net $pin
   }
+  detailed_route -output_drc $build/drc_eco.rpt \
+    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 }
 set violations [report_markers $build/drc_eco.rpt]
 check_antennas -report_file $build/antenna_eco.rpt
