@@ -13,7 +13,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 $(ROUTE_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/cts.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/cts.odb flow/route.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef flow/eco.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb flow/finish.tcl scripts/clock_report.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb $(ROUTE_DIR)/eco.spef flow/finish.tcl flow/lvt_swap.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/gds.sum: $(ROUTE_DIR)/final.odb flow/gds.py FORCE
 
 $(ROUTE_DIR)/%.sum:
@@ -43,6 +43,10 @@ $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
 # rewrites the routed wires.
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(ROUTE_DIR)/logs/eco.log
+
+# The ECO stage extracts its SPEF after saving the database.
+$(ROUTE_DIR)/eco.spef: $(ROUTE_DIR)/eco.odb
+	test -f $@
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/finish.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(ROUTE_DIR)/logs/finish.log

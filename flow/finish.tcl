@@ -5,6 +5,17 @@ set ::clock_tree_built 1
 load_stage eco
 set_propagated_clock [all_clocks]
 
+# LAST SETUP SWAPS
+# The ECO routes the block again from its guides, so setup can move by a few ps
+# from the parasitics that the ECO was judged on. Paths that now come within
+# 5 ps of missing at SS get LVT cells, which needs no routing. The ECO's SPEF is
+# read, not extracted here, to keep the router's patches.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
+source $root/flow/lvt_swap.tcl
+set swapped [swap_to_lvt finish 5]
+
 # FILL
 # Filler cells carry only the M1 rails, so they go in after routing.
 filler_placement $filler_masters
@@ -24,4 +35,4 @@ extract_and_read_spef $build/final.spef
 report_paths
 source $root/scripts/clock_report.tcl
 report_clock_tree final
-report_figures final $started
+report_figures final $started [list lvt $swapped]
