@@ -1,7 +1,7 @@
 Release run 3: port registers behind a gate, route margins and the ECO stage
 ============================================================================
 
-The RTL of release-2 with three flow changes, built to GDS at 8 threads in a clean clone. The clone was taken at commit 266d787, and synthesis, floorplan, grid, scan and placement were not run again: their inputs are the same as release-2's by content, so their databases were copied from release-2's build folder with their content stamps (synthesis itself ran again after the platform script's change and gave the same netlist, md5 d1fdb529). The tree stage ran at commit d5fb623, the route stage at commit a029a4a, and the ECO, finish and GDS stages at commit 0c8b6b6, which put the ECO stage into the chain. No stage's input changed while it ran.
+The RTL of release-2 with three flow changes, built to GDS at 8 threads in a clean clone. The clone was taken at commit 266d787, and synthesis, floorplan, grid, scan and placement were not run again: their inputs are the same as release-2's by content, so their databases were copied from release-2's build folder with their content stamps (synthesis itself ran again after the platform script's change and gave the same netlist, md5 d1fdb529). The tree stage ran at commit d5fb623, the route stage at commit a029a4a, the ECO stage at commit 0c1acb2 (after two tries at 0c8b6b6 and 5c0a5bd, below), and the finish and GDS stages at commit 3b9f53d. No stage's input changed while it ran.
 
 Causes and fixes
 ----------------
@@ -27,11 +27,11 @@ synthesis       \-         \-         \-         50,880 cells, the netlist of re
 clock tree      +0.1       0.0        +3.4       55,745 cells; 2,521 hold buffers (release-2: 2,587)
 global route    +4.4       0.0        -0.9       no overflow; 670 more hold buffers (release-2: 269), 56,445 cells
 detailed route  -3.7       -6.0       -16.1      0 router markers (123 minutes)
-ECO             \-         \-         \-         28 cells to LVT and 160 hold buffers (139, 18 and 3 in three rounds); routing not finished (below)
-final           -3.7       -6.0       -15.3      finished without the ECO, in a folder of its own: 56,445 cells, 7,480 um2, 56.2%
+ECO             +5.9       0.0        +8.3       28 cells to LVT, 160 hold buffers (139, 18 and 3 in three rounds); the block routed again, 0 markers (150 minutes)
+final           +5.9       0.0        +8.3       no cell needed LVT in the finish stage; 56,605 cells, 7,491 um2, 56.3%
 ==============  =========  =========  =========  ======================================================
 
-The final clock report on extracted parasitics of the routed database, before the ECO::
+The final clock report on extracted parasitics of the routed database, before the ECO (after it the figures moved by under 1 ps: skew 226.3 ps, worst port register +39.5 ps)::
 
     clock clk      registers  4788  insertion min  434.5 mean  512.8 max  660.6 ps  skew  226.1 ps  port registers   75, worst  +39.0 ps (core_reset_port$_DFF_P_/CLK), 17 beyond 30 ps
     macros      14  insertion min  433.8 max  483.3 ps,  -79.0 to  -29.5 ps from the clk mean
@@ -43,21 +43,43 @@ The ECO's first try stopped in the detailed router's first pass::
 
     [ERROR DRT-1231] Pin init_taps_a\[12\]$_SDFFE_PN0P_/SE does not have access point
 
-That pin's net (a ``scan_en`` leaf) was not touched by the ECO. The stage now strips the wires of such a net and routes again, and keeps the pin in the build folder; the second try started with that pin already listed.
+That pin's net (a ``scan_en`` leaf) was not touched by the ECO. The stage then stripped the wires of such a net, routed again and kept the pin in the build folder, and the second try started with that pin already listed.
 
+ECO routing
+-----------
+
+The second try was stopped after 85 minutes in detailed routing, with the router's log held back by the stage. The third (commit 5c0a5bd) showed that log. Both ran the router's incremental mode, in which nets that keep their wires are not routed again in the first three passes. Those passes still visited every tile, at about the pace of a full route, and 876 markers were left after the second pass::
+
+    [INFO DRT-0199]   Number of violations = 1175.
+    [INFO DRT-0267] cpu time = 05:33:34, elapsed time = 00:43:54, memory = 21742.91 (MB), peak = 23550.11 (MB)
+    [INFO DRT-0199]   Number of violations = 876.
+    [INFO DRT-0267] cpu time = 05:45:04, elapsed time = 00:45:33, memory = 21926.14 (MB), peak = 23832.86 (MB)
+    [ERROR DRT-1231] Pin u_output.entry\[6\]\[32\]$_DFFE_PP_/D does not have access point
+
+This was 12 minutes into the third pass, 1 h 41 min into the router, on another net that the ECO had not touched. Routing only the touched nets therefore saved nothing on this block and could not be made to finish. The stage now removes the wires of every net after its edits, and the detailed router routes the block again from the guides, which are global route's own for every net that the edits left alone (commit 0c1acb2). The list of stripped pins and its retry loop were dropped with it.
+
+Because the block is routed again, setup can move by a few ps from the parasitics on which the ECO judged its swaps. The finish stage therefore reads the ECO's SPEF and gives LVT cells to paths within 5 ps of missing setup at SS before fill, which needs no routing (commit 3b9f53d). On the routed database without the ECO this took setup from -3.7 to +6.0 ps after the final extraction (28 cells).
 
 Sign-off
 --------
 
-Sign-off's slack and clocks checks on the routed database finished without the ECO (``signoff run --only slack,clocks``, a configuration that names that database)::
+A whole sign-off run on the final database (``signoff run signoff/teq.toml --record``, from a clone at commit 97bd42b whose build folder is this run's) gave, among its lines::
 
-    PASS  clocks       16 of 16 items passed, 982 s
-    FAIL  slack        29 of 36 items passed, 719 s
-    fail setup/func/SS: -0.003665 ns (at least 0), rst_n_core$_DFF_P_/QN to coef_taps_a[30]$_DFFE_PP_/D; 3 of 10983 endpoints miss
-    fail hold/func/SS: -0.017592 ns (at least 0), eq_ready to eq_valid$_SDFFE_PN0P_/D; 3 of 10983 endpoints miss
-    fail hold/func/TT: -0.013709 ns (at least 0), eq_ready to eq_valid$_SDFFE_PN0P_/D; 2 of 10983 endpoints miss
-    fail hold/func/FF: -0.015299 ns (at least 0), u_sample_store.write_macro[1]$_DFFE_PP_/QN to u_sample_store.g_macro[8].write_enable$_DFF_P_/D; 24 of 10983 endpoints miss
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 409 s
+    PASS  mutants      2 of 2 items passed, 480 s
+    PASS  lvs          7 of 7 items passed, 761 s
+    PASS  power        4 of 4 items passed, 1275 s
+    PASS  electrical   13 of 13 items passed, 1503 s
+    FAIL  slack        30 of 36 items passed, 1511 s
+    fail hold/func/SS: -0.014662 ns (at least 0), eq_ready to eq_valid$_SDFFE_PN0P_/D; 1 of 10983 endpoints miss, by 0.01466 ns in all
+    fail hold/func/TT: -0.014424 ns (at least 0), eq_ready to eq_valid$_SDFFE_PN0P_/D; 2 of 10983 endpoints miss, by 0.01602 ns in all
+    fail hold/func/FF: -0.014723 ns (at least 0), eq_ready to eq_valid$_SDFFE_PN0P_/D; 10 of 10983 endpoints miss, by 0.06469 ns in all
 
-Shift mode gave the same figures. The flow's own figures on the same database agree with sign-off's at SS setup (-3.7 ps) and FF hold (-15.3 ps).
+The run had not ended when this record was written. Its checks up to crossings (1,538 s) had passed, slack aside.
 
-What was not run: the ECO's second try was still in detailed routing 70 minutes after it started, with 24 GB in use, when this record was written, so the finish and GDS stages, a whole sign-off run, ``make checks``, the views and the release run were not run on release-3. Power, IR drop, DRC, LVS, the project checks and the hand-off views therefore remain release-2's. The first pass of the ECO's detailed routing visits every tile of the block even though only the touched and new nets are routed, which is why it costs as much time as it does.
+Setup is met in both modes at SS. Every hold miss starts at an input port: ``eq_ready`` into ``eq_valid`` at every corner, and at FF also ``llr_data[12]`` to ``[15]`` into ``u_llr_store.beat_data`` (-11.3 to -6.5 ps). Slack says FAIL rather than OPEN because its pending row had been taken out before the run, on the flow's own figures. The row is back, with the figure above.
+
+The worst miss is on the ``eq_ready`` input. Sign-off counts ``eq_ready``'s budget from the clock pin of the reference register (``u_lms.tap_state_b[3][0]``, 340 ps after the clock port at FF), and ``eq_valid`` is clocked through the output stage's gate and a later branch, so a path of one buffer and two gates (53 ps) arrives too early. The flow's own hold figure after the ECO was +8.3 ps at FF, so the ECO did not see these endpoints, and the cause of the difference between the two timings was not found in this run. One candidate, not yet checked, is the reference register itself: the constraints pick it with both corners loaded in the flow, and sign-off with one corner at a time. The ECO's hold loop also leaves out endpoints with less than 60 ps of setup slack.
+
+What was not run: ``--release`` (a run cannot both record and apply the release bars, and there was time for one whole run), the views, ``make check-views`` and ``make compare-model`` on the final database.

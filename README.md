@@ -4,7 +4,7 @@ Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read c
 
 ![routed teq](runs/teq_routed.png)
 
-The picture is the routed block of run release-3, before its ECO: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black.
+The picture is the final database of run release-3: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black.
 
 ## Status
 
@@ -12,24 +12,24 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-The design is **not signed off**. The last whole sign-off is run release-2's: a whole `signoff run signoff/teq.toml --record` on its database ended **SIGNOFF OPEN** with 25 checks passed and slack and clocks open (runs/release-2.rst). Run release-3 then took the same RTL through a flow that gives a late port register behind a clock gate its own copy of the gate, keeps setup and crossing-hold margins at global route, and puts the ECO stage into the chain to GDS (commits d5fb623 to 0c8b6b6, runs/release-3.rst). Its routed database, finished without the ECO, passes sign-off's clocks check (16 of 16 items) and misses slack by -3.7 ps of setup at SS and -17.6 ps of hold at SS (`--only slack,clocks`). The ECO stage's detailed routing on release-3 had not finished after 70 minutes when these figures were written, so neither a whole sign-off nor a release run was made on release-3, and release 1.0 has not been cut. The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause. Each figure below names its run (runs/README.rst lists them with their commits).
+The design is **not signed off**. Run release-3 took the RTL of release-2 through a flow that gives a late port register behind a clock gate its own copy of the gate, keeps setup and crossing-hold margins at global route, and finishes with an ECO stage that swaps cells to LVT, adds hold buffers and routes the block again (commits d5fb623 to 3b9f53d, runs/release-3.rst). Every stage's inputs at commit 3b9f53d equal those it ran with. The flow's own timing of its final database meets setup (+5.9 ps at SS) and hold (+8.3 ps at FF) with 0 router markers. A whole `signoff run signoff/teq.toml --record` on it passes every check run so far except slack, which misses hold by -14.7 ps from the input `eq_ready` to `eq_valid` at SS, TT and FF, and at FF also from four LLR data inputs (setup is met); the run had not ended when these figures were written, and its later checks are noted below as release-2's where they were not reached. Release 1.0 has not been cut. The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause. Each figure below names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | routed setup WNS -3.7 ps on 3 of 10,983 endpoints, from the registered core reset into coefficient registers (not met); release-2: -9.3 ps | release-3 sign-off slack, before the ECO |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | met at SS in func and shift mode (flow: +5.9 ps WNS) | release-3 sign-off slack |
 | AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty | release-2 sign-off |
-| hold at SS, TT, FF | 8 ps uncertainty | -17.6 ps at SS and -13.7 ps at TT from `eq_ready` to `eq_valid`, -15.3 ps at FF on 24 endpoints from the sample store's write select to a macro's write enable (not met); the read-data crossings from `clk` into `axi_clk` now meet hold | release-3 sign-off slack, before the ECO |
+| hold at SS, TT, FF | 8 ps uncertainty | -14.7 ps at SS, -14.4 ps at TT, -14.7 ps at FF, from `eq_ready` to `eq_valid`, and at FF down to -11.3 ps from `llr_data[12]` to `[15]` (not met, 10 endpoints at FF, all from input ports) | release-3 sign-off slack |
 | full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-2 sign-off bench |
 | bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists; the directed runs held_output, watchdog_copy and discard_limit pass on RTL, and long_backpressure in run mutants-1 | release-2 sign-off bench, gatesim and coverage; mutants-1 |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | release-2 sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), and 20 of 20 control; one survivor, itself equivalent (below) | mutants-1 sign-off function checks |
-| size | about 50,000 cells | 50,880 cells at synthesis; 56,445 routed before the ECO | release-3 |
+| size | about 50,000 cells | 50,880 cells at synthesis; 56,605 in the final database | release-3 |
 | SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make check-slvt`, release-2 |
 | flops behind clock gates | at least 90% | 98.9% of 5,072 flops on the routed database | `make check-gated`, release-2 |
 | idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.7% at TT on the routed database with extracted parasitics | `make check-idle`, release-2 |
 | power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-2 sign-off power |
 | static IR drop | at most 3% per rail | 0.83% on VDD, 0.97% on VSS at SS, fed at the M9 pins | release-2 sign-off ir |
-| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst port register 39.0 ps after the mean in the flow's own report | release-3 sign-off clocks, before the ECO |
+| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items on the routed database before the ECO; the worst port register 39.5 ps after the mean in the flow's report of the final database | release-3 sign-off clocks, before the ECO |
 | DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck on 211 of 1,053 windows with markers only in the 16 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-2 sign-off |
 | scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist | `make check-scan`, release-2 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% at freeze | doc/floorplan.rst |
@@ -40,7 +40,7 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. Its detailed routing keeps every routed net but still visits every tile of the block in its first pass, and on release-3 it had not finished after 70 minutes for 160 hold buffers. A pin next to a new buffer can lose its access points (DRT-1231); the stage then strips that net's wires and routes again, and keeps the pin in the build folder for its next run.
+- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. Once it inserts a buffer it routes the whole block again from the guides (about two hours at 8 threads), because the router's incremental mode was no faster here and stopped on DRT-1231 at pins of nets that it had kept (runs/release-3.rst). Its LVT swap loop is repeated in flow/lvt_swap.tcl, which the finish stage uses, until the ECO stage is next changed.
 - The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
 - Skew within `clk` is 226 ps on extracted parasitics (insertion 434 to 661 ps, run release-3), set by early leaves and late gated branches. The tree stage balances branches at their means and moves port registers, but the skew itself was not worked on.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. It is equivalent (the design review's closure finding C8 gives the argument and a proof of the reader alone), but sign-off's own proof does not finish in its time. The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
