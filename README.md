@@ -24,17 +24,17 @@ The design is **not signed off**. Run release-3 took the RTL of release-2 throug
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | release-2 sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), and 20 of 20 control; one survivor, itself equivalent (below) | mutants-1 sign-off function checks |
 | size | about 50,000 cells | 50,880 cells at synthesis; 56,605 in the final database | release-3 |
-| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make check-slvt`, release-2 |
-| flops behind clock gates | at least 90% | 98.9% of 5,072 flops on the routed database | `make check-gated`, release-2 |
-| idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.7% at TT on the routed database with extracted parasitics | `make check-idle`, release-2 |
+| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make checks`, release-3 |
+| flops behind clock gates | at least 90% | 98.9% of 5,072 flops on the routed database | `make checks`, release-3 |
+| idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.7% at TT on the routed database with extracted parasitics | `make checks`, release-3 |
 | power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-2 sign-off power |
 | static IR drop | at most 3% per rail | 0.83% on VDD, 0.97% on VSS at SS, fed at the M9 pins | release-2 sign-off ir |
 | clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items on the routed database before the ECO; the worst port register 39.5 ps after the mean in the flow's report of the final database | release-3 sign-off clocks, before the ECO |
 | DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck on 211 of 1,053 windows with markers only in the 16 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-2 sign-off |
-| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist | `make check-scan`, release-2 |
+| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist | `make checks`, release-3 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% at freeze | doc/floorplan.rst |
 
-The closure flow behind these figures: the SRAM clocks come from lines of their own, planned to arrive 60 ps before the register mean; late port registers get a buffer of their own higher in the tree, or behind a clock gate a copy of the gate; scan chains are stitched by clock gate; setup is repaired at global route to 10 ps and the `clk`/`axi_clk` crossings' hold against 20 ps more uncertainty; a last repair with the test ports free mends the `scan_en` tree; and the ECO stage swaps cells to LVT and adds hold buffers on the routed database. Hold buffers after the tree fell from 4,576 (release-1) to 2,521, and routed setup from -55.4 ps to -3.7 ps before the ECO (runs/release-3.rst, runs/release-2.rst, runs/closure-1.rst). Figures that depend on the layout and were not measured again in release-3 (power, IR drop, DRC, LVS, gated share, idle power, scan shift) are release-2's, whose layout differs from release-3's by the port-register gate copies and about 350 repair cells.
+The closure flow behind these figures: the SRAM clocks come from lines of their own, planned to arrive 60 ps before the register mean; late port registers get a buffer of their own higher in the tree, or behind a clock gate a copy of the gate; scan chains are stitched by clock gate; setup is repaired at global route to 10 ps and the `clk`/`axi_clk` crossings' hold against 20 ps more uncertainty; a last repair with the test ports free mends the `scan_en` tree; and the ECO stage swaps cells to LVT and adds hold buffers on the routed database. Hold buffers after the tree fell from 4,576 (release-1) to 2,521, and routed setup from -55.4 ps to -3.7 ps before the ECO (runs/release-3.rst, runs/release-2.rst, runs/closure-1.rst). `make checks` passed on release-3's final database (SLVT count, four-state reset, gated share, idle power, scan shift). Figures that were not measured again in release-3 are release-2's, as the table says.
 
 The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-2's database; `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 1.9 ps of the flat routed netlist with its SPEF at SS, TT and FF (tolerance 5 ps). doc/integration.rst explains them; its figures name run rerun-1 where they were measured there. Release 1.0 has not been cut: no `--release` run was made.
 
