@@ -76,7 +76,15 @@ A whole sign-off run on the final database (``signoff run signoff/teq.toml --rec
     fail hold/func/TT: -0.014424 ns (at least 0), eq_ready to eq_valid$_SDFFE_PN0P_/D; 2 of 10983 endpoints miss, by 0.01602 ns in all
     fail hold/func/FF: -0.014723 ns (at least 0), eq_ready to eq_valid$_SDFFE_PN0P_/D; 10 of 10983 endpoints miss, by 0.06469 ns in all
 
-The run had not ended when this record was written. Its checks up to crossings (1,538 s) had passed, slack aside.
+and at its end::
+
+    PASS  clocks       16 of 16 items passed, 2167 s
+    PASS  ir           2 of 2 items passed, 2188 s
+    PASS  routing      6 of 6 items passed, 3118 s
+    figures: bench_pass_cycles=9221 synth_cells=50866 die_area_um2=99704 core_area_um2=98216 cell_area_um2=7491.2 wire_length_um=3.1324e+05 power_mw=93.442 period_ns=1.176 setup_slack_ns=0.005946 hold_slack_ns=-0.014723 timed_endpoints=22144 exceptions=4 excepted_endpoints=0
+    SIGNOFF FAIL teq (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are now in runs/signoff.csv. ``make checks`` passed on the same database (SLVT count, four-state reset, gated share 98.9%, idle power 8.1% at SS and 5.7% at TT, scan shift of all 16 chains).
 
 Setup is met in both modes at SS. Every hold miss starts at an input port: ``eq_ready`` into ``eq_valid`` at every corner, and at FF also ``llr_data[12]`` to ``[15]`` into ``u_llr_store.beat_data`` (-11.3 to -6.5 ps). Slack says FAIL rather than OPEN because its pending row had been taken out before the run, on the flow's own figures. The row is back, with the figure above.
 

@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-The design is **not signed off**. Run release-3 took the RTL of release-2 through a flow that gives a late port register behind a clock gate its own copy of the gate, keeps setup and crossing-hold margins at global route, and finishes with an ECO stage that swaps cells to LVT, adds hold buffers and routes the block again (commits d5fb623 to 3b9f53d, runs/release-3.rst). Every stage's inputs at commit 3b9f53d equal those it ran with. The flow's own timing of its final database meets setup (+5.9 ps at SS) and hold (+8.3 ps at FF) with 0 router markers. A whole `signoff run signoff/teq.toml --record` on it passes every check run so far except slack, which misses hold by -14.7 ps from the input `eq_ready` to `eq_valid` at SS, TT and FF, and at FF also from four LLR data inputs (setup is met); the run had not ended when these figures were written, and its later checks are noted below as release-2's where they were not reached. Release 1.0 has not been cut. The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause. Each figure below names its run (runs/README.rst lists them with their commits).
+The design is **not signed off**. Run release-3 took the RTL of release-2 through a flow that gives a late port register behind a clock gate its own copy of the gate, keeps setup and crossing-hold margins at global route, and finishes with an ECO stage that swaps cells to LVT, adds hold buffers and routes the block again (commits d5fb623 to 3b9f53d, runs/release-3.rst). Every stage's inputs at commit 3b9f53d equal those it ran with. The flow's own timing of its final database meets setup (+5.9 ps at SS) and hold (+8.3 ps at FF) with 0 router markers. A whole `signoff run signoff/teq.toml --record` on it ended **SIGNOFF FAIL** with 27 checks passed and only slack failed: hold misses by -14.7 ps from the input `eq_ready` to `eq_valid` at SS, TT and FF, and at FF also from four LLR data inputs, while setup is met (+5.9 ps at SS). Release 1.0 has not been cut. The block is one flat level, so its timing is the level's own flat timing. Every miss stands in `signoff/pending` with its figure and cause. Each figure below names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -29,7 +29,7 @@ The design is **not signed off**. Run release-3 took the RTL of release-2 throug
 | idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.7% at TT on the routed database with extracted parasitics | `make checks`, release-3 |
 | power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-2 sign-off power |
 | static IR drop | at most 3% per rail | 0.83% on VDD, 0.97% on VSS at SS, fed at the M9 pins | release-2 sign-off ir |
-| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items on the routed database before the ECO; the worst port register 39.5 ps after the mean in the flow's report of the final database | release-3 sign-off clocks, before the ECO |
+| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst port register 39.5 ps after the mean in the flow's report of the final database | release-3 sign-off clocks |
 | DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck on 211 of 1,053 windows with markers only in the 16 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-2 sign-off |
 | scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist | `make checks`, release-3 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% at freeze | doc/floorplan.rst |
