@@ -40,7 +40,7 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. Once it inserts a buffer it routes the whole block again from the guides (about two hours at 8 threads), because the router's incremental mode was no faster here and stopped on DRT-1231 at pins of nets that it had kept (runs/release-3.rst). Its LVT swap loop is repeated in flow/lvt_swap.tcl, which the finish stage uses, until the ECO stage is next changed.
+- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. Once it inserts a buffer it routes the whole block again from the guides (about two hours at 8 threads), because the router's incremental mode was no faster here and stopped on DRT-1231 at pins of nets that it had kept (runs/release-3.rst). Its LVT swaps come from flow/lvt_swap.tcl, which the finish stage shares. The ECO's own copy of that loop moved there after run release-3, so release-3's build folder runs the ECO stage again (same swaps: 7 endpoints and 28 cells on its routed database).
 - The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
 - Skew within `clk` is 226 ps on extracted parasitics (insertion 434 to 661 ps, run release-3), set by early leaves and late gated branches. The tree stage balances branches at their means and moves port registers, but the skew itself was not worked on.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. It is equivalent (the design review's closure finding C8 gives the argument and a proof of the reader alone), but sign-off's own proof does not finish in its time. The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
