@@ -12,8 +12,8 @@ KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 # CONTENT STAMPS
 $(ROUTE_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/cts.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/cts.odb flow/route.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef flow/eco.tcl flow/lvt_swap.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb $(ROUTE_DIR)/eco.spef flow/finish.tcl flow/lvt_swap.tcl scripts/clock_report.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef flow/eco.tcl flow/lvt_swap.tcl flow/routed_stage.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb $(ROUTE_DIR)/eco.spef flow/finish.tcl flow/lvt_swap.tcl flow/routed_stage.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/gds.sum: $(ROUTE_DIR)/final.odb flow/gds.py FORCE
 
 $(ROUTE_DIR)/%.sum:

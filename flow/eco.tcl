@@ -2,18 +2,16 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set started [stage_clock]
 set ::clock_tree_built 1
-load_stage route
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # ROUTED TIMING
 # The route stage's SPEF is read rather than extracted again here.
 # Extraction rewrites the routed wires and drops the router's patches, and the
 # detailed router then found markers all over the block (347,481 a fifth of
 # the way through its first pass in run release-2).
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
-}
+source $root/flow/routed_stage.tcl
+load_routed_stage route $build/route.spef
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 report_figures routed $started
 
 # The edits below are plain cell swaps and buffer insertions, because

@@ -2,17 +2,15 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set started [stage_clock]
 set ::clock_tree_built 1
-load_stage eco
-set_propagated_clock [all_clocks]
 
 # LAST SETUP SWAPS
 # The ECO routes the block again from its guides, so setup can move by a few ps
 # from the parasitics that the ECO was judged on. Paths that now come within
 # 5 ps of missing at SS get LVT cells, which needs no routing. The ECO's SPEF is
 # read, not extracted here, to keep the router's patches.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
-}
+source $root/flow/routed_stage.tcl
+load_routed_stage eco $build/eco.spef
+set_propagated_clock [all_clocks]
 source $root/flow/lvt_swap.tcl
 set swapped [swap_to_lvt finish 5]
 
