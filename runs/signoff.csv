@@ -5,10 +5,10 @@ teq,core_area_um2,98215.6
 teq,die_area_um2,99703.8
 teq,excepted_endpoints,0
 teq,exceptions,4
-teq,hold_slack_ns,-0.014723
+teq,hold_slack_ns,0.007948
 teq,period_ns,1.176
 teq,power_mw,93.4422
-teq,setup_slack_ns,0.005946
+teq,setup_slack_ns,0.006867
 teq,synth_cells,50866
 teq,timed_endpoints,22144
 teq,wire_length_um,313240
