@@ -156,7 +156,7 @@ A second reading of the plan against the requirements found six more cases. Each
 Closure findings
 ----------------
 
-Reading run release-1's reports and layout found C1 to C6, and the mutants report of run release-2 found C7 and C8. Each has the run that now covers it.
+Reading run release-1's reports and layout found C1 to C6, the mutants report of run release-2 found C7 and C8, and run release-3's sign-off found C9. Each has the run that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +207,11 @@ Reading run release-1's reports and layout found C1 to C6, and the mutants repor
      - cannot be observed (below)
      - None. The mutant is equivalent, and sign-off's own proof did not finish in its time.
      - the argument below
+   * - C9
+     - The port budgets count from the clock pin of the register nearest the mean arrival, picked when the SDC is read. The ECO and finish stages read the SDC before their SPEF, so their pick rested on pin loads alone, and the ECO's hold loop passed ``eq_ready`` to ``eq_valid`` at +8.3 ps where sign-off found -14.7 ps.
+     - failed (sign-off slack, run release-3)
+     - The routed stages read their SPEF before the constraints (``flow/routed_stage.tcl``).
+     - sign-off slack, run release-4 (hold +7.9 ps)
 
 C8 cannot be seen at any port. The reader's queue holds at most 12 samples, and a word of 6 samples joins only when the queue count plus 6 is at most 12 plus the samples that the step takes (0 in a prefetch step, 5 at group 0, 4 after it). Copy 7 adds joined samples 13 to 15 into samples 9 to 11 of reader B, and of the steps that write the queue it is meant to be low only in prefetch steps and at group 0. Those joined samples can hold data only when a word joins at a count of 8 or more:
 

@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-Figures come from two routed databases. The tables of port figures and model agreement were measured on run rerun-1 (the release-1 flow built again from a clean clone at commit 5b16e96, with release-1's routed figures: setup -55.4 ps at SS, hold -36.7 ps at FF in the flow's own timing), with ``make views``, ``make check-views`` and ``make compare-model`` at commit 15be65f. On run release-2, the current database, the same three targets were run again: every view was read by its tool, and the largest difference between model and netlist was 1.9 ps at SS, TT and FF. Figures of runs release-1 and release-2 say so.
+Every figure here comes from run release-4, the final database of the release (runs/release-4.rst), with ``make views``, ``make check-views`` and ``make compare-model`` at commit ab66c9f, and sign-off's figures from its release run on the same database.
 
 Hand-off views
 --------------
@@ -80,30 +80,30 @@ The block's port budgets count from the mean clock arrival at its registers, whi
 ======  ==============  ===============  ==================  ===================
 corner  ``clk`` late    ``clk`` early    ``axi_clk`` late    ``axi_clk`` early
 ======  ==============  ===============  ==================  ===================
-SS      743.4 ps        647.5 ps         775.3 ps            689.6 ps
-TT      539.3 ps        470.3 ps         577.5 ps            510.2 ps
-FF      424.1 ps        371.5 ps         463.6 ps            411.0 ps
+SS      685.7 ps        594.7 ps         713.0 ps            627.3 ps
+TT      495.6 ps        432.3 ps         527.9 ps            465.3 ps
+FF      388.8 ps        340.7 ps         422.8 ps            374.0 ps
 ======  ==============  ===============  ==================  ===================
 
 These count from the clock edge at the input of the driving cell that the constraints put on each clock port, and include the 5% derates (late for maximum delays, early for minimum delays).
 
-The model was checked against the flat routed netlist (``make compare-model``). A wrapper holds the block as one instance with every port wired out, and is timed once with the models and once with ``teq.v`` and its SPEF, under the clocks, port delays, loads, drivers and derates of ``constraints/func.sdc``. For inputs the setup and hold slack are compared, whose difference is that of the required times, since both sides launch at the same time; for outputs the latest and earliest arrival at the pin. The tolerance, set before the first run, is 5 ps on every figure of every port, below the 8 ps hold uncertainty. Every figure agreed within it: the largest difference was 2.0 ps at SS, 1.3 ps at TT and 1.0 ps at FF. The model as ``write_timing_model`` writes it, without the derated checks and the earliest tables, failed the same comparison by up to 56.2 ps at SS, on 340 figures.
+The model was checked against the flat routed netlist (``make compare-model``). A wrapper holds the block as one instance with every port wired out, and is timed once with the models and once with ``teq.v`` and its SPEF, under the clocks, port delays, loads, drivers and derates of ``constraints/func.sdc``. For inputs the setup and hold slack are compared, whose difference is that of the required times, since both sides launch at the same time; for outputs the latest and earliest arrival at the pin. The tolerance, set before the first run, is 5 ps on every figure of every port, below the 8 ps hold uncertainty. Every figure agreed within it: the largest difference was 1.9 ps at SS, 1.2 ps at TT and 0.9 ps at FF. The model as ``write_timing_model`` writes it, without the derated checks and the earliest tables, failed the same comparison by up to 56.2 ps at SS, on 340 figures.
 
 Worst figure of each interface at SS (ps; inputs: setup and hold slack, outputs: latest and earliest arrival at the pin):
 
 ===================  ===  =====  ========================  ======  =========================  =====  ==================
 interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model  largest difference
 ===================  ===  =====  ========================  ======  =========================  =====  ==================
-sample input         in   25     144.3                     146.2   73.9                       74.1   +2.0
-equalized output     in   1      80.4                      82.4    22.2                       22.1   +2.0
-equalized output     out  41     1026.8                    1027.1  812.3                      814.1  +1.8
-LLR return           in   17     228.1                     230.0   -19.0                      -19.0  +2.0
-LLR return           out  1      1138.6                    1138.9  997.3                      999.1  +1.8
-AXI                  in   71     1007.5                    1008.5  60.0                       60.4   +1.0
-AXI                  out  42     1056.9                    1056.6  810.6                      811.3  +0.8
-resets               in   2      258.0                     259.9   86.3                       86.8   +1.9
-scan (func budgets)  in   16     181.8                     183.8   2.5                        2.9    +2.0
-scan (func budgets)  out  16     1160.0                    1160.2  794.2                      796.0  +1.8
+sample input         in   25     239.0                     240.8   74.2                       74.1   +1.9
+equalized output     in   1      162.1                     163.8   31.1                       32.3   +1.8
+equalized output     out  41     957.5                     957.8   743.4                      745.1  +1.7
+LLR return           in   17     205.4                     207.2   36.6                       37.0   +1.8
+LLR return           out  1      1045.9                    1046.2  919.4                      921.0  +1.6
+AXI                  in   71     1015.1                    1016.2  53.2                       53.6   +1.0
+AXI                  out  42     957.4                     957.0   747.1                      747.5  +0.8
+resets               in   2      257.8                     259.1   69.8                       70.2   +1.2
+scan (func budgets)  in   16     270.1                     272.0   23.5                       23.5   +1.9
+scan (func budgets)  out  16     1064.5                    1064.5  756.5                      758.1  +1.8
 ===================  ===  =====  ========================  ======  =========================  =====  ==================
 
 The same at FF:
@@ -111,19 +111,19 @@ The same at FF:
 ===================  ===  =====  ========================  ======  =========================  =====  ==================
 interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model  largest difference
 ===================  ===  =====  ========================  ======  =========================  =====  ==================
-sample input         in   25     390.1                     391.1   9.4                        9.2    +1.0
-equalized output     in   1      310.2                     311.2   -0.8                       -1.1   +1.0
-equalized output     out  41     561.4                     561.5   450.6                      451.3  +0.8
-LLR return           in   17     380.4                     381.2   -29.8                      -30.1  +1.0
-LLR return           out  1      655.2                     655.5   575.6                      576.5  +0.8
-AXI                  in   71     1184.3                    1184.7  12.8                       13.0   +0.5
-AXI                  out  42     600.9                     600.5   472.7                      472.7  -0.7
-resets               in   2      464.8                     465.8   5.0                        4.6    +1.0
-scan (func budgets)  in   16     327.9                     328.9   -42.8                      -42.7  +1.0
-scan (func budgets)  out  16     649.6                     649.7   446.8                      447.5  +0.7
+sample input         in   25     438.4                     439.3   11.2                       11.0   +0.9
+equalized output     in   1      343.9                     344.7   11.1                       11.4   +0.8
+equalized output     out  41     532.3                     532.5   411.5                      412.2  +0.7
+LLR return           in   17     364.6                     365.5   14.0                       14.0   +0.8
+LLR return           out  1      600.3                     600.5   527.4                      528.1  +0.7
+AXI                  in   71     1192.0                    1192.5  10.7                       10.8   +0.5
+AXI                  out  42     542.6                     542.2   433.6                      433.4  -0.8
+resets               in   2      466.1                     466.8   9.6                        9.6    +0.7
+scan (func budgets)  in   16     416.3                     417.2   12.3                       12.4   +0.9
+scan (func budgets)  out  16     608.3                     608.2   420.0                      420.6  +0.7
 ===================  ===  =====  ========================  ======  =========================  =====  ==================
 
-The netlist columns are also the slack that the routed block leaves within its port budgets. The hold slack is negative at the LLR return (SS and FF), at ``eq_ready`` (FF) and at the scan inputs (FF, led by ``scan_in[15]``, whose functional budget is against ``clk``). Sign-off lists the hold misses at FF and at the LLR port registers at SS as open (run release-1).
+The netlist columns are also the slack that the routed block leaves within its port budgets. Every input meets setup and hold at every corner. The least hold slack is 9.6 ps at FF, at the resets, and 18.1 ps at TT, at ``eq_ready``.
 
 Clocks
 ------
@@ -138,12 +138,12 @@ The register-to-register crossings of the routed block have this slack with the 
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 corner  clk to axi_clk setup  clk to axi_clk hold  axi_clk to clk setup  axi_clk to clk hold  axi_clk late by at most  axi_clk early by at most
 ======  ====================  ===================  ====================  ===================  =======================  ========================
-SS      530.1                 37.3                 -14.6                 90.0                 15.4                     120.0
-TT      714.5                 -1.7                 338.4                 46.9                 28.3                     76.9
-FF      819.1                 -28.5                536.2                 20.7                 1.5                      50.7
+SS      510.6                 102.0                64.1                  116.6                94.1                     146.6
+TT      710.4                 45.0                 395.3                 71.5                 75.0                     101.5
+FF      809.1                 7.9                  579.1                 37.3                 37.9                     67.3
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 
-A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block does not yet give the SoC its 30 ps: at SS the AXI-to-core path into ``count_parity[2]`` misses setup by 14.6 ps, and at FF the core-to-AXI read data (``s_axi_rdata[18]`` and others) miss hold by 28.5 ps. Until these are repaired, ``axi_clk`` must not arrive later than ``clk`` by more than 1.5 ps at FF and 15.4 ps at SS.
+A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block gives the SoC its 30 ps at every corner. The least margin is at FF, where ``axi_clk`` may be late by 37.9 ps before the core-to-AXI read data (``s_axi_rdata[14]``) miss hold.
 
 Resets
 ------
@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are VDD and VSS on M9, and M8 and M9 carry power only. The SoC feeds the block at those pins.
 
-Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 0.83% on VDD (5.3 mV) and 0.97% on VSS (6.1 mV) in run release-2, fed at the M9 pins, so the block uses about a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 2.17% (13.7 mV) on VDD and 2.03% (12.8 mV) on VSS. The block drew 93.4 mW on the workload at SS in the same run.
+Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 0.83% on VDD (5.3 mV) and 0.97% on VSS (6.1 mV) in run release-4, fed at the M9 pins, so the block uses about a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 2.17% (13.7 mV) on VDD and 2.03% (12.8 mV) on VSS. The block drew 93.4 mW on the workload at SS in the same run.
 
 Test
 ----
