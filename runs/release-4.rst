@@ -72,4 +72,4 @@ Project checks and views
 
 On the same database, ``make checks`` passed: SLVT 0 in the synthesized netlist, the routed DEF and the GDS, four-state reset on RTL and netlist, gated share 98.9% of 5,072 flops, idle power 8.1% at SS and 5.7% at TT, scan shift of all 16 chains. ``make views``, ``make check-views`` (16 views read) and ``make compare-model`` passed, the largest difference between model and netlist 1.9 ps at SS, 1.2 ps at TT and 0.9 ps at FF. The netlist side of the comparison meets hold at every input, the least 9.6 ps at FF (resets), and the crossings allow ``axi_clk`` to be 37.9 ps late or 67.3 ps early at FF.
 
-Not run: ``make signoff`` from a clean checkout. The stages before the ECO were built in release-3's clone and, before placement, copied from release-2's clean-clone build, with inputs equal by content. A clean clone at commit 40ff2b3, taken through placement by ``.ci/run``, gave the same synthesized netlist (md5 d1fdb529), placed database (md5 7d2231db) and scan chain list (md5 be602400) as this run's build folder. The tree, route, ECO and finish stages were not rebuilt from a clean clone. The directed bench (held_output, watchdog_copy, discard_limit, long_backpressure) is not part of a release run and was not run again.
+Not run: ``make signoff`` from a clean checkout. The stages before the ECO were built in release-3's clone and, before placement, copied from release-2's clean-clone build, with inputs equal by content. A clean clone at commit 40ff2b3, taken through placement by ``.ci/run``, gave the same synthesized netlist (md5 d1fdb529), placed database (md5 7d2231db) and scan chain list (md5 be602400) as this run's build folder. The same clone then ran the tree stage, whose database was again identical (md5 4595c64c), and global route, whose figures were the same (setup +4.4 ps, hold -0.9 ps, 56,445 cells, 7,479.5 um2) but whose database differed in its bytes (md5 d98beefa against 32f605cc); the cause of that difference was not looked into. Detailed routing, the ECO and the finish stage were not rebuilt from a clean clone. The directed bench (held_output, watchdog_copy, discard_limit, long_backpressure) is not part of a release run and was not run again.

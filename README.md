@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Release 1.0 is **signed off**. Run release-4 took release-3's routed database (runs/release-3.rst) through the ECO and finish stages again after one change: the routed stages now read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). Its database was built by `make` stage by stage, each stage's inputs equal by content to commit ab66c9f, with 0 router markers, setup +6.9 ps at SS and hold +7.9 ps at FF in the flow's own timing. A whole `signoff run signoff/teq.toml --release` on it (commit 93f8795, sign-off inputs as in this commit) ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, and `make checks` passed on the same database. signoff/pending is empty. One `make signoff` from a clean clone was not run for this release: the stages before the ECO come from release-3's and release-2's clean-clone builds, with the same inputs by content (about eight hours from scratch). A clean clone at commit 40ff2b3 rebuilt the synthesized netlist, the placed database and the scan chain list byte for byte the same as the release's (the flow through placement, as CI runs it); the tree, route and later stages were not rebuilt from it. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
+Release 1.0 is **signed off**. Run release-4 took release-3's routed database (runs/release-3.rst) through the ECO and finish stages again after one change: the routed stages now read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). Its database was built by `make` stage by stage, each stage's inputs equal by content to commit ab66c9f, with 0 router markers, setup +6.9 ps at SS and hold +7.9 ps at FF in the flow's own timing. A whole `signoff run signoff/teq.toml --release` on it (commit 93f8795, sign-off inputs as in this commit) ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, and `make checks` passed on the same database. signoff/pending is empty. One `make signoff` from a clean clone was not run for this release: the stages before the ECO come from release-3's and release-2's clean-clone builds, with the same inputs by content (about eight hours from scratch). A clean clone at commit 40ff2b3 rebuilt the synthesized netlist, the placed database, the scan chain list and the clock-tree database byte for byte the same as the release's, and global route with the same figures to 0.1 ps though not the same bytes; detailed routing and the later stages were not rebuilt from it. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
