@@ -17,12 +17,12 @@ SDC, then SPEF  ``u_sample_store.g_macro[0].access``            +8.3     +25.9
 SPEF, then SDC  ``u_lms.tap_gradient_a[2][11]``                 -14.8    -18.8
 ==============  ==============================================  =======  =======
 
-With the FF libraries alone and the SPEF first, the flow's timing picked sign-off's register (``u_lms.tap_state_b[3][0]``) and gave its figure exactly, -14.7225 ps from ``eq_ready``. So it was the order of reading, not the corners, that release-3's record had named as the first candidate. Every endpoint under 10 ps had at least 236 ps of setup slack at SS, so the ECO's 60 ps setup guard would not have held any of them back.
+With the FF libraries alone and the SPEF first, the flow's timing picked sign-off's register (``u_lms.tap_state_b[3][0]``) and gave its figure exactly, -14.7225 ps from ``eq_ready``. So the cause was the order of reading, not the corners, which release-3's record had named as the first candidate. Every endpoint under 10 ps had at least 236 ps of setup slack at SS, so the ECO's 60 ps setup guard would not have held any of them back.
 
 Fix
 ---
 
-``flow/routed_stage.tcl`` loads a routed stage with its SPEF ahead of the constraints, and the ECO and finish stages use it (commit ab66c9f). The ECO's hold loop then found 162, 31 and 6 endpoints under 10 ps in three rounds, where release-3's found 139, 18 and 3. The tree and route stages still pick the register before any parasitics are read. They were left as they are, because changing them rebuilds both stages, and the ECO now judges hold on the register that sign-off uses.
+``flow/routed_stage.tcl`` loads a routed stage with its SPEF ahead of the constraints, and the ECO and finish stages use it (commit ab66c9f). The ECO's hold loop then found 162, 31 and 6 endpoints under 10 ps in three rounds, where release-3's found 139, 18 and 3. The tree and route stages pick the register on estimated parasitics (they read the constraints again after the placement estimate and after global route), and the route stage's first hold repair still times with the pick made before any parasitics were read. They were left as they are, because changing them rebuilds both stages, and the ECO now judges hold on the register that sign-off uses.
 
 Figures
 -------
