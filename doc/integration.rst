@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from run release-4, the final database of the release (runs/release-4.rst), with ``make views``, ``make check-views`` and ``make compare-model`` at commit ab66c9f and sign-off's release run on the same database. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
+The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from run release-4, the final database of the release (runs/release-4.rst), with ``make views``, ``make check-views`` and ``make compare-model`` at commit ab66c9f and sign-off's release run on the same database. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again. Run release-5, one ``make signoff`` from a clean checkout of commit d3e419e, rebuilt the database and the views with the same figures (runs/release-5.rst).
 
 Hand-off views
 --------------

@@ -4,7 +4,7 @@ Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read c
 
 ![routed teq](runs/teq_routed.png)
 
-The picture is the final database of run release-4: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black.
+The picture is the final database of run release-5 (the same as release-4's): the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black.
 
 ## Status
 
@@ -12,39 +12,39 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Release 1.0 is **signed off**. Run release-4 took release-3's routed database (runs/release-3.rst) through the ECO and finish stages again after one change: the routed stages now read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). Its database was built by `make` stage by stage, each stage's inputs equal by content to commit ab66c9f, with 0 router markers, setup +6.9 ps at SS and hold +7.9 ps at FF in the flow's own timing. A whole `signoff run signoff/teq.toml --release` on it (commit 93f8795, sign-off inputs as in this commit) ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, and `make checks` passed on the same database. signoff/pending is empty. One `make signoff` from a clean clone was not run for this release: the stages before the ECO come from release-3's and release-2's clean-clone builds, with the same inputs by content (about eight hours from scratch). A clean clone at commit 40ff2b3 rebuilt the synthesized netlist, the placed database, the scan chain list and the clock-tree database byte for byte the same as the release's, and global route with the same figures to 0.1 ps though not the same bytes; detailed routing and the later stages were not rebuilt from it. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
+Release 1.0 is **signed off** at commit d3e419e. One `make signoff` from a clean clone of that commit (run release-5, runs/release-5.rst) rebuilt every stage from synthesis to GDS (2 h 54 min on this machine at 8 threads), then ran the sign-off command, which ended **SIGNOFF PASS teq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (the clone had no locked limits beside it), and passed the project checks, 3 h 45 min in all. `signoff run signoff/teq.toml --release` on the same database, with the locked limits in place, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. signoff/pending is empty. Every figure of that run equals run release-4's, whose database had been built stage by stage after the last closure change: the routed stages read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). The synthesized netlist, placed database, chain list and clock-tree database were the same bytes as release-4's, and the final layout picture the same as the committed one. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | met in func and shift mode, +6.9 ps worst slack | release-4 sign-off slack |
-| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty, and allow 37.9 ps at FF | release-4 sign-off slack, `make compare-model` |
-| hold at SS, TT, FF | 8 ps uncertainty | met in func and shift mode, +7.9 ps worst slack (at FF, `s_axi_rdata[14]`) | release-4 sign-off slack |
-| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-4 sign-off bench |
-| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists; the directed runs held_output, watchdog_copy and discard_limit passed on RTL in release-2's sign-off, and long_backpressure in run mutants-1 (a release run counts the design's own bench alone) | release-4 sign-off bench and gatesim |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | release-4 sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), 19 of 20 control in the release's own bench; one survivor, itself equivalent (below) | release-4 sign-off mutants |
-| size | about 50,000 cells | 50,880 cells at synthesis; 56,644 in the final database | release-4 |
-| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make checks`, release-4 |
-| flops behind clock gates | at least 90% | 98.9% of 5,072 flops on the routed database | `make checks`, release-4 |
-| idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.7% at TT on the routed database with extracted parasitics | `make checks`, release-4 |
-| power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-4 sign-off power |
-| static IR drop | at most 3% per rail | 0.83% on VDD, 0.97% on VSS at SS, fed at the M9 pins | release-4 sign-off ir |
-| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst port register 45.1 ps after the `clk` mean at FF (58.8 ps allowed), clock-pin slew 41.0 ps at TT | release-4 sign-off clocks |
-| DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck on 211 of 1,053 windows with markers only in the 16 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-4 sign-off |
-| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist | `make checks`, release-4 |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | met in func and shift mode, +6.9 ps worst slack | release-5 sign-off slack |
+| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty, and allow 37.9 ps at FF | release-5 sign-off slack, `make compare-model` |
+| hold at SS, TT, FF | 8 ps uncertainty | met in func and shift mode, +7.9 ps worst slack (at FF, `s_axi_rdata[14]`) | release-5 sign-off slack |
+| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-5 sign-off bench |
+| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists; the directed runs held_output, watchdog_copy, discard_limit and long_backpressure passed on RTL in the same run's coverage check (a release run counts the design's own bench alone) | release-5 sign-off bench, gatesim and coverage |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | release-5 sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), 19 of 20 control in the release's own bench; one survivor, itself equivalent (below) | release-5 sign-off mutants |
+| size | about 50,000 cells | 50,880 cells at synthesis; 56,644 in the final database | release-5 |
+| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make checks`, release-5 |
+| flops behind clock gates | at least 90% | 98.9% of 5,072 flops on the routed database | `make checks`, release-5 |
+| idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.7% at TT on the routed database with extracted parasitics | `make checks`, release-5 |
+| power | (no limit) | 93.4 mW on the workload at SS, macros counted at 3.5 mW each | release-5 sign-off power |
+| static IR drop | at most 3% per rail | 0.83% on VDD, 0.97% on VSS at SS, fed at the M9 pins | release-5 sign-off ir |
+| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst port register 45.1 ps after the `clk` mean at FF (58.8 ps allowed), clock-pin slew 41.0 ps at TT | release-5 sign-off clocks |
+| DRC, LVS | no class beyond a stock block's | router 0 markers; DRC deck on 211 of 1,053 windows with markers only in the 16 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-5 sign-off |
+| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist | `make checks`, release-5 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% at freeze | doc/floorplan.rst |
 
 The closure flow behind these figures: the SRAM clocks come from lines of their own, planned to arrive 60 ps before the register mean; late port registers get a buffer of their own higher in the tree, or behind a clock gate a copy of the gate; scan chains are stitched by clock gate; setup is repaired at global route to 10 ps and the `clk`/`axi_clk` crossings' hold against 20 ps more uncertainty; a last repair with the test ports free mends the `scan_en` tree; and the ECO stage swaps cells to LVT and adds hold buffers on the routed database, timed with its SPEF read before the constraints. Hold buffers after the tree fell from 4,576 (release-1) to 2,521, and routed setup from -55.4 ps to -3.7 ps before the ECO (runs/release-4.rst, runs/release-3.rst, runs/release-2.rst, runs/closure-1.rst).
 
-The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-4's final database at commit ab66c9f. `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 1.9 ps of the flat routed netlist with its SPEF at SS, TT and FF (tolerance 5 ps). doc/integration.rst explains them, with release-4's figures.
+The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-5's final database in its clean clone. `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 1.9 ps of the flat routed netlist with its SPEF at SS, TT and FF (tolerance 5 ps), as for release-4. doc/integration.rst explains them, with release-4's figures, which release-5 repeated.
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. Once it inserts a buffer it routes the whole block again from the guides (123 minutes at 8 threads in run release-4), because the router's incremental mode was no faster here and stopped on DRT-1231 at pins of nets that it had kept (runs/release-3.rst).
+- The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. Once it inserts a buffer it routes the whole block again from the guides (123 minutes at 8 threads in run release-4, 61 for the whole stage in run release-5 on a faster machine), because the router's incremental mode was no faster here and stopped on DRT-1231 at pins of nets that it had kept (runs/release-3.rst).
 - The tree and route stages pick the port budgets' reference register on estimated parasitics (they read the constraints again after the placement estimate and after global route), and the route stage's first hold repair still times with the pick made before any parasitics were read. Sign-off picks it on extracted parasitics, so their hold repair on input ports can be optimistic, as the flow's final hold was by 23 ps in run release-3 with a pick on pin loads alone. The ECO mends what is left (199 buffers in run release-4). Changing them rebuilds both stages, which was not done for this release.
-- A clean checkout's `make signoff` was not run for the release; the release database comes from stage-by-stage builds whose inputs equal the committed files by content (runs/release-4.rst). CI took 30 to 35 minutes in its last runs, over the 20 minutes it aims at.
+- CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 20 minutes (1,226 s) in its last, on commit d3e419e.
 - The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
-- Skew within `clk` is 226 ps on extracted parasitics (insertion 434 to 661 ps, run release-4), set by early leaves and late gated branches. The tree stage balances branches at their means and moves port registers, but the skew itself was not worked on.
+- Skew within `clk` is 226 ps on extracted parasitics (insertion 434 to 661 ps, runs release-4 and release-5), set by early leaves and late gated branches. The tree stage balances branches at their means and moves port registers, but the skew itself was not worked on.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. It is equivalent (the design review's closure finding C8 gives the argument and a proof of the reader alone), but sign-off's own proof does not finish in its time. The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
