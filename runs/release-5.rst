@@ -69,7 +69,7 @@ A first start of this run had no locked limits beside the clone, as its lock lin
 Views
 -----
 
-``make views``, ``make check-views`` and ``make compare-model`` ran in the same clone on its final database. All 16 views were read by OpenROAD, KLayout and sta, and the Liberty models came within 1.9 ps of the flat routed netlist with its SPEF over SS, TT and FF (tolerance 5 ps). The crossings allow ``axi_clk`` to be 37.9 ps late or 67.3 ps early at FF. These are release-4's figures again, so doc/integration.rst stands as it is.
+``make views``, ``make check-views`` and ``make compare-model`` ran in the same clone on its final database. All 16 views were read by OpenROAD, KLayout and sta, and the Liberty models came within 1.9 ps of the flat routed netlist with its SPEF over SS, TT and FF (tolerance 5 ps). The crossings allow ``axi_clk`` to be 37.9 ps late or 67.3 ps early at FF. These are release-4's figures again, so the tables of doc/integration.rst stand as they are, with one sentence added that names this run.
 
 Not checked
 -----------

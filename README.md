@@ -42,7 +42,7 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 
 - The ECO stage (flow/eco.tcl) edits the routed database with LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. Once it inserts a buffer it routes the whole block again from the guides (123 minutes at 8 threads in run release-4, 61 for the whole stage in run release-5 on a faster machine), because the router's incremental mode was no faster here and stopped on DRT-1231 at pins of nets that it had kept (runs/release-3.rst).
 - The tree and route stages pick the port budgets' reference register on estimated parasitics (they read the constraints again after the placement estimate and after global route), and the route stage's first hold repair still times with the pick made before any parasitics were read. Sign-off picks it on extracted parasitics, so their hold repair on input ports can be optimistic, as the flow's final hold was by 23 ps in run release-3 with a pick on pin loads alone. The ECO mends what is left (199 buffers in run release-4). Changing them rebuilds both stages, which was not done for this release.
-- The route and ECO stages count global-route overflow and detailed-route markers in the routers' report files, which the routers write only when there are some, so a missing file counts as none (`report_markers` in flow/backend.tcl). A router that stops early stops the stage before that count, and sign-off's routing and DRC checks judge the routed database on their own. Making a missing report fail needs the router's own count in the stage scripts, which would rebuild the tree, route and ECO stages, so it was left for the next flow change.
+- The route and ECO stages count global-route overflow and detailed-route markers in the routers' report files, which the routers write only when there are some, so a missing file counts as none (`report_markers` in flow/backend.tcl). A router that crashes ends the stage with an error before that count, and sign-off's routing and DRC checks judge the routed database on their own. Making a missing report fail means changing `report_markers`, and flow/backend.tcl is an input of the tree, route, ECO and finish stages, which would all be built again, so it was left for the next flow change.
 - CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 20 minutes (1,226 s) in its last, on commit d3e419e.
 - The SRAM clock lines start at their gates' outputs, which the tree builder already delays to balance the gated trees. The farthest pair (438 um) and the LLR pair came out 13 to 27 ps ahead of the register mean in release-2's tree, short of the planned 60 ps (runs/closure-1.rst).
 - Skew within `clk` is 226 ps on extracted parasitics (insertion 434 to 661 ps, runs release-4 and release-5), set by early leaves and late gated branches. The tree stage balances branches at their means and moves port registers, but the skew itself was not worked on.
