@@ -81,17 +81,9 @@ foreach inst [find_macros_by_master] {
 }
 
 # TREE
+source $root/flow/clock_edit.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
 
 # LEAF CLUSTERS
 # The tree builder leaves sparse leaf nets, such as the sample store's channel
@@ -103,28 +95,6 @@ proc net_driver {net} {
 # buffer of its own, so all registers of that net sit one buffer deeper.
 set leaf_span 30.0
 set leaf_buffer BUFx4_ASAP7_75t_L
-
-proc register_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc leaf_nets {} {
-  set nets {}
-  foreach pin [all_registers -clock [get_clocks {clk axi_clk}] -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return [dict values $nets]
-}
 
 set span [expr {round($leaf_span * $dbu)}]
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
@@ -198,126 +168,12 @@ estimate_parasitics -placement
 set arrival_late_only 1
 source $root/scripts/clock_report.tcl
 
-# DELAY CHAINS
-# The tree builder balances gated against free branches with chains of
-# delaybuf cells. The procs below add and drop such buffers.
-set delay_count 0
-
-proc net_loads {net} {
-  return [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
-    expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] ""]
-}
-
-# A placed clock buffer with an output net of its own
-proc clock_buffer {master name input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  if {$input ne "NULL"} {
-    [$buffer findITerm A] connect $input
-  }
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# A chain of buffers from net to the given loads (all of its loads by default)
-proc insert_delay {net count {loads {}} {place {}}} {
-  global clock_root_buffer delay_count
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $clock_root_buffer]
-  if {![llength $loads]} {
-    set loads [net_loads $net]
-  }
-  set driver [net_driver $net]
-  if {[llength $place]} {
-    lassign $place x y
-  } elseif {$driver ne "NULL"} {
-    lassign [$driver getLocation] x y
-  } else {
-    set pin [[lindex [$net getBTerms] 0] getBBox]
-    set x [$pin xMin]
-    set y [expr {[[$block getCoreArea] yMin] + 540}]
-  }
-  set previous $net
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [clock_buffer $master clkdelay_$delay_count $previous $x [expr {$y + 2 * $index * 270}]]
-    incr delay_count
-    set previous [[$buffer findITerm Y] getNet]
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $previous
-  }
-}
-
-proc remove_delay {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [net_loads $output] {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
-# The delaybuf cells in a row from net, while each drives only the next
-proc delay_chain {net} {
-  set chain {}
-  while {1} {
-    set loads [net_loads $net]
-    if {[llength $loads] != 1} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![string match delaybuf_* [$inst getName]]} {
-      break
-    }
-    lappend chain $inst
-    set net [[$inst findITerm Y] getNet]
-  }
-  return $chain
-}
-
-# Register clock pins below a net, through buffers and clock gates
-proc registers_below {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match BUF* $master] && $pin eq "A"} {
-        set next [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-        set next [[$inst findITerm GCLK] getNet]
-      } else {
-        if {[regexp {^S?DFF?[HL]} $master] && $pin eq "CLK"} {
-          lappend found "[string map {\\ {}} [$inst getName]]/CLK"
-        }
-        continue
-      }
-      if {$next ne "NULL"} {
-        lappend pending $next
-      }
-    }
-  }
-  return $found
-}
-
 # BRANCH BALANCE
-# Each chain is shortened or lengthened until the registers below it
-# sit at the mean arrival of all clk registers, upstream chains first. The
-# free branch came out about 100 ps late at SS, with the port registers on it.
-proc arrival_at {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
+# The tree builder balances gated against free branches with chains of
+# delaybuf cells. Each chain is shortened or lengthened until the registers
+# below it sit at the mean arrival of all clk registers, upstream chains first.
+# The free branch came out about 100 ps late at SS, with the port registers on
+# it.
 set heads {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match delaybuf_* [$inst getName]]} {
@@ -354,15 +210,6 @@ foreach entry [lsort -real -index 0 $heads] {
   }
   puts [format "cts: chain from %s, %d buffers, branch at %.1f ps for %.1f, %+d buffers of %.1f ps" \
     [lindex $entry 1] [llength $chain] $branch $target $change $step]
-}
-
-# Arrivals of the clk registers by pin name without escapes
-proc register_arrivals {} {
-  set arrivals {}
-  dict for {pin time} [clock_arrivals clk] {
-    dict set arrivals [string map {\\ {}} $pin] $time
-  }
-  return $arrivals
 }
 
 # GATE BALANCE

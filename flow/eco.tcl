@@ -30,14 +30,305 @@ set swapped [swap_to_lvt eco 5]
 set_layer_adjustments
 global_route -start_incremental
 
+# CLOCK BALANCE
+# The tree stage balances on placement estimates, which overstate the routed
+# clock wires. On the route stage's SPEF of run release-6 the wire-heavy
+# branches (LLR store, sample writer) came out 30 to 60 ps early at SS and the
+# branches of delay buffers 20 to 40 ps late, with a port register 71.5 ps
+# late. Gates, leaf nets, port registers and SRAM clocks are balanced here
+# again on the extracted arrivals, by the tree stage's rules, and the nets that
+# change are routed again with the hold buffers.
+source $root/flow/clock_edit.tcl
+set arrival_late_only 1
+source $root/scripts/clock_report.tcl
+set delay_prefix eco_clkdelay
+set touched [dict create]
+set dbu [$block getDbUnitsPerMicron]
+
+set measured [register_arrivals]
+set target [mean_of $measured [dict keys $measured]]
+set clock_cells [clock_cells_below [[$block findBTerm clk] getNet]]
+set input_arrival [dict create]
+set steps {}
+foreach inst $clock_cells {
+  set name [$inst getName]
+  set input [string map {\\ {}} "$name/[[[clock_input $inst] getMTerm] getName]"]
+  dict set input_arrival $name [arrival_at $input]
+  if {[regexp {^(delaybuf|clkdelay)_} $name]} {
+    lappend steps [expr {[arrival_at [string map {\\ {}} $name/Y]] - [dict get $input_arrival $name]}]
+  }
+}
+if {![llength $steps]} {
+  error "eco: no delay buffer in the clock tree to measure"
+}
+set delay_step [expr {[::tcl::mathop::+ {*}$steps] / [llength $steps]}]
+puts [format "eco: clk register mean %.1f ps at SS, delay buffer %.1f ps (mean of %d)" $target $delay_step [llength $steps]]
+
+proc touch {args} {
+  global touched
+  foreach net $args {
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# Predicted arrivals of the clk registers, their mean and spread
+proc predicted_arrivals {} {
+  global measured
+  set predicted {}
+  foreach net [leaf_nets] {
+    set above [delay_above $net]
+    foreach iterm [register_loads $net] {
+      set pin [string map {\\ {}} "[[$iterm getInst] getName]/CLK"]
+      if {[dict exists $measured $pin]} {
+        dict set predicted $pin [expr {[dict get $measured $pin] + $above}]
+      }
+    }
+  }
+  return $predicted
+}
+
+proc report_predicted {step} {
+  set predicted [predicted_arrivals]
+  set times [dict values $predicted]
+  set mean [mean_of $predicted [dict keys $predicted]]
+  puts [format "eco: after the %s, clk registers predicted at %.1f to %.1f ps, mean %.1f, skew %.1f ps" $step \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  return $mean
+}
+
+# Feed a cell from the net above its feeding buffer, dropping that buffer if
+# it is a delay buffer with no other load, where that brings the cell nearer
+# the mean. Returns the change of arrival, or nothing where no edit was made.
+proc raise_input {inst now} {
+  global input_arrival
+  set input [clock_input $inst]
+  set net [$input getNet]
+  set feeder [net_driver $net]
+  if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]
+      || ![dict exists $input_arrival [$feeder getName]] || ![dict exists $input_arrival [$inst getName]]} {
+    return ""
+  }
+  set change [expr {[dict get $input_arrival [$feeder getName]] - [dict get $input_arrival [$inst getName]]}]
+  if {abs($now + $change) > abs($now) - 5.0} {
+    return ""
+  }
+  set above [[$feeder findITerm A] getNet]
+  touch $net $above
+  if {[llength [net_loads $net]] == 1 && [regexp {^(delaybuf|clkdelay)_} [$feeder getName]]} {
+    remove_delay $feeder
+  } else {
+    $input disconnect
+    $input connect $above
+  }
+  return $change
+}
+
+proc add_delay {inst count} {
+  global delay_step added_delay delay_prefix delay_count
+  set input [clock_input $inst]
+  touch [$input getNet]
+  insert_delay [$input getNet] $count [list $input] [$inst getLocation]
+  dict incr added_delay [$inst getName] 0
+  dict set added_delay [$inst getName] [expr {[dict get $added_delay [$inst getName]] + $count * $delay_step}]
+}
+
+# Port registers and the scan chains' ends, listed before any edit
+set chain_ends {}
+set listing [open $build/scan_chains.tsv]
+gets $listing
+set last {}
+while {[gets $listing line] >= 0} {
+  lassign [split $line \t] chain position flop
+  if {$position == 0} {
+    lappend chain_ends $flop
+  }
+  dict set last $chain $flop
+}
+close $listing
+lappend chain_ends {*}[dict values $last]
+set port_pins [lmap pin [port_registers] {string map {\\ {}} $pin}]
+foreach flop $chain_ends {
+  lappend port_pins "[string map {\\ {}} $flop]/CLK"
+}
+
+# Gates, upstream ones first
+set clock_edits 0
+set gates [lsort -command {apply {{a b} {
+  expr {[dict get $::input_arrival [$a getName]] < [dict get $::input_arrival [$b getName]] ? -1 : 1}}}} \
+  [lsearch -all -inline -not -exact [lmap inst $clock_cells {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}}] ""]]
+set gate_tolerance 12.0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set below [mean_of $measured [registers_below $output]]
+  if {$below eq ""} {
+    continue
+  }
+  set now [expr {$below + [delay_above $output] - $target}]
+  if {$now < -$gate_tolerance} {
+    set count [expr {int(round(-$now / $delay_step))}]
+    if {$count > 0} {
+      add_delay $gate $count
+      incr clock_edits
+      puts [format "eco: gate %s at %+.1f ps, %d delay buffers" [$gate getName] $now $count]
+    }
+  } elseif {$now > $gate_tolerance} {
+    set change [raise_input $gate $now]
+    if {$change ne ""} {
+      dict set added_delay [$gate getName] $change
+      incr clock_edits
+      puts [format "eco: gate %s at %+.1f ps, fed from one level up, %+.1f ps" [$gate getName] $now $change]
+    }
+  }
+}
+set mean [report_predicted "gate balance"]
+
+# Leaf nets: an early one gets delay buffers of its own beside its registers,
+# a late one is fed from one level further up while its driver and the
+# driver's feeder are buffers.
+set leaf_tolerance 15.0
+set delayed 0
+set raised 0
+foreach net [leaf_nets] {
+  set loads [register_loads $net]
+  set names [lmap iterm $loads {string map {\\ {}} "[[$iterm getInst] getName]/CLK"}]
+  set leaf [mean_of $measured $names]
+  if {$leaf eq ""} {
+    continue
+  }
+  set now [expr {$leaf + [delay_above $net] - $target}]
+  if {$now < -$leaf_tolerance} {
+    set count [expr {int(round(-$now / $delay_step))}]
+    if {$count > 0} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      touch $net
+      insert_delay $net $count $loads [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      dict set added_delay ${delay_prefix}_[expr {$delay_count - 1}] [expr {$count * $delay_step}]
+      incr delayed
+    }
+  } elseif {$now > $leaf_tolerance} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set feeder [net_driver [[$driver findITerm A] getNet]]
+    if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]} {
+      continue
+    }
+    set change [raise_input $driver $now]
+    if {$change ne ""} {
+      dict set added_delay [$driver getName] $change
+      incr raised
+    }
+  }
+}
+incr clock_edits [expr {$delayed + $raised}]
+puts "eco: $delayed leaf nets delayed, $raised raised"
+set mean [report_predicted "leaf balance"]
+
+# Port registers, as in the tree stage: an early one gets delay buffers of its
+# own, a late one moves to the nearest leaf net behind the same gate whose
+# registers are predicted near the mean.
+set leaves {}
+foreach net [leaf_nets] {
+  set names [lmap iterm [register_loads $net] {string map {\\ {}} "[[$iterm getInst] getName]/CLK"}]
+  set leaf [mean_of $measured $names]
+  set driver [net_driver $net]
+  if {$leaf ne "" && $driver ne "NULL"} {
+    lappend leaves [list $net [gate_above $net] [expr {$leaf + [delay_above $net] - $mean}] {*}[$driver getLocation]]
+  }
+}
+
+set port_limit 25.0
+set moved 0
+foreach pin [lsort -unique $port_pins] {
+  if {![dict exists $measured $pin]} {
+    continue
+  }
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: port register pin $pin not found"
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set now [expr {[dict get $measured $pin] + [delay_above $net] - $mean}]
+  if {$now < -$port_limit} {
+    set count [expr {max(1, int(round(-$now / $delay_step)))}]
+    touch $net
+    insert_delay $net $count [list $iterm] [$inst getLocation]
+    puts [format "eco: port register %s at %+.1f ps, %d delay buffers" $pin $now $count]
+    incr moved
+  } elseif {$now > $port_limit} {
+    set gate [gate_above $net]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf candidate candidate_gate offset leaf_x leaf_y
+      if {$candidate_gate ne $gate || abs($offset) > 10.0 || $candidate eq $net} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $candidate $offset]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: port register %s at %+.1f ps, no leaf net near the mean behind its gate" $pin $now]
+      continue
+    }
+    lassign $best distance candidate offset
+    touch $net $candidate
+    $iterm disconnect
+    $iterm connect $candidate
+    puts [format "eco: port register %s at %+.1f ps, moved to %s at %+.1f ps, %.1f um away" $pin $now \
+      [$candidate getName] $offset [expr {double($distance) / $dbu}]]
+    incr moved
+  }
+}
+incr clock_edits $moved
+puts "eco: $moved port registers moved"
+
+# SRAM clocks outside the lead window get delay buffers ahead of their pins.
+set macro_nets [dict create]
+foreach inst [find_macros_by_master] {
+  dict lappend macro_nets [[[$inst findITerm clk] getNet] getName] $inst
+}
+dict for {name macros} $macro_nets {
+  set net [$block findNet $name]
+  set offsets [lmap inst $macros {expr {[arrival_at [$inst getName]/clk] + [delay_above $net] - $mean}}]
+  set offset [expr {[::tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  set count [expr {int(round((-$macro_clock_lead - $offset) / $delay_step))}]
+  if {abs($offset + $macro_clock_lead) > $macro_clock_window - 5.0 && $count > 0} {
+    touch $net
+    insert_delay $net $count [lmap inst $macros {$inst findITerm clk}] [[net_driver $net] getLocation]
+    incr clock_edits
+  } else {
+    set count 0
+  }
+  puts [format "eco: %s clock at %+.1f ps from the clk mean, %d delay buffers" \
+    [join [lmap inst $macros {$inst getName}] " and "] $offset $count]
+}
+puts "eco: $clock_edits clock edits, [dict size $touched] clock nets to route again"
+
 # HOLD
 # An endpoint that misses hold at SS or FF gets a buffer beside its pin, on a
 # net of its own, while its setup slack at SS (ps, as every time here) covers the
 # buffer twice over.
 set hold_buffer BUFx2_ASAP7_75t_R
-set dbu [$block getDbUnitsPerMicron]
 set inserted 0
-set touched [dict create]
 for {set round 0} {$round < 4} {incr round} {
   set endpoints {}
   foreach path [find_timing_paths -scenes {slow fast} -path_delay min -slack_max $hold_margin \
@@ -72,12 +363,12 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Only the new buffers move in legalization.
-if {$inserted} {
+if {$inserted || $clock_edits} {
   set locked {}
   set origins [dict create]
   foreach inst [$block getInsts] {
     dict set origins [$inst getName] [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -115,7 +406,8 @@ proc strip_net {net} {
 
 set stripped 0
 foreach name [lsort [dict keys $touched]] {
-  if {[strip_net [$block findNet $name]]} {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [strip_net $net]} {
     puts "eco: $name loses its wires"
     incr stripped
   }
@@ -169,7 +461,7 @@ set access_rounds 4
 set passes {}
 set rounds 0
 set route_minutes 0.0
-if {$inserted} {
+if {$inserted || $clock_edits} {
   set routed [stage_clock]
   set category [$block findMarkerCategory DRC]
   if {$category ne "NULL"} {
@@ -215,5 +507,5 @@ if {$violations} {
 
 extract_and_read_spef $build/eco.spef
 report_paths
-report_figures eco $started [list drc $violations lvt $swapped hold_buffers $inserted stripped $stripped \
+report_figures eco $started [list drc $violations lvt $swapped clock_edits $clock_edits hold_buffers $inserted stripped $stripped \
   access_rounds $rounds passes [join $passes ,] route_minutes $route_minutes]

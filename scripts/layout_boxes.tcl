@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]] || [string match "DECAP*" [$master getName]]} {
     continue
-  } elseif {[string match "clkbuf*" $name] || [string match "delaybuf*" $name] || [string match "clkdelay*" $name] || [string match "ICG*" [$master getName]]} {
+  } elseif {[string match "clkbuf*" $name] || [string match "delaybuf*" $name] || [string match "*clkdelay*" $name] || [string match "ICG*" [$master getName]]} {
     set kind clock
   } else {
     set kind cell
