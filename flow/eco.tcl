@@ -99,15 +99,17 @@ proc report_predicted {step} {
   return $mean
 }
 
-# Feed a cell from the net above its feeding buffer, dropping that buffer if
-# it is a delay buffer with no other load, where that brings the cell nearer
-# the mean. Returns the change of arrival, or nothing where no edit was made.
-proc raise_input {inst now} {
+# A late cell loses the delay buffer that feeds it alone, where that brings it
+# nearer the mean. Moving a cell up to a net that feeds other loads is left
+# out here: the new wire and load went uncounted, and on release-6's route
+# database such moves came out 10 to 20 ps later than predicted. Returns the
+# change of arrival, or nothing where no edit was made.
+proc drop_feeder {inst now} {
   global input_arrival
   set input [clock_input $inst]
   set net [$input getNet]
   set feeder [net_driver $net]
-  if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]
+  if {$feeder eq "NULL" || ![regexp {^(delaybuf|clkdelay)_} [$feeder getName]] || [llength [net_loads $net]] != 1
       || ![dict exists $input_arrival [$feeder getName]] || ![dict exists $input_arrival [$inst getName]]} {
     return ""
   }
@@ -115,14 +117,8 @@ proc raise_input {inst now} {
   if {abs($now + $change) > abs($now) - 5.0} {
     return ""
   }
-  set above [[$feeder findITerm A] getNet]
-  touch $net $above
-  if {[llength [net_loads $net]] == 1 && [regexp {^(delaybuf|clkdelay)_} [$feeder getName]]} {
-    remove_delay $feeder
-  } else {
-    $input disconnect
-    $input connect $above
-  }
+  touch [[$feeder findITerm A] getNet]
+  remove_delay $feeder
   return $change
 }
 
@@ -154,8 +150,57 @@ foreach flop $chain_ends {
   lappend port_pins "[string map {\\ {}} $flop]/CLK"
 }
 
-# Gates, upstream ones first
+# Delay chains that the tree builder put on the shorter branches, upstream
+# ones first. A chain whose registers come late loses buffers at its head, an
+# early one gets more at its tail. The free registers and the fine gates on
+# the root sit behind such chains, 20 to 45 ps late on release-6's SPEF.
 set clock_edits 0
+set chain_tolerance 12.0
+set heads {}
+foreach inst $clock_cells {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} {
+    lappend heads [list [dict get $input_arrival [$inst getName]] [$inst getName]]
+  }
+}
+foreach entry [lsort -real -index 0 $heads] {
+  set head [$block findInst [lindex $entry 1]]
+  set chain [concat [list $head] [delay_chain [[$head findITerm Y] getNet]]]
+  set tail [[[lindex $chain end] findITerm Y] getNet]
+  set below [mean_of $measured [registers_below $tail]]
+  if {$below eq ""} {
+    continue
+  }
+  set now [expr {$below + [delay_above $tail] - $target}]
+  if {abs($now) <= $chain_tolerance} {
+    continue
+  }
+  set change [expr {int(round(-$now / $delay_step))}]
+  if {$change < 0} {
+    set change [expr {-min(-$change, [llength $chain] - 1)}]
+    if {!$change} {
+      continue
+    }
+    set kept [lindex $chain [expr {-$change}]]
+    foreach buffer [lrange $chain 0 [expr {-$change - 1}]] {
+      touch [[$buffer findITerm A] getNet]
+      remove_delay $buffer
+    }
+    dict set added_delay [$kept getName] [expr {$change * $delay_step}]
+  } elseif {$change > 0} {
+    touch $tail
+    insert_delay $tail $change
+    dict set added_delay ${delay_prefix}_[expr {$delay_count - 1}] [expr {$change * $delay_step}]
+  }
+  incr clock_edits
+  puts [format "eco: chain from %s, %d buffers, registers at %+.1f ps, %+d buffers" [lindex $entry 1] [llength $chain] $now $change]
+}
+set mean [report_predicted "chain balance"]
+
+# Gates, upstream ones first
 set gates [lsort -command {apply {{a b} {
   expr {[dict get $::input_arrival [$a getName]] < [dict get $::input_arrival [$b getName]] ? -1 : 1}}}} \
   [lsearch -all -inline -not -exact [lmap inst $clock_cells {
@@ -176,22 +221,21 @@ foreach gate $gates {
       puts [format "eco: gate %s at %+.1f ps, %d delay buffers" [$gate getName] $now $count]
     }
   } elseif {$now > $gate_tolerance} {
-    set change [raise_input $gate $now]
+    set change [drop_feeder $gate $now]
     if {$change ne ""} {
       dict set added_delay [$gate getName] $change
       incr clock_edits
-      puts [format "eco: gate %s at %+.1f ps, fed from one level up, %+.1f ps" [$gate getName] $now $change]
+      puts [format "eco: gate %s at %+.1f ps, its delay buffer dropped, %+.1f ps" [$gate getName] $now $change]
     }
   }
 }
 set mean [report_predicted "gate balance"]
 
 # Leaf nets: an early one gets delay buffers of its own beside its registers,
-# a late one is fed from one level further up while its driver and the
-# driver's feeder are buffers.
+# a late one loses a delay buffer as the gates do.
 set leaf_tolerance 15.0
 set delayed 0
-set raised 0
+set dropped 0
 foreach net [leaf_nets] {
   set loads [register_loads $net]
   set names [lmap iterm $loads {string map {\\ {}} "[[$iterm getInst] getName]/CLK"}]
@@ -220,24 +264,21 @@ foreach net [leaf_nets] {
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
-    set feeder [net_driver [[$driver findITerm A] getNet]]
-    if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]} {
-      continue
-    }
-    set change [raise_input $driver $now]
+    set change [drop_feeder $driver $now]
     if {$change ne ""} {
       dict set added_delay [$driver getName] $change
-      incr raised
+      incr dropped
     }
   }
 }
-incr clock_edits [expr {$delayed + $raised}]
-puts "eco: $delayed leaf nets delayed, $raised raised"
+incr clock_edits [expr {$delayed + $dropped}]
+puts "eco: $delayed leaf nets delayed, $dropped without their delay buffer"
 set mean [report_predicted "leaf balance"]
 
 # Port registers, as in the tree stage: an early one gets delay buffers of its
 # own, a late one moves to the nearest leaf net behind the same gate whose
-# registers are predicted near the mean.
+# registers are predicted near the mean, if one is near enough that the new
+# wire adds little.
 set leaves {}
 foreach net [leaf_nets] {
   set names [lmap iterm [register_loads $net] {string map {\\ {}} "[[$iterm getInst] getName]/CLK"}]
@@ -249,6 +290,7 @@ foreach net [leaf_nets] {
 }
 
 set port_limit 25.0
+set port_reach 30.0                     ;# um, from a leaf's driver to the register
 set moved 0
 foreach pin [lsort -unique $port_pins] {
   if {![dict exists $measured $pin]} {
@@ -269,6 +311,7 @@ foreach pin [lsort -unique $port_pins] {
     set count [expr {max(1, int(round(-$now / $delay_step)))}]
     touch $net
     insert_delay $net $count [list $iterm] [$inst getLocation]
+    dict set added_delay ${delay_prefix}_[expr {$delay_count - 1}] [expr {$count * $delay_step}]
     puts [format "eco: port register %s at %+.1f ps, %d delay buffers" $pin $now $count]
     incr moved
   } elseif {$now > $port_limit} {
@@ -281,12 +324,15 @@ foreach pin [lsort -unique $port_pins] {
         continue
       }
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > $port_reach * $dbu} {
+        continue
+      }
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $candidate $offset]
       }
     }
     if {$best eq ""} {
-      puts [format "eco: port register %s at %+.1f ps, no leaf net near the mean behind its gate" $pin $now]
+      puts [format "eco: port register %s at %+.1f ps, no leaf net near the mean within %.0f um behind its gate" $pin $now $port_reach]
       continue
     }
     lassign $best distance candidate offset
@@ -311,7 +357,7 @@ dict for {name macros} $macro_nets {
   set offsets [lmap inst $macros {expr {[arrival_at [$inst getName]/clk] + [delay_above $net] - $mean}}]
   set offset [expr {[::tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
   set count [expr {int(round((-$macro_clock_lead - $offset) / $delay_step))}]
-  if {abs($offset + $macro_clock_lead) > $macro_clock_window - 5.0 && $count > 0} {
+  if {abs($offset + $macro_clock_lead) > $macro_clock_window && $count > 0} {
     touch $net
     insert_delay $net $count [lmap inst $macros {$inst findITerm clk}] [[net_driver $net] getLocation]
     incr clock_edits
