@@ -284,3 +284,58 @@ The clock tree plan by gate level (Floorplan, power grid and clocking, section C
      - run release-6a
 
 In run release-6, with the fixes of commit 400590a, the worst clock-net input slew of the tree stage was 178 ps at SS and no register clock pin saw more than 85 ps (T6, T7). The port step moved 17 registers, then 4, then none, and left one port register beyond 30 ps on placement estimates (T8). On the routed block's extracted parasitics the tree came apart again by the wire share of its branches, to 133.2 ps of skew at SS with 6 port registers beyond 30 ps, which none of the rows above foresaw (runs/release-6.rst).
+
+ECO clock balance review
+------------------------
+
+The ECO stage balances the ``clk`` tree again on the route stage's SPEF (Floorplan, power grid and clocking, section Clock balance at the ECO). Its first form, commit 252374d, was checked case by case on run release-6's route database and SPEF, with the clock edits, hold buffers and legalization of that commit applied and nothing routed yet (trial eco-2 in runs/release-7.rst). Arrivals after the edits were judged on the SPEF plus the change that placement estimates (``set_wire_rc -clock -layer M5``) give between the two databases. The estimate overstates routed clock wire, 47.0 ps of wire delay on ``clknet_0_clk_regs`` against 25.2 ps in the SPEF, so each such figure is also given with the estimate's change scaled by 0.55. Offsets are from the ``clk`` register mean, at SS by the late arrival unless FF is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A late cell moved up to the net above its feeding buffer was predicted to gain that buffer's delay alone, without its new wire and the load it adds to that net. Ten cells went onto ``clknet_0_clk_regs``, which grew from 4 to 14 loads and from 212 to 319 um, with ``clkleaf_0`` 147.8 um from its driver. The 26 raised leaves were predicted 32.6 ps earlier on average and the estimate gives 11.1 ps. ``u_llr_store.store_enable``, the register that fails sign-off's port skew, was predicted 21.9 ps late, so the port step left it, and the estimate puts it 78.6 ps late (53.1 ps scaled). The predicted skew of 46.5 ps is 100.3 ps on the estimate (73.1 ps scaled), against 140.3 ps before.
+     - serious
+     - A late gate or leaf now only loses a delay buffer that feeds it alone. The tree builder's delay chains are trimmed first, which takes the free registers behind ``delaybuf_215_clk`` two buffers earlier, and a late port register moves only to a leaf whose driver is within 30 um (commit 4425005).
+     - trial eco-2; fix in runs release-7a and release-7
+   * - U2
+     - The hold rounds that follow time the edited clock nets with the new pins outside the SPEF's networks, so a new pin arrives with its driver and adds no load. At FF the 37 free registers' clocks were seen 20.1 to 56.8 ps early. The session showed no hold endpoint under 0 ps at FF (worst +8.5 ps), and with each register's clock corrected by the estimate 10 endpoints fall under 0 (2 scaled), the worst ``u_sample_reader.phase[0]`` to ``u_llr_store.store_enable`` at -29.3 ps (-3.8 ps scaled). No hold repair follows the ECO's routing.
+     - serious
+     - Most of the error came from the long new wires of U1, which commit 4425005 no longer makes. Its edits put a delay buffer beside the pin it feeds or take one out of a chain, and a port register's new wire is at most 30 um. The ECO's own SPEF decides: the finish stage reports hold on it, and sign-off checks it.
+     - trial eco-2; runs release-7a and release-7
+   * - U3
+     - The delay step is the mean input-to-output delay of the tree's 399 delay buffers, 24.7 ps. A new buffer gives about 22 ps at its registers, since the driver it relieves gets faster, so a gate with one buffer lands 0.9 to 2.7 ps short and a delayed leaf up to 7.8 ps short.
+     - minor
+     - None. The counts are rounded to whole buffers of about 25 ps, so an error of this size changes no count.
+     - trial eco-2
+   * - U4
+     - The SRAM clocks are judged at SS alone. Four sample macros (``a0_0``, ``a1_0``, ``b0_2``, ``b1_2``) got a delay buffer each, from 73 to 75 ps ahead to 47 to 50 ps ahead at SS, and from 21 to 22.5 ps to 6.5 to 8.4 ps ahead at FF. Their inputs had 10.0 to 10.6 ps of hold in the session, about 6.5 ps on the estimate, and all 152 macro inputs under 10 ps are on these four macros. The LLR pair, whose gate got one buffer, went from 98 to 80 ps ahead at SS and from 47 to 35 ps at FF.
+     - minor
+     - The SRAM step now acts only outside the window of 60 +- 25 ps (commit 4425005). The same two pairs still get one buffer each there, since the other steps of that commit leave them 92 to 94 ps ahead, and the hold rounds see their inputs. Judging the window at FF (row T2) is left for the next release.
+     - trial eco-2
+   * - U5
+     - The balance moves ``clk`` registers and never ``axi_clk``. The ``clk`` crossing registers came 5.6 ps earlier, so the ``axi_clk`` ones sit 59.6 ps after them at SS (54.0 before) and 42.2 ps at FF (39.1 before), which the hold of ``clk`` to ``axi_clk`` paths must cover.
+     - minor
+     - None. The ECO's hold rounds cover those paths, and the AXI chain is left as the tree stage built it.
+     - trial eco-2
+   * - U6
+     - Shift links between gated trees. Of 85 such links, the worst capture-minus-launch skew at FF fell from 50.9 to 27.4 ps and those above 20 ps from 8 to 3. Two links got worse by U1's load, ``events[5]`` to ``u_sample_writer.valid_pipe[0][1]`` from -4.4 to +27.4 ps.
+     - minor
+     - Covered by the fix of U1.
+     - trial eco-2
+   * - U7
+     - A port register behind a gate. No port register moved, and all 5,072 registers kept their nearest gate. A move up the tree always passes a buffer, so it cannot cross a gate.
+     - none found
+     - None.
+     - trial eco-2
+   * - U8
+     - Code traps: register names with brackets, destroyed nets looked up again, a gate edited before its parent, touched nets never stripped, new cells left unlegalized. All 4,788 ``clk`` registers were predicted, the 13 removed delay buffers' nets were skipped when stripping, gates go in order of measured input arrival, all 52 nets that changed pins were touched, and all 29 clock buffers and 464 hold buffers moved in legalization (at most 3.2 um). The worst clock-cell input slew on the estimate rose from 178.1 to 210.6 ps at SS, under the 320 ps limit.
+     - none found
+     - None. An early port register's delay buffers were not recorded for later predictions, which nothing read. Commit 4425005 records them.
+     - trial eco-2

@@ -95,7 +95,7 @@ port registers         every one within 30 ps of the ``clk`` mean   18 beyond 30
 SRAM clock pins        60 +- 25 ps ahead of the ``clk`` mean         44.9 to 108.4 ps ahead
 =====================  ============================================  ===================================
 
-Release 1.0's figures come from its route-stage database rebuilt from the same placement, timed with the route stage's SPEF at SS alone. The finish stage's own report, which loads both corners and takes each register midway between its fast early and slow late arrival, gave 226.5 ps for the same tree (runs/release-4.rst). The ECO adds no clock cell, so the final database has the route stage's tree.
+Release 1.0's figures come from its route-stage database rebuilt from the same placement, timed with the route stage's SPEF at SS alone. The finish stage's own report, which loads both corners and takes each register midway between its fast early and slow late arrival, gave 226.5 ps for the same tree (runs/release-4.rst). The ECO stage balances the routed tree again, so the final database has the route stage's tree with the ECO's edits.
 
 The levels, from the root down:
 
@@ -117,6 +117,19 @@ The trimming targets are fixed at the mean that the first round measures, so tha
 
 In run release-6 the tree stage met the plan's targets on placement estimates (58.0 ps of skew at SS, one port register 41.3 ps late, the macros 52.1 to 67.7 ps ahead), but the routed tree did not (133.2 ps, six port registers beyond 30 ps, the LLR pair 101 ps ahead), because the estimate overstates the routed clock wires and the wire-heavy branches come out early (runs/release-6.rst).
 
+Clock balance at the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage balances the tree once more on the route stage's SPEF, ahead of its hold buffers, by the tree stage's rules with every arrival judged at SS:
+
+1. each delay chain that the tree builder put on a shorter branch loses buffers at its head or gets more at its tail, upstream chains first, until the registers below it sit within 12 ps of the ``clk`` register mean;
+2. each gate more than 12 ps early gets delay buffers ahead of its clock pin, and a late one loses a delay buffer that feeds it alone;
+3. the same for each leaf net beyond 15 ps, whose delay buffers go in beside its registers;
+4. a port register more than 25 ps early gets delay buffers of its own, and a late one moves to the nearest leaf net behind the same gate whose registers sit within 10 ps of the mean, if that leaf's driver is within 30 um;
+5. an SRAM pair outside its window gets delay buffers ahead of its pins.
+
+The edits split nets whose new pins the SPEF does not cover, so arrivals are not measured again in the session. Each edit records the delay it adds, one delay buffer counting as the mean of the tree's own (24.7 ps on release-6's SPEF), and the steps below predict their registers from the sum over the cells above. Moving a late cell up to a net that feeds other loads is left out, because its new wire and load go uncounted: in trial eco-2 such moves were predicted 32.6 ps earlier on average where placement estimates gave 11.1 ps (Design review, section ECO clock balance review, U1). The nets that the edits change lose their wires and are routed with those of the hold buffers.
+
 Cases that the plan must hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -128,7 +141,7 @@ Cases that the plan must hold
 
 Global routing repairs slew, setup and hold on its own parasitics, then the same pass with the test ports free, before antennas and detailed routing. Detailed routing takes some of that back: in run release-2, 8.6 ps of setup on the sample reader's pull copies and 17.5 ps of hold on the ``clk`` to ``axi_clk`` read-data crossings. Setup is therefore repaired to 10 ps above zero at global route, and the crossings' hold against 20 ps more uncertainty than the constraints give. The same 20 ps on every endpoint found 4,020 hold endpoints instead of 361, which is why the margin is kept to the crossings.
 
-The ECO stage (flow/eco.tcl) mends what the routed database still misses on the route stage's extracted parasitics. Each RVT cell on a setup path with less than 5 ps of slack at SS takes its LVT twin, which has the same footprint and pins, so no wire changes. The swaps are made before the global router starts to follow the edits, because it takes a swapped cell's nets as changed and removes their wires. Each hold endpoint under 10 ps at SS or FF gets a buffer beside its pin, and only the new buffers are legalized. The nets that the buffers split, the new nets and the nets of any cell that legalization moved lose their wires, the global router routes them incrementally, and the detailed router routes them while the other nets keep their wires. The stage reads the route stage's SPEF instead of extracting again, because extraction in the session rewrites the routed wires and drops the router's patches.
+The ECO stage (flow/eco.tcl) mends what the routed database still misses on the route stage's extracted parasitics. After the clock balance above, each RVT cell on a setup path with less than 5 ps of slack at SS takes its LVT twin, which has the same footprint and pins, so no wire changes. The swaps are made before the global router starts to follow the edits, because it takes a swapped cell's nets as changed and removes their wires. Each hold endpoint under 10 ps at SS or FF gets a buffer beside its pin, and only the new buffers are legalized. The nets that the buffers split, the new nets and the nets of any cell that legalization moved lose their wires, the global router routes them incrementally, and the detailed router routes them while the other nets keep their wires. The stage reads the route stage's SPEF instead of extracting again, because extraction in the session rewrites the routed wires and drops the router's patches.
 
 The detailed router is stepped through its passes. Its own schedule keeps the routed nets in its first three passes, and each of them visits every tile (44 and 45 minutes for the first two in run release-3), so that plain incremental routing was no faster than routing the block again from the guides. The stage runs one such pass, which routes the nets without wires, and then passes that mend markers only, until none is left. A net that kept its wires can stop the router with DRT-1231 (a pin without access point). That net then loses its wires too, and the router reads the database afresh and starts again, at most four times, each round in the log. In run eco-1, on release-5's routed database, the first round stopped on DRT-1231 at ``init_taps_a[12]`` SE, as in release-3, and the second routed the 149 stripped nets and 199 new ones to 0 markers. Its incremental pass took 15 minutes and left 1,057 markers, most of them spacing on M1 and M2, and the first repair pass took 16 more. Mending them rerouted 654 nets that had kept their wires, against 23,532 nets whose routing changed in release-5's ECO. The stage took 42.5 minutes at 8 threads (60.7 in release-5), with a peak of 25.8 GB, and ended at +5.7 ps setup at SS and +9.8 ps hold at FF.
 
