@@ -83,4 +83,4 @@ One ``make signoff`` ran in a clone of the repository made at commit 252374d, wi
             fail pending/port_skew/func/SS/clk: nothing fails under the pending row teq:clocks:port_skew/func/SS/clk: remove the row
     SIGNOFF FAIL teq (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every clock item passed, and the one failure is the pending row that release-6 needed. The row is removed from signoff/pending after the run. Sign-off's figures on this database: setup +19.061 ps, hold +0.972 ps, 94.58 mW on the workload at SS (4.91 mW of it clock), IR drop 1.19% on the worse rail. Because the command failed, ``make signoff`` stopped before ``make checks``, so the gated share, idle ratio, SLVT count and scan shift were not run on release 1.1's database. A ``signoff run --release`` in the same clone ended on the same pending row. Not run: the sign-off command with the row removed, ``--record``, ``make checks``, ``make views``, ``make check-views`` and ``make compare-model``.
+Every clock item passed, and the one failure is the pending row that release-6 needed. The row is removed from signoff/pending after the run. Sign-off's figures on this database: setup +19.061 ps, hold +0.972 ps, 94.58 mW on the workload at SS (4.91 mW of it clock), IR drop 1.19% on the worse rail. Because the command failed, ``make signoff`` stopped before ``make checks``, so the gated share, idle ratio, SLVT count and scan shift were not run on release 1.1's database. A ``signoff run --release`` in the same clone had failed clocks on the same pending row and was still running its other checks when this record was written. Not run: the sign-off command with the row removed, ``--record``, ``make checks``, ``make views``, ``make check-views`` and ``make compare-model``.
