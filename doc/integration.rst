@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from run release-4, the final database of the release (runs/release-4.rst), with ``make views``, ``make check-views`` and ``make compare-model`` at commit ab66c9f and sign-off's release run on the same database. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again. Run release-5, one ``make signoff`` from a clean checkout of commit d3e419e, rebuilt the database and the views with the same figures (runs/release-5.rst).
+The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from release 1.1's final database (run release-8, runs/release-8.rst), with ``make views``, ``make check-views`` and ``make compare-model`` run in the clone of commit 1eb4b0d that built it, and from sign-off on the same database. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
 
 Hand-off views
 --------------
@@ -80,50 +80,50 @@ The block's port budgets count from the mean clock arrival at its registers, whi
 ======  ==============  ===============  ==================  ===================
 corner  ``clk`` late    ``clk`` early    ``axi_clk`` late    ``axi_clk`` early
 ======  ==============  ===============  ==================  ===================
-SS      685.7 ps        594.7 ps         713.0 ps            627.3 ps
-TT      495.6 ps        432.3 ps         527.9 ps            465.3 ps
-FF      388.8 ps        340.7 ps         422.8 ps            374.0 ps
+SS      776.3 ps        680.9 ps         830.8 ps            732.5 ps
+TT      572.3 ps        500.2 ps         616.4 ps            544.7 ps
+FF      454.5 ps        401.1 ps         494.9 ps            439.0 ps
 ======  ==============  ===============  ==================  ===================
 
 These count from the clock edge at the input of the driving cell that the constraints put on each clock port, and include the 5% derates (late for maximum delays, early for minimum delays).
 
-The model was checked against the flat routed netlist (``make compare-model``). A wrapper holds the block as one instance with every port wired out, and is timed once with the models and once with ``teq.v`` and its SPEF, under the clocks, port delays, loads, drivers and derates of ``constraints/func.sdc``. For inputs the setup and hold slack are compared, whose difference is that of the required times, since both sides launch at the same time; for outputs the latest and earliest arrival at the pin. The tolerance, set before the first run, is 5 ps on every figure of every port, below the 8 ps hold uncertainty. Every figure agreed within it: the largest difference was 1.9 ps at SS, 1.2 ps at TT and 0.9 ps at FF. The model as ``write_timing_model`` writes it, without the derated checks and the earliest tables, failed the same comparison by up to 56.2 ps at SS, on 340 figures.
+The model was checked against the flat routed netlist (``make compare-model``). A wrapper holds the block as one instance with every port wired out, and is timed once with the models and once with ``teq.v`` and its SPEF, under the clocks, port delays, loads, drivers and derates of ``constraints/func.sdc``. For inputs the setup and hold slack are compared, whose difference is that of the required times, since both sides launch at the same time; for outputs the latest and earliest arrival at the pin. The tolerance, set before the first run, is 5 ps on every figure of every port, below the 8 ps hold uncertainty. Every figure agreed within it: the largest difference was 2.7 ps at SS, 2.0 ps at TT and 1.6 ps at FF. The model as ``write_timing_model`` writes it, without the derated checks and the earliest tables, failed the same comparison by up to 56.2 ps at SS, on 340 figures.
 
 Worst figure of each interface at SS (ps; inputs: setup and hold slack, outputs: latest and earliest arrival at the pin):
 
-===================  ===  =====  ========================  ======  =========================  =====  ==================
-interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model  largest difference
-===================  ===  =====  ========================  ======  =========================  =====  ==================
-sample input         in   25     239.0                     240.8   74.2                       74.1   +1.9
-equalized output     in   1      162.1                     163.8   31.1                       32.3   +1.8
-equalized output     out  41     957.5                     957.8   743.4                      745.1  +1.7
-LLR return           in   17     205.4                     207.2   36.6                       37.0   +1.8
-LLR return           out  1      1045.9                    1046.2  919.4                      921.0  +1.6
-AXI                  in   71     1015.1                    1016.2  53.2                       53.6   +1.0
-AXI                  out  42     957.4                     957.0   747.1                      747.5  +0.8
-resets               in   2      257.8                     259.1   69.8                       70.2   +1.2
-scan (func budgets)  in   16     270.1                     272.0   23.5                       23.5   +1.9
-scan (func budgets)  out  16     1064.5                    1064.5  756.5                      758.1  +1.8
-===================  ===  =====  ========================  ======  =========================  =====  ==================
+===================  ===  =====  ========================  ======  =========================  ======  ==================
+interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model   largest difference
+===================  ===  =====  ========================  ======  =========================  ======  ==================
+sample input         in   25     200.9                     203.5   86.4                       85.9    +2.6
+equalized output     in   1      77.7                      80.3    37.1                       36.4    +2.6
+equalized output     out  41     1030.7                    1031.4  833.1                      835.4   +2.4
+LLR return           in   17     83.7                      86.1    43.2                       43.1    +2.5
+LLR return           out  1      1160.1                    1161.0  1022.5                     1024.9  +2.4
+AXI                  in   71     985.4                     986.5   60.2                       60.6    +1.1
+AXI                  out  42     1100.0                    1099.7  851.3                      851.7   +0.8
+resets               in   2      241.7                     244.3   76.4                       76.8    +2.7
+scan (func budgets)  in   16     267.2                     269.8   34.5                       33.9    +2.6
+scan (func budgets)  out  16     1139.3                    1139.9  832.8                      835.1   +2.4
+===================  ===  =====  ========================  ======  =========================  ======  ==================
 
 The same at FF:
 
-===================  ===  =====  ========================  ======  =========================  =====  ==================
-interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model  largest difference
-===================  ===  =====  ========================  ======  =========================  =====  ==================
-sample input         in   25     438.4                     439.3   11.2                       11.0   +0.9
-equalized output     in   1      343.9                     344.7   11.1                       11.4   +0.8
-equalized output     out  41     532.3                     532.5   411.5                      412.2  +0.7
-LLR return           in   17     364.6                     365.5   14.0                       14.0   +0.8
-LLR return           out  1      600.3                     600.5   527.4                      528.1  +0.7
-AXI                  in   71     1192.0                    1192.5  10.7                       10.8   +0.5
-AXI                  out  42     542.6                     542.2   433.6                      433.4  -0.8
-resets               in   2      466.1                     466.8   9.6                        9.6    +0.7
-scan (func budgets)  in   16     416.3                     417.2   12.3                       12.4   +0.9
-scan (func budgets)  out  16     608.3                     608.2   420.0                      420.6  +0.7
-===================  ===  =====  ========================  ======  =========================  =====  ==================
+===================  ===  =====  ========================  ======  =========================  ======  ==================
+interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model   largest difference
+===================  ===  =====  ========================  ======  =========================  ======  ==================
+sample input         in   25     404.8                     406.1   23.8                       22.8    +1.3
+equalized output     in   1      310.9                     312.3   10.8                       10.2    +1.4
+equalized output     out  41     584.3                     584.9   470.7                      471.8   +1.1
+LLR return           in   17     286.0                     287.2   15.6                       15.3    +1.3
+LLR return           out  1      671.8                     672.7   590.8                      592.2   +1.3
+AXI                  in   71     1174.2                    1174.7  13.7                       13.9    +0.5
+AXI                  out  42     628.2                     627.9   497.8                      497.5   -0.8
+resets               in   2      433.4                     435.0   16.7                       16.8    +1.6
+scan (func budgets)  in   16     398.3                     399.6   19.4                       18.8    +1.3
+scan (func budgets)  out  16     663.4                     663.8   471.6                      472.6   +1.1
+===================  ===  =====  ========================  ======  =========================  ======  ==================
 
-The netlist columns are also the slack that the routed block leaves within its port budgets. Every input meets setup and hold at every corner. The least hold slack is 9.6 ps at FF, at the resets, and 18.1 ps at TT, at ``eq_ready``.
+The netlist columns are also the slack that the routed block leaves within its port budgets. Every input meets setup and hold at every corner. The least hold slack is 10.8 ps at FF and 17.1 ps at TT, both at ``eq_ready``.
 
 Clocks
 ------
@@ -138,12 +138,12 @@ The register-to-register crossings of the routed block have this slack with the 
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 corner  clk to axi_clk setup  clk to axi_clk hold  axi_clk to clk setup  axi_clk to clk hold  axi_clk late by at most  axi_clk early by at most
 ======  ====================  ===================  ====================  ===================  =======================  ========================
-SS      510.6                 102.0                64.1                  116.6                94.1                     146.6
-TT      710.4                 45.0                 395.3                 71.5                 75.0                     101.5
-FF      809.1                 7.9                  579.1                 37.3                 37.9                     67.3
+SS      464.8                 106.0                19.1                  139.5                49.1                     169.5
+TT      682.3                 51.8                 353.1                 91.8                 81.8                     121.8
+FF      798.6                 16.1                 541.9                 61.0                 46.1                     91.0
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 
-A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block gives the SoC its 30 ps at every corner. The least margin is at FF, where ``axi_clk`` may be late by 37.9 ps before the core-to-AXI read data (``s_axi_rdata[14]``) miss hold.
+A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block gives the SoC its 30 ps at every corner. The least margin is at FF, where ``axi_clk`` may be late by 46.1 ps before the core-to-AXI paths miss hold. At SS a late ``axi_clk`` may reach 49.1 ps before the AXI-to-core paths miss setup.
 
 Resets
 ------
@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are VDD and VSS on M9, and M8 and M9 carry power only. The SoC feeds the block at those pins.
 
-Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 0.83% on VDD (5.3 mV) and 0.97% on VSS (6.1 mV) in run release-4, fed at the M9 pins, so the block uses about a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 2.17% (13.7 mV) on VDD and 2.03% (12.8 mV) on VSS. The block drew 93.4 mW on the workload at SS in the same run.
+Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 1.03% on VDD (6.5 mV) and 1.19% on VSS (7.5 mV) in run release-8, fed at the M9 pins, so the block uses a little over a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 1.96% (12.4 mV) on VDD and 1.81% (11.4 mV) on VSS. The block drew 94.6 mW on the workload at SS in the same run.
 
 Test
 ----

@@ -4,7 +4,7 @@ Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read c
 
 ![routed teq](runs/teq_routed.png)
 
-The picture is the final database of run release-7 (commit 4425005): the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black, and the small grey groups of spare cells in the pin channels and along the band.
+The picture is the final database of release 1.1 (runs release-7 and release-8, the same bytes): the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black, and the small grey groups of spare cells in the pin channels and along the band.
 
 ## Status
 
@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Release 1.0 (tag release-1.0) is **signed off** at commit d3e419e. Main, the release 1.1 work below, is not, although its last sign-off run failed only on a stale pending row. One `make signoff` from a clean clone of that commit (run release-5, runs/release-5.rst) rebuilt every stage from synthesis to GDS (2 h 54 min on this machine at 8 threads), then ran the sign-off command, which ended **SIGNOFF PASS teq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (the clone had no locked limits beside it), and passed the project checks, 3 h 45 min in all. `signoff run signoff/teq.toml --release` on the same database, with the locked limits in place, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. signoff/pending was empty for it. Every figure of that run equals run release-4's, whose database had been built stage by stage after the last closure change: the routed stages read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). The synthesized netlist, placed database, chain list and clock-tree database were the same bytes as release-4's, and the final layout picture the same as the committed one. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
+Release 1.1 (tag release-1.1) is **signed off**, and its figures are in the section Release 1.1 below. Release 1.0 (tag release-1.0, commit d3e419e) stays signed off at its tag, with the figures of this table. One `make signoff` from a clean clone of that commit (run release-5, runs/release-5.rst) rebuilt every stage from synthesis to GDS (2 h 54 min on this machine at 8 threads), then ran the sign-off command, which ended **SIGNOFF PASS teq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (the clone had no locked limits beside it), and passed the project checks, 3 h 45 min in all. `signoff run signoff/teq.toml --release` on the same database, with the locked limits in place, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. signoff/pending was empty for it. Every figure of that run equals run release-4's, whose database had been built stage by stage after the last closure change: the routed stages read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). The synthesized netlist, placed database, chain list and clock-tree database were the same bytes as release-4's, and the final layout picture the same as the committed one. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -38,34 +38,37 @@ The closure flow behind these figures: the SRAM clocks come from lines of their 
 
 The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-5's final database in its clean clone. `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 1.9 ps of the flat routed netlist with its SPEF at SS, TT and FF (tolerance 5 ps), as for release-4. doc/integration.rst explains them, with release-4's figures, which release-5 repeated.
 
-### Release 1.1 (main)
+### Release 1.1
 
-Release 1.1 rebuilds the backend of the same RTL, outline, macros and pins from placement, with spare cells for a metal-only ECO, the clock tree planned by gate level (doc/floorplan.rst, section Clock tree plan, reviewed in doc/design_review.rst rows T1 to T9), the route stage reading its constraints again on its own parasitics, router counts that fail when they cannot be read, and an ECO that routes only the nets its edits touch. Run release-6 (runs/release-6.rst) built it to GDS and failed sign-off on one item, port-register skew at SS, because the tree balanced on placement estimates came apart on the routed wires. The ECO stage now balances the tree again on the route stage's SPEF before its hold buffers (doc/floorplan.rst, section Clock balance at the ECO, reviewed in doc/design_review.rst rows U1 to U8). Run release-7 (runs/release-7.rst) is one `make signoff` in a clone made at commit 252374d and fast-forwarded to 4425005 before its route stage (the commit between changes flow/eco.tcl alone). It rebuilt every stage from synthesis to GDS at 8 threads: the tree and route databases are release-6's bytes, and the ECO and final databases are release-7a's. The sign-off command ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: clocks**, and the one failing clocks item is the signoff/pending row for port skew, which no longer fails ("nothing fails under the pending row ... remove the row"); all 16 clock items themselves passed. That row is removed in this commit. No sign-off run has been made with it removed, and `make checks`, which `make signoff` runs after the command, did not run because the command failed. Main is therefore not signed off; release 1.0 stays signed off at its tag.
+Release 1.1 rebuilds the backend of the same RTL, outline, macros and pins from placement, with spare cells for a metal-only ECO, the clock tree planned by gate level (doc/floorplan.rst, section Clock tree plan, reviewed in doc/design_review.rst rows T1 to T9), the route stage reading its constraints again on its own parasitics, router counts that fail when they cannot be read, an ECO that routes only the nets its edits touch, and a second balance of the tree at the ECO on the route stage's SPEF (doc/floorplan.rst, section Clock balance at the ECO, reviewed in rows U1 to U8). Run release-6 (runs/release-6.rst) built the first form and failed sign-off on port-register skew at SS, which the ECO balance of run release-7 (runs/release-7.rst) took out.
 
-| figure | target | release 1.0 | release-6 | main (run release-7) |
-| --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | PASS (release-5) | FAIL on clocks, port skew at SS | FAIL on the stale pending row only, 28 other checks pass, clocks 16 of 16 items |
-| setup at SS | met, +20 ps aimed at | +6.9 ps | +7.2 ps | +19.1 ps (sign-off slack) |
-| hold at SS, TT, FF | met | +7.9 ps | +8.8 ps | +1.0 ps (at FF, an SRAM write enable) |
-| `clk` skew at SS, extracted | at most 80 ps | 279.7 ps (route stage rebuilt) | 133.2 ps | 55.1 ps |
-| port registers within 30 ps of the mean | all | 18 beyond | 6 beyond, worst +69.9 ps | none beyond, worst +26.3 ps |
-| SRAM clocks 60 +- 25 ps ahead | all 14 | 44.9 to 108.4 ps ahead | 12 inside, LLR pair 100.1 and 101.0 | all 14 inside, 47.3 to 85.0 ps ahead |
-| hold buffers | at most 1,360 | 3,390 (2,521 tree, 670 global route, 199 ECO) | 4,917 (3,245, 704, 968) | 4,488 (3,245, 704, 539), missed |
-| clock network | (no limit) | 1,252 cells, 423 dummy loads, 4.56 mW on the workload at SS | 1,591 cells, 421 dummy loads, 5.84 mW | 1,609 cells, 421 dummy loads, 4.91 mW (sign-off power, workload at SS) |
-| idle standard-cell power | at most 15% | 8.1% SS, 5.7% TT | 8.8% SS, 6.4% TT | not run on release-7 |
-| flops behind clock gates | at least 90% | 98.9% of 5,072 | 98.5% of 5,092, the 20 spare flops counted ungated | not run on release-7 |
-| scan | 16 chains shift | 16 of 16 | 16 of 16, the 20 spare flops off the chains | not run on release-7 |
-| ECO stage | 20 minutes aimed at | 60.7 min, whole block routed again | 69.9 min, 414 nets stripped, 2 DRT-1231 rounds | 69.8 min, 54 clock edits, 368 nets stripped, 2 DRT-1231 rounds |
-| cells, area | about 50,000 at synthesis | 56,644, 7,494.0 um2 | 58,670 with 180 spares, 7,692.6 um2 | 58,259 with 180 spares, 7,665.5 um2 |
-| power, IR drop | 3% per rail | 93.4 mW, 0.83% VDD, 0.97% VSS | 94.6 mW, 1.09% VDD, 1.25% VSS | 94.6 mW, 1.19% worst rail |
-| DRC, LVS, routing | no class beyond a stock block's | pass | pass (router 0 markers) | pass (router 0 markers) |
+Run release-8 (runs/release-8.rst) is one `make signoff` in a fresh clone of commit 1eb4b0d with the locked files beside it, on a new machine at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 56 min, with the same bytes as release-7 at every stage, and the sign-off command ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. `make checks` passed, 3 h 36 min in all. `signoff run signoff/teq.toml --release` on the same database ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults** as well. The figures below are release-8's, with release 1.0's beside them where release 1.1 set out to improve them. The commits after 1eb4b0d up to the tag change only documents, runs/signoff.csv and a report script that the flow does not run (scripts/boundary_pins.tcl).
 
-Release 1.0's clock, hold-buffer and clock-power figures come from its route stage rebuilt from the same placement and timed with that stage's SPEF at SS alone. The other release 1.0 figures are release-5's, as in the table above. Clock figures are scripts/clock_report.tcl's on the final database with its SPEF, one corner a session. The hand-off views and doc/integration.rst remain release 1.0's, since `make views` was not run on release 1.1.
+| figure | target | release 1.0 | release 1.1 (run release-8) |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | PASS (release-5) | PASS, 29 checks, and with the release bars |
+| setup at SS | met, +20 ps aimed at | +6.9 ps | +19.1 ps (sign-off slack, +19.061), aim missed by 0.9 ps |
+| hold at SS, TT, FF | met | +7.9 ps | +1.0 ps (+0.972, at FF, an SRAM write enable) |
+| `clk` skew at SS, extracted | at most 80 ps | 279.7 ps (route stage rebuilt) | 55.1 ps |
+| port registers within 30 ps of the mean | all | 18 beyond | none beyond, worst +26.3 ps |
+| SRAM clocks 60 +- 25 ps ahead | all 14 | 44.9 to 108.4 ps ahead | all 14 inside, 47.3 to 85.0 ps ahead |
+| hold buffers | at most 1,360 | 3,390 (2,521 tree, 670 global route, 199 ECO) | 4,488 (3,245, 704, 539), missed |
+| clock network | (no limit) | 1,252 cells, 423 dummy loads, 4.56 mW on the workload at SS | 1,609 cells, 421 dummy loads, 4.91 mW (sign-off power) |
+| idle standard-cell power | at most 15% | 8.1% SS, 5.7% TT | 8.9% SS, 6.6% TT |
+| flops behind clock gates | at least 90% | 98.9% of 5,072 | 98.5% of 5,092, the 20 spare flops counted ungated |
+| scan | 16 chains shift | 16 of 16 | 16 of 16 (284 to 320 flops), the 20 spare flops off the chains |
+| SLVT instances | 0 | 0 | 0 in the synthesized netlist, the routed DEF and the GDS |
+| ECO stage | 20 minutes aimed at | 60.7 min, whole block routed again | 72.1 min, 54 clock edits, 368 nets stripped, 2 DRT-1231 rounds, missed |
+| cells, area | about 50,000 at synthesis | 56,644, 7,494.0 um2 | 58,259 with 180 spares, 7,665.5 um2 |
+| power, IR drop | 3% per rail | 93.4 mW, 0.83% VDD, 0.97% VSS | 94.6 mW, 1.03% VDD, 1.19% VSS |
+| DRC, LVS, routing | no class beyond a stock block's | pass | pass (router 0 markers) |
+
+Release 1.0's clock, hold-buffer and clock-power figures come from its route stage rebuilt from the same placement and timed with that stage's SPEF at SS alone. The other release 1.0 figures are release-5's, as in the table above. Clock figures are scripts/clock_report.tcl's on the final database with its SPEF, one corner a session (run release-7a, whose final database release-8 repeated byte for byte). The hold-buffer target stands on signoff/pending. The hand-off views were written from release-8's final database in its clone: `make check-views` read all 16, and `make compare-model` found the Liberty models within 2.7 ps of the flat routed netlist with its SPEF at SS, 2.0 ps at TT and 1.6 ps at FF (tolerance 5 ps). doc/integration.rst gives release-8's figures.
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch and steps the detailed router through one incremental pass and passes that mend markers, so routed nets that nothing touched keep their geometry. The router's incremental pass still visits every tile, and a kept net can stop it with DRT-1231 (a pin without access point, each time the same two `scan_en` pins so far), after which that net is stripped too and the router starts again. The stage took 42.5 minutes in run eco-1 and about 70 in runs release-6 and release-7, where the two stops cost about 25 minutes, against the 20 it aims at. Stripping those `scan_en` nets beside the edited cells before the first round, or finding why their pins lose access, is the next step.
-- CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 minutes on commit f32fd3b.
+- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch and steps the detailed router through one incremental pass and passes that mend markers, so routed nets that nothing touched keep their geometry. The router's incremental pass still visits every tile, and a kept net can stop it with DRT-1231 (a pin without access point), after which that net is stripped too and the router starts again. In runs release-6 to release-8 the same two `scan_en` nets stopped it twice, each a kept M2 wire that ends without extension on its flop's SE pin exactly at a worker boundary of the first pass. The stage took 72.1 minutes in release-8, the two stops about 25 of them, against the 20 it aims at. scripts/boundary_pins.tcl finds exactly those two nets on release-8's route database in 6 s. Stripping what it finds before the first round has not been run with the router.
+- CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d.
 - The clock tree is balanced twice: at the tree stage on placement estimates (58.0 ps of `clk` skew at SS in run release-6), and at the ECO on the route stage's SPEF, which brought the routed tree from 133.2 to 55.1 ps (run release-7). The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the hold rounds that follow see those nets without wire. Hold at FF therefore ended at +1.0 ps, at the write enable of a sample macro whose clock got a delay buffer in the ECO, where the rounds aimed at 10 ps (doc/design_review.rst, U2 and U4). Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The final database holds 4,488 hold buffers (3,949 from repair up to global route, 539 from the ECO), against release 1.0's 3,390 and the target of at most 1,360, which is missed. The buffers of the tree and global-route stages were inserted against the skew that the ECO later takes out, and the ECO removes none of them.
 - The spare flops have their clock tied, so OpenSTA's check_setup lists them as unclocked. The flow runs it only before the spares exist.

@@ -10,6 +10,7 @@ These scripts measure the targets that `signoff` does not judge. Each one prints
 | idle power | `scripts/idle_power.sh [DATABASE] [SPEF]` | a placed or routed database (default `build/flow/placed.odb`), and its SPEF when there is one, else parasitics estimated from placement | standard-cell power (total less macros) in the idle run is at most 15% of that in the workload run, at SS and at TT |
 | scan shift | `scripts/scan_shift.sh [DATABASE or NETLIST] [CHAIN_LIST]` | the scan-stitched database (default `build/flow/placed.odb`) or its netlist, and the flow's chain list (default `build/flow/scan_chains.tsv`) | with `scan_en` and `test_mode` high, a pseudo-random pattern on each of the 16 `scan_in` bits comes out of its `scan_out` after exactly the listed chain length, inverted as the listing says, and the chains hold every scan flop of the netlist |
 | cell counts | `DATABASE=build/route/final.odb openroad -no_init -no_splash -exit scripts/count_cells.tcl` | a database after the tree | prints the hold buffers that repair (`hold*`) and the ECO stage (`eco_hold_*`) inserted, and the cells that drive a clock net (gates and buffers) with the tree builder's dummy loads; it fails where no cell drives a clock net, as in a database before the tree |
+| boundary pins | `DATABASE=build/route/route.odb openroad -no_init -no_splash -exit scripts/boundary_pins.tcl` | a routed database | prints the nets whose kept wires end without extension on one of their own pins exactly at a worker boundary of the detailed router's first pass (7 gcells, offset 0), which stopped the ECO's router with DRT-1231; a report, with no pass rule |
 | hand-off views | `scripts/check_views.sh [VIEWS_DIR]` (`make check-views`) | the views that `make views` writes (default `build/views`) | all 16 files are there; OpenROAD reads the LEF (die size, every port's pin on its edge and layer, VDD and VSS on M9 only, M1 to M7 obstructed over the outline) and the six Liberty models (setup and hold on every input, clock-to-output on every output, except the ports that the integration notes list, and capacitance on both clock pins), and links the netlist (14 macros, every standard cell's supply connected, every flop of the scan chain list present); KLayout reads the GDS (top `teq`, 14 empty fakeram7_2048x39 by name, no other empty cell); sta reads each SPEF with every driver annotated and each mode's SDC; no warning beyond the three that the script names |
 | model against netlist | `scripts/compare_model.sh [VIEWS_DIR]` (`make compare-model`) | the same views | at SS, TT and FF, the wrapper `teq_wrapper` timed once with the Liberty models and once with the netlist and its SPEF, under `constraints/func.sdc`, gives every port's setup and hold slack (inputs) and latest and earliest arrival (outputs) within 5 ps; it also prints the clk and axi_clk pin skew that the crossings allow |
 
