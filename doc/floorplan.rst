@@ -115,7 +115,7 @@ What the structure leaves is trimmed in order, with every arrival judged at SS:
 
 The trimming targets are fixed at the mean that the first round measures, so that the rounds converge. Setup is then repaired, hold twice, and a last repair runs with ``scan_en`` and ``test_mode`` left free, so that the ``scan_en`` tree and the paths that only shift mode enables are mended too.
 
-In run release-6 the tree stage met the plan's targets on placement estimates (58.0 ps of skew at SS, one port register 41.3 ps late, the macros 52.1 to 67.7 ps ahead), but the routed tree did not (133.2 ps, six port registers beyond 30 ps, the LLR pair 101 ps ahead), because the estimate overstates the routed clock wires and the wire-heavy branches come out early (runs/release-6.rst).
+In run release-6 the tree stage met the plan's targets on placement estimates (58.0 ps of skew at SS, one port register 41.3 ps late, the macros 52.1 to 67.7 ps ahead), but the routed tree did not (133.2 ps, six port registers beyond 30 ps, the LLR pair 101 ps ahead), because the estimate overstates the routed clock wires and the wire-heavy branches come out early (runs/release-6.rst). Extraction gives the long routed clock nets 0.0211 kohm/um and 0.1156 fF/um, against the M5 values of 0.0193 kohm/um and 0.1716 fF/um that the estimate used, and with the M5 values the estimated arrivals correlated with the routed ones by 0.23 only (runs/calibration-1.rst). The tree stage now estimates the clock nets with the extracted values. In run cal-1 the routed tree then came out 68.9 ps apart at SS before the ECO, against 136.5 ps.
 
 Clock balance at the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~

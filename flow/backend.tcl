@@ -6,7 +6,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set port_clock_buffer BUFx4_ASAP7_75t_L
-set clock_wire_layer M5
+set clock_wire_rc {0.0211 0.1156}        ;# kohm/um and fF/um, clock nets over 50 um, extracted
 set hold_margin 10                      ;# ps, at the fast corner
 set route_setup_margin 10               ;# ps, at global route
 set route_hold_margin 20                ;# ps, at global route

@@ -5,9 +5,11 @@ load_stage placed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The tree is routed on M5, whose resistance is well under the platform's
-# clock estimate.
-set_wire_rc -clock -layer $clock_wire_layer
+# The clock nets are estimated with the resistance and capacitance that
+# extraction gives the routed clock nets. The M5 layer values overstated the
+# wire-heavy branches, whose routed arrivals correlated with the estimate by
+# 0.23 only.
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 
 # COARSE CLOCK GATES
 # The wrapper gates fed straight from a clock port go in a row just above the

@@ -187,7 +187,7 @@ if {[info exists ::env(DATABASE)] && [info commands ord::get_db_block] ne "" && 
   set ::clock_tree_built 1
   read_constraints
   set_parasitics
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -resistance 0.0211 -capacitance 0.1156   ;# the tree stage's clock_wire_rc
   if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
   } else {

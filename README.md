@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Release 1.1 (tag release-1.1) is **signed off**, and its figures are in the section Release 1.1 below. Release 1.0 (tag release-1.0, commit d3e419e) stays signed off at its tag, with the figures of this table. One `make signoff` from a clean clone of that commit (run release-5, runs/release-5.rst) rebuilt every stage from synthesis to GDS (2 h 54 min on this machine at 8 threads), then ran the sign-off command, which ended **SIGNOFF PASS teq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (the clone had no locked limits beside it), and passed the project checks, 3 h 45 min in all. `signoff run signoff/teq.toml --release` on the same database, with the locked limits in place, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. signoff/pending was empty for it. Every figure of that run equals run release-4's, whose database had been built stage by stage after the last closure change: the routed stages read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). The synthesized netlist, placed database, chain list and clock-tree database were the same bytes as release-4's, and the final layout picture the same as the committed one. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
+Release 1.1 (tag release-1.1) is **signed off**, and its figures are in the section Release 1.1 below. Main adds to it the tree stage's clock wire estimate set to what extraction gives the routed clock nets (run cal-1, runs/calibration-1.rst), built from release 1.1's placement through detailed routing only, so main itself is not signed off. Release 1.0 (tag release-1.0, commit d3e419e) stays signed off at its tag, with the figures of this table. One `make signoff` from a clean clone of that commit (run release-5, runs/release-5.rst) rebuilt every stage from synthesis to GDS (2 h 54 min on this machine at 8 threads), then ran the sign-off command, which ended **SIGNOFF PASS teq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (the clone had no locked limits beside it), and passed the project checks, 3 h 45 min in all. `signoff run signoff/teq.toml --release` on the same database, with the locked limits in place, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. signoff/pending was empty for it. Every figure of that run equals run release-4's, whose database had been built stage by stage after the last closure change: the routed stages read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). The synthesized netlist, placed database, chain list and clock-tree database were the same bytes as release-4's, and the final layout picture the same as the committed one. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -70,7 +70,7 @@ Release 1.0's clock, hold-buffer and clock-power figures come from its route sta
 - The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch and steps the detailed router through one incremental pass and passes that mend markers, so routed nets that nothing touched keep their geometry. The router's incremental pass still visits every tile, and a kept net can stop it with DRT-1231 (a pin without access point), after which that net is stripped too and the router starts again. In runs release-6 to release-8 the same two `scan_en` nets stopped it twice, each a kept M2 wire that ends without extension on its flop's SE pin exactly at a worker boundary of the first pass. The stage took 72.1 minutes in release-8, the two stops about 25 of them, against the 20 it aims at. scripts/boundary_pins.tcl finds exactly those two nets on release-8's route database in 6 s. Stripping what it finds before the first round has not been run with the router.
 - CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d.
 - The clock tree is balanced twice: at the tree stage on placement estimates (58.0 ps of `clk` skew at SS in run release-6), and at the ECO on the route stage's SPEF, which brought the routed tree from 133.2 to 55.1 ps (run release-7). The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the hold rounds that follow see those nets without wire. Hold at FF therefore ended at +1.0 ps, at the write enable of a sample macro whose clock got a delay buffer in the ECO, where the rounds aimed at 10 ps (doc/design_review.rst, U2 and U4). Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit.
-- The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The final database holds 4,488 hold buffers (3,949 from repair up to global route, 539 from the ECO), against release 1.0's 3,390 and the target of at most 1,360, which is missed. The buffers of the tree and global-route stages were inserted against the skew that the ECO later takes out, and the ECO removes none of them.
+- The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The final database holds 4,488 hold buffers (3,949 from repair up to global route, 539 from the ECO), against release 1.0's 3,390 and the target of at most 1,360, which is missed. The buffers of the tree and global-route stages were inserted against clock arrivals that the routed tree does not have: the flow's estimates hold about 1.4 times the capacitance and 1.25 times the resistance that extraction gives the routed nets, and release 1.1's tree-stage clock estimate correlated with the routed clock arrivals by 0.23 only (runs/calibration-1.rst). Run cal-1 set the tree stage's clock wire to the extracted values: the same placement then needed 2,536 hold buffers after the tree and 3,523 before the ECO, and the routed tree came out 68.9 ps apart at SS before any ECO edit, against 136.5 ps. The global-route stage still times the clock on the platform's layer values, and no ECO, GDS or sign-off has been run on that flow.
 - The spare flops have their clock tied, so OpenSTA's check_setup lists them as unclocked. The flow runs it only before the spares exist.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. Sign-off's own proof does not finish in its time, but the mutant is equivalent. `make mutant-proof`, which CI does not run, proves it on the reader alone by k-induction at depth 6 (13 s in run mutant-proof), and the same set-up gives counterexamples for copy 6 (the design review's closure finding C8). The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.

@@ -11,6 +11,8 @@ These scripts measure the targets that `signoff` does not judge. Each one prints
 | scan shift | `scripts/scan_shift.sh [DATABASE or NETLIST] [CHAIN_LIST]` | the scan-stitched database (default `build/flow/placed.odb`) or its netlist, and the flow's chain list (default `build/flow/scan_chains.tsv`) | with `scan_en` and `test_mode` high, a pseudo-random pattern on each of the 16 `scan_in` bits comes out of its `scan_out` after exactly the listed chain length, inverted as the listing says, and the chains hold every scan flop of the netlist |
 | cell counts | `DATABASE=build/route/final.odb openroad -no_init -no_splash -exit scripts/count_cells.tcl` | a database after the tree | prints the hold buffers that repair (`hold*`) and the ECO stage (`eco_hold_*`) inserted, and the cells that drive a clock net (gates and buffers) with the tree builder's dummy loads; it fails where no cell drives a clock net, as in a database before the tree |
 | boundary pins | `DATABASE=build/route/route.odb openroad -no_init -no_splash -exit scripts/boundary_pins.tcl` | a routed database | prints the nets whose kept wires end without extension on one of their own pins exactly at a worker boundary of the detailed router's first pass (7 gcells, offset 0), which stopped the ECO's router with DRT-1231; a report, with no pass rule |
+| clock arrivals | `DB=... OUT=... [SPEF=... \| MODE=grt \| WIRE="R C"] openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl`, then `scripts/compare_arrivals.py A.tsv B.tsv` | a database after the tree, with its SPEF, its global-route estimate or a placement estimate (the clock wire at release 1.1's M5 values, or at WIRE's kohm/um and fF/um) | writes the late SS arrival of every clk register; the comparison prints both lists' mean and skew, the mean, spread and range of their difference and their correlation, and fails where the two lists hold different registers; a report, with no pass rule |
+| estimate against extraction | `DB=... OUT=NAME openroad -no_init -no_splash -exit scripts/estimate_spef.tcl`, `DATABASE=... OUT=... openroad -no_init -no_splash -exit scripts/clock_nets.tcl`, then `scripts/spef_ratio.py NAME_slow.spef EXTRACTED.spef CLOCK_NETS` | a routed database and its SPEF | prints the extracted over estimated capacitance and resistance of the clock nets and of the others, net by net, and the extracted resistance and capacitance per um of the clock nets over 50 um, which the tree stage's clock wire estimate uses; it fails on a file without units or nets, an unparsed resistor line, or no clock net; a report, with no pass rule |
 | hand-off views | `scripts/check_views.sh [VIEWS_DIR]` (`make check-views`) | the views that `make views` writes (default `build/views`) | all 16 files are there; OpenROAD reads the LEF (die size, every port's pin on its edge and layer, VDD and VSS on M9 only, M1 to M7 obstructed over the outline) and the six Liberty models (setup and hold on every input, clock-to-output on every output, except the ports that the integration notes list, and capacitance on both clock pins), and links the netlist (14 macros, every standard cell's supply connected, every flop of the scan chain list present); KLayout reads the GDS (top `teq`, 14 empty fakeram7_2048x39 by name, no other empty cell); sta reads each SPEF with every driver annotated and each mode's SDC; no warning beyond the three that the script names |
 | model against netlist | `scripts/compare_model.sh [VIEWS_DIR]` (`make compare-model`) | the same views | at SS, TT and FF, the wrapper `teq_wrapper` timed once with the Liberty models and once with the netlist and its SPEF, under `constraints/func.sdc`, gives every port's setup and hold slack (inputs) and latest and earliest arrival (outputs) within 5 ps; it also prints the clk and axi_clk pin skew that the crossings allow |
 
