@@ -172,7 +172,7 @@ proc report_clock_tree {{label ""}} {
 
 # STANDALONE RUN
 if {[info exists ::env(DATABASE)] && [info commands ord::get_db_block] ne "" && [ord::get_db_block] eq "NULL"} {
-  source [file join [file dirname [info script]] .. flow common.tcl]
+  source [file join [file dirname [info script]] .. flow backend.tcl]
   set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_list {
@@ -187,7 +187,7 @@ if {[info exists ::env(DATABASE)] && [info commands ord::get_db_block] ne "" && 
   set ::clock_tree_built 1
   read_constraints
   set_parasitics
-  set_wire_rc -clock -resistance 0.0211 -capacitance 0.1156   ;# the tree stage's clock_wire_rc
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
   if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
   } else {
