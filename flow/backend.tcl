@@ -97,12 +97,25 @@ proc report_paths {} {
 # paths of both modes. Hold does not depend on the period, so the functional
 # clocks serve for it.
 proc repair_both_modes {} {
-  global hold_margin
   set test_ports [get_ports {scan_en test_mode}]
   unset_case_analysis $test_ports
   repair_design
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   set_case_analysis 0 $test_ports
+}
+
+# HOLD REPAIR
+# Hold repair may use the kit's RVT delay cells, which the platform's cell
+# limits bar with every other *xp* cell. An HB4xp67 delays about four times
+# as much as a BUFx2 for a little more area, and the macro inputs need the
+# delay: their 50 ps hold is the same at every corner while the SRAM clocks'
+# lead shrinks at FF. The cells are freed for the hold repairs alone, so that
+# no setup or slew repair buffers a path with them.
+proc repair_hold {} {
+  global hold_margin
+  unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  repair_timing -hold -hold_margin $hold_margin
+  set_cell_limits
 }
 
 # Global-route capacity held back a layer

@@ -640,8 +640,8 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 # The first hold pass stops early (RSZ-0064) and left -63 ps at FF in run
 # cts-3; a second pass on the same database met the 10 ps margin with 109 more
 # buffers.
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+repair_hold
 
 # Setup repair may clone a clock gate onto the scan_en leaf of the original
 # (clone_1__91750_ at 420 ps of slew in run release-1), which only a repair

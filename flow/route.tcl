@@ -48,7 +48,7 @@ foreach {from to} {clk axi_clk axi_clk clk} {
   set_clock_uncertainty -hold [expr {$crossing_hold_uncertainty + $route_hold_margin}] \
     -from [get_clocks $from] -to [get_clocks $to]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 read_constraints
 repair_both_modes
 global_route -start_incremental
