@@ -115,6 +115,8 @@ What the structure leaves is trimmed in order, with every arrival judged at SS:
 
 The trimming targets are fixed at the mean that the first round measures, so that the rounds converge. Setup is then repaired, hold twice, and a last repair runs with ``scan_en`` and ``test_mode`` left free, so that the ``scan_en`` tree and the paths that only shift mode enables are mended too.
 
+The hold repairs of the tree and global-route stages may use the kit's RVT delay cells (HB1xp67 to HB4xp67), which the platform bars with every other ``*xp*`` cell, and only they may. Every input of fakeram7_2048x39 needs 50 ps of hold at every corner, while the SRAM clocks' 60 ps lead at SS shrinks to 5 to 36 ps at FF (run cal-3f), so each macro input needs delay at FF. One HB4xp67 gives 106 to 147 ps at SS where a BUFx2 gives 12 to 70 ps. In trial cal-4 the two stages inserted 1,441 hold buffers against cal-3's 3,451 (runs/calibration-3.rst).
+
 In run release-6 the tree stage met the plan's targets on placement estimates (58.0 ps of skew at SS, one port register 41.3 ps late, the macros 52.1 to 67.7 ps ahead), but the routed tree did not (133.2 ps, six port registers beyond 30 ps, the LLR pair 101 ps ahead), because the estimate overstates the routed clock wires and the wire-heavy branches come out early (runs/release-6.rst). Extraction gives the long routed clock nets 0.0211 kohm/um and 0.1156 fF/um, against the M5 values of 0.0193 kohm/um and 0.1716 fF/um that the estimate used, and with the M5 values the estimated arrivals correlated with the routed ones by 0.23 only (runs/calibration-1.rst). The tree stage now estimates the clock nets with the extracted values. In run cal-1 the routed tree then came out 68.9 ps apart at SS before the ECO, against 136.5 ps.
 
 Estimates against extraction
@@ -167,7 +169,9 @@ The ECO stage (flow/eco.tcl) mends what the routed database still misses on the 
 
 The detailed router is stepped through its passes. Its own schedule keeps the routed nets in its first three passes, and each of them visits every tile (44 and 45 minutes for the first two in run release-3), so that plain incremental routing was no faster than routing the block again from the guides. The stage runs one such pass on tiles of 14 gcells, which routes the nets without wires, then an empty pass that stands in for the router's second, which would rebuild every tile again whatever its markers, and then passes that mend markers only, until none is left. The router has no option that limits a pass to a region or to a list of nets. A net that kept its wires can stop the router with DRT-1231 (a pin without access point). The nets whose kept wires end on one of their own pins at a worker boundary of the first pass therefore lose their wires before it, since two such nets stopped the router of run release-8. If a net still stops it, that net loses its wires too, and the router reads the database afresh and starts again, at most four times, each round in the log. In run eco-1, on release-5's routed database, the first round stopped on DRT-1231 at ``init_taps_a[12]`` SE, as in release-3, and the second routed the 149 stripped nets and 199 new ones to 0 markers. Its incremental pass took 15 minutes and left 1,057 markers, most of them spacing on M1 and M2, and the first repair pass took 16 more. Mending them rerouted 654 nets that had kept their wires, against 23,532 nets whose routing changed in release-5's ECO. The stage took 42.5 minutes at 8 threads (60.7 in release-5), with a peak of 25.8 GB, and ended at +5.7 ps setup at SS and +9.8 ps hold at FF.
 
-Because the touched nets are routed again, setup can move by a few ps from the parasitics that the ECO judged, and the hold buffer recovery joins nets onto drivers that the ECO's swaps have already judged. The finish stage reads the ECO's SPEF and gives LVT cells to the paths under 20 ps of setup slack at SS before fill, which needs no routing. In run cal-3 it met the 20 ps that we aim at with 144 swaps, where an aim of 5 ps left +11.3 ps. Both stages read their SPEF before the constraints, because the port budgets count from the register nearest the mean clock arrival and that register is picked when the SDC is read. Picked on pin loads alone, it made the flow's hold from ``eq_ready`` 23 ps better than sign-off's in run release-3.
+The ECO judges hold before its clock edits and its hold buffers have wires, and the edits' delay buffers count only with their own load. In run release-9 the path from ``scan_in[1]`` to its chain's first flop, behind a gate to which the ECO's clock balance had given a delay buffer, ended 4.1 ps short of hold at FF in sign-off. A hold stage (flow/eco_hold.tcl) therefore follows the ECO. It reads the ECO's SPEF, on which every edit is routed and extracted, gives each endpoint still under the 10 ps hold margin at SS or FF a buffer beside its pin, with the scan ports free, and routes the nets that it touches in the same way as the ECO (flow/eco_repair.tcl holds the steps that both use).
+
+Because the touched nets are routed again, setup can move by a few ps from the parasitics that the ECO judged, and the hold buffer recovery joins nets onto drivers that the ECO's swaps have already judged. The finish stage reads the hold stage's SPEF and gives LVT cells to the paths under 20 ps of setup slack at SS before fill, which needs no routing. In run cal-3 it met the 20 ps that we aim at with 144 swaps, where an aim of 5 ps left +11.3 ps. Both stages read their SPEF before the constraints, because the port budgets count from the register nearest the mean clock arrival and that register is picked when the SDC is read. Picked on pin loads alone, it made the flow's hold from ``eq_ready`` 23 ps better than sign-off's in run release-3.
 
 Placement density
 ~~~~~~~~~~~~~~~~~

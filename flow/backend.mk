@@ -7,14 +7,16 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-.PHONY: cts route eco finish gds backend clock-report signoff-route views
+.PHONY: cts route eco hold finish gds backend clock-report signoff-route views
 
 # CONTENT STAMPS
 $(ROUTE_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/clock_edit.tcl flow/estimate_rc.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/cts.odb flow/route.tcl flow/estimate_rc.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef flow/eco.tcl flow/clock_edit.tcl flow/lvt_swap.tcl \
+$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef flow/eco.tcl flow/eco_repair.tcl flow/clock_edit.tcl flow/lvt_swap.tcl \
   flow/hold_recovery.tcl flow/boundary_pins.tcl flow/routed_stage.tcl scripts/clock_report.tcl $(BACKEND) FORCE
-$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb $(ROUTE_DIR)/eco.spef flow/finish.tcl flow/lvt_swap.tcl flow/routed_stage.tcl scripts/clock_report.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/hold.sum: $(ROUTE_DIR)/eco.odb $(ROUTE_DIR)/eco.spef flow/eco_hold.tcl flow/eco_repair.tcl flow/boundary_pins.tcl \
+  flow/routed_stage.tcl $(BACKEND) FORCE
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/hold.odb $(ROUTE_DIR)/hold.spef flow/finish.tcl flow/lvt_swap.tcl flow/routed_stage.tcl scripts/clock_report.tcl $(BACKEND) FORCE
 $(ROUTE_DIR)/gds.sum: $(ROUTE_DIR)/final.odb flow/gds.py FORCE
 
 $(ROUTE_DIR)/%.sum:
@@ -49,6 +51,13 @@ $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 $(ROUTE_DIR)/eco.spef: $(ROUTE_DIR)/eco.odb
 	test -f $@
 
+# Hold on the ECO's extracted parasitics, with the nets it touches routed again.
+$(ROUTE_DIR)/hold.odb: $(ROUTE_DIR)/hold.sum
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(ROUTE_DIR)/logs/hold.log
+
+$(ROUTE_DIR)/hold.spef: $(ROUTE_DIR)/hold.odb
+	test -f $@
+
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/finish.sum
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/finish.tcl 2>&1 | tee $(ROUTE_DIR)/logs/finish.log
 
@@ -61,6 +70,7 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/gds.sum
 cts: $(ROUTE_DIR)/cts.odb
 route: $(ROUTE_DIR)/route.odb
 eco: $(ROUTE_DIR)/eco.odb
+hold: $(ROUTE_DIR)/hold.odb
 finish: $(ROUTE_DIR)/final.odb
 gds: $(ROUTE_DIR)/final.gds
 backend: gds

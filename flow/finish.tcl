@@ -8,10 +8,10 @@ set ::clock_tree_built 1
 # from the parasitics that the ECO was judged on. Paths under the 20 ps that
 # we aim at, at SS, get LVT cells, which needs no routing. In run cal-3 the
 # ECO's hold buffer recovery joined nets onto loaded drivers and the stage
-# ended at -5.5 ps. The ECO's SPEF is read, not extracted here, to keep the
-# router's patches.
+# ended at -5.5 ps. The hold stage's SPEF is read, not extracted here, to keep
+# the router's patches.
 source $root/flow/routed_stage.tcl
-load_routed_stage eco $build/eco.spef
+load_routed_stage hold $build/hold.spef
 set_propagated_clock [all_clocks]
 source $root/flow/lvt_swap.tcl
 set setup_aim 20

@@ -111,7 +111,8 @@ make place      # through detailed placement
 make views      # GDS, LEF, Liberty per corner (with earliest-arrival twins), netlist, SPEF per corner, SDC per mode, in build/views
 make check-views     # every view present and read by its tool
 make compare-model   # the Liberty model against the routed netlist with its SPEF, by interface
-make eco        # LVT swaps and hold buffers on the routed database, the stage before finish
+make eco        # clock balance, LVT swaps, hold buffer recovery and hold buffers on the routed database
+make hold       # hold buffers on the ECO's extracted parasitics, the stage before finish
 make signoff    # the whole flow, then the sign-off command and the project checks
 make ci         # what CI runs (the test command)
 make cases      # regenerate the bench cases from the reference model
