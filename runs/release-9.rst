@@ -1,0 +1,53 @@
+Release run 9 and run hold-1: delay cells for hold, and a hold stage after the ECO
+==================================================================================
+
+Run release-9 is one ``make signoff`` in a fresh clone of commit 1bccb98, which frees the RVT delay cells for hold repair (runs/calibration-3.rst), with the locked files beside it and an empty build folder, at 8 threads. Its sign-off failed on one hold path and on the record of figures. Run hold-1 then ran the hold stage of commit 8e76b37 on release-9's ECO database, then the finish stage, the GDS, the sign-off command, ``signoff run --record`` and the project checks.
+
+Stages of release-9
+-------------------
+
+=================  ==========  ============================  ========
+stage              md5         same as                       minutes
+=================  ==========  ============================  ========
+synthesis netlist  d1fdb529    release-8                     \-
+placed database    29d53aed    release-8, cal-3              \-
+tree               d92e56ae    cal-4                         11.7
+global route       bf0e1ce9    \-                            6.6
+route              966db1f5    \-                            51.0
+ECO                d821fb87    \-                            27.5
+final database     3c05c377    \-                            4.8
+=================  ==========  ============================  ========
+
+From the clone to GDS took 1 h 56 min. The tree and global-route stages gave cal-4's figures: 1,158 and 283 hold buffers, all of them HB4xp67, against cal-3's 2,685 and 766. Detailed routing ended at 0 markers with -43.7 ps of setup and -3.5 ps of hold at FF (TNS -6.5 ps), against cal-3's -57.9 and -6.2 (TNS -20.8). Its peak was 23.7 GB.
+
+The ECO swapped 59 cells to LVT, made 35 clock edits, gave two nets over their slew limit a BUFx6f (``place9394/A`` at 382.9 ps on the route stage's SPEF, as in cal-1e), removed 232 hold buffers in four rounds and added 123 in three (101, 18, 4). Its router took 24.0 minutes: the first pass 10.2 minutes to 1,210 markers, then 7.4 and 2.1 minutes to 147 and 0, with no DRT-1231 stop. The stage took 27.5 minutes (41.1 in cal-3) and ended at +12.4 ps of setup and -5.8 ps of hold at FF. The finish stage swapped 109 cells to LVT and ended at +20.6 ps and -3.6 ps.
+
+Estimates against extraction on release-9's databases, which the fit did not see (scripts/estimate_spef.tcl, spef_ratio.py, clock_arrivals.tcl and compare_arrivals.py)::
+
+    global route, signal nets over 50 um: 1348 nets, extracted/estimated capacitance 0.962, resistance 1.034
+    placement,    signal nets over 50 um: 1348 nets, extracted/estimated capacitance 0.999, resistance 0.997
+    tree stage:   routed - estimate: mean -15.2 ps, standard deviation 8.5 ps, -48.2 to 10.4 ps, correlation 0.436
+    global route: routed - estimate: mean -63.4 ps, standard deviation 14.2 ps, -99.4 to -24.8 ps, correlation 0.096
+
+The signal estimates stay within 0.9 to 1.1, and the clock arrival estimates miss the correlation of 0.9 at both stages and the 15 ps offset at global route, as in cal-3.
+
+Sign-off of release-9
+---------------------
+
+The sign-off command failed two checks::
+
+    FAIL  slack        32 of 36 items passed, 688 s
+            fail hold/func/FF: -0.004108 ns (at least 0), scan_in[1] to u_sample_reader.buffer_a[1][33]$_DFFE_PP_/SI; 1 of 10976 endpoints miss, by 0.004108 ns in all
+            fail hold/shift/FF: -0.004108 ns (at least 0), scan_in[1] to u_sample_reader.buffer_a[1][33]$_DFFE_PP_/SI; 1 of 10962 endpoints miss, by 0.004108 ns in all
+    FAIL  record       14 of 15 items passed, 0 s
+            fail cell_area_um2: 7431, recorded as 7665.5 (within 153)
+    SIGNOFF FAIL teq (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The TT items failed on the same path by 1.9 ps. ``make signoff`` stopped there, so the project checks did not run. The endpoint's clock comes through gate ``_94999_``, to which the ECO's clock balance gave a delay buffer (``eco: gate _94999_ at -12.9 ps, 1 delay buffers``). The ECO judges hold before its edits have wires, so the new delay buffer counted with its own load only. The ECO's hold rounds ran with the scan ports held, and a trial of the ECO with them free (commit 8e76b37's rounds) made the same edits line for line, so the path was not under the margin before routing. The record check fails because the cell area fell by 3.1%, beyond the 2% that it allows against release-8's recorded figures, and the figures are recorded again below.
+
+Run hold-1: the hold stage on release-9's ECO
+---------------------------------------------
+
+Commit 8e76b37 adds a hold stage after the ECO (flow/eco_hold.tcl, doc/floorplan.rst, section ECO). It reads the ECO's SPEF, on which every edit is routed and extracted, and buffers each endpoint under the 10 ps margin at SS or FF with the scan ports free, routing only the nets that it touches. The ECO's hold rounds, legalization, stripping and routing moved into flow/eco_repair.tcl, which both stages use. The ECO of commit 8e76b37, run again on release-9's route database up to its router, wrote the same 391 log lines as release-9's ECO, so release-9's ECO database stands for that commit's.
+
+The stage found 14 endpoints in its first round and one in the second, added 15 buffers, and routed 25 nets, 10 of which lost their wires. Its router ran the first pass over every tile in 10 minutes to 574 markers and mended them in one pass, 18.4 minutes in all, and the stage took 20.3 minutes. Hold at FF went from -5.8 to +9.9 ps, with setup at +12.4 ps as before. The finish stage then swapped 109 cells and ended at +20.3 ps of setup.
