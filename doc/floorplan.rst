@@ -87,13 +87,13 @@ Clock tree plan
 
 The tree is planned by gate level, so that gated and free branches come out balanced from their structure and the hand repairs only trim what is left. Skew is specified at SS on the extracted parasitics of the final database, as scripts/clock_report.tcl measures it in a session with the slow corner alone:
 
-=====================  ============================================  ===================================
-item                   target                                        release 1.0 (route stage, rebuilt)
-=====================  ============================================  ===================================
-``clk`` register skew  at most 80 ps                                 279.7 ps (548.4 to 828.1 ps)
-port registers         every one within 30 ps of the ``clk`` mean   18 beyond 30 ps
-SRAM clock pins        60 +- 25 ps ahead of the ``clk`` mean         44.9 to 108.4 ps ahead
-=====================  ============================================  ===================================
+=====================  ==========================================  ==================================
+item                   target                                      release 1.0 (route stage, rebuilt)
+=====================  ==========================================  ==================================
+``clk`` register skew  at most 80 ps                               279.7 ps (548.4 to 828.1 ps)
+port registers         every one within 30 ps of the ``clk`` mean  18 beyond 30 ps
+SRAM clock pins        60 +- 25 ps ahead of the ``clk`` mean       44.9 to 108.4 ps ahead
+=====================  ==========================================  ==================================
 
 Release 1.0's figures come from its route-stage database rebuilt from the same placement, timed with the route stage's SPEF at SS alone. The finish stage's own report, which loads both corners and takes each register midway between its fast early and slow late arrival, gave 226.5 ps for the same tree (runs/release-4.rst). The ECO stage balances the routed tree again, so the final database has the route stage's tree with the ECO's edits.
 

@@ -51,3 +51,52 @@ Run hold-1: the hold stage on release-9's ECO
 Commit 8e76b37 adds a hold stage after the ECO (flow/eco_hold.tcl, doc/floorplan.rst, section ECO). It reads the ECO's SPEF, on which every edit is routed and extracted, and buffers each endpoint under the 10 ps margin at SS or FF with the scan ports free, routing only the nets that it touches. The ECO's hold rounds, legalization, stripping and routing moved into flow/eco_repair.tcl, which both stages use. The ECO of commit 8e76b37, run again on release-9's route database up to its router, wrote the same 391 log lines as release-9's ECO, so release-9's ECO database stands for that commit's.
 
 The stage found 14 endpoints in its first round and one in the second, added 15 buffers, and routed 25 nets, 10 of which lost their wires. Its router ran the first pass over every tile in 10 minutes to 574 markers and mended them in one pass, 18.4 minutes in all, and the stage took 20.3 minutes. Hold at FF went from -5.8 to +9.9 ps, with setup at +12.4 ps as before. The finish stage then swapped 109 cells and ended at +20.3 ps of setup.
+
+Sign-off, record and checks of hold-1
+-------------------------------------
+
+The sign-off command passed every check on hold-1's final database, and ``signoff run signoff/teq.toml --record``, run beside it with its own output folder, wrote runs/signoff.csv, which still held release-8's figures. The plain run read its record check after the record run had written the file, so its record check compared with hold-1's own figures::
+
+    PASS  slack        36 of 36 items passed, 1147 s
+    PASS  clocks       16 of 16 items passed, 1507 s
+    figures: bench_pass_cycles=9221 synth_cells=50866 die_area_um2=99704 core_area_um2=98216 cell_area_um2=7432.1 wire_length_um=3.1278e+05 power_mw=94.008 period_ns=1.176 setup_slack_ns=0.020325 hold_slack_ns=0.009941 timed_endpoints=22130 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    record run: SIGNOFF PASS teq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst hold path at FF runs from ``scan_in[15]`` to its chain's first flop (+9.9 ps), and the worst setup path at SS ends at ``s_axi_awready`` (+20.3 ps). The IR drop is 1.08% on VDD and 1.24% on VSS. The project checks ran on the final database by their scripts::
+
+    CHECK SETUP PASS: 20 entries on build/route/final.odb, exactly the 20 spare flops' CLK pins unclocked
+    GATED SHARE PASS: 98.5% of 5092 flops behind a clock gate (5017 gated, 75 ungated), target 90%
+    SLVT check: PASS
+    SCAN SHIFT PASS: 16 chains of 284-320 flops (5072 in all) shift a pattern from scan_in to scan_out with the listed inversions, from build/route/final.odb; 20 plain flops (20 spares) lie off the chains
+    IDLE POWER PASS: standard-cell idle over full-load power SS 8.1%, TT 5.8% (limit 15.0%)
+
+The four-state reset check was not run, since the RTL and the synthesized netlist are release 1.1's. scripts/clock_report.tcl on the final SPEF, one corner a session::
+
+    slow: clock clk      registers  4788  insertion min  648.0 mean  663.5 max  684.1 ps  skew   36.1 ps  port registers   75, worst  +20.2 ps (u_llr_store.beat_data[13]$_DFFE_PP_/CLK), 0 beyond 30 ps
+    slow: clock axi_clk  registers   284  insertion min  659.0 mean  670.6 max  701.3 ps  skew   42.3 ps  port registers   63, worst  +30.7 ps (u_regfile.ar_valid_q$_DFF_P_/CLK), 5 beyond 30 ps
+    slow: macros      14  insertion min  594.4 max  625.4 ps,  -69.2 to  -38.1 ps from the clk mean
+    fast: clock clk      registers  4788  insertion min  366.1 mean  387.0 max  417.0 ps  skew   50.9 ps  port registers   75, worst  +30.0 ps (u_sample_writer.valid_pipe[0][0]$_DFF_P_/CLK), 0 beyond 30 ps
+    fast: macros      14  insertion min  364.8 max  381.6 ps,  -22.2 to   -5.4 ps from the clk mean
+
+===================================  ==================  ==================  ===========================
+figure                               release-8           cal-3f              hold-1
+===================================  ==================  ==================  ===========================
+sign-off setup, hold                 +19.1, +1.0 ps      +20.1, +7.7 ps      +20.3, +9.9 ps
+hold buffers, final                  4,488               3,005               1,347
+cells, cell area (um2)               58,259, 7,665.5     56,578, 7,514.1     54,935, 7,432.1
+power, standard cells, clock (mW)    94.58, 13.03, 4.91  94.01, 12.46, 4.38  94.01, 12.46, 4.42
+clock network cells                  1,609               1,464               1,478
+``clk`` skew at SS, FF               55.1 ps, \-         54.2, 45.3 ps       36.1, 50.9 ps
+SRAM clocks ahead of the mean at SS  47.3 to 85.0 ps     51.0 to 74.6 ps     38.1 to 69.2 ps
+``axi_clk`` port registers at SS     \-                  worst +29.2 ps      worst +30.7 ps, 5 beyond 30
+idle standard-cell power SS, TT      8.9%, 6.6%          8.2%, 5.8%          8.1%, 5.8%
+ECO and hold stage                   72.1 min            41.1 min            27.5 and 20.3 min
+===================================  ==================  ==================  ===========================
+
+The delay cells left the total power where cal-3f had it: the standard cells draw 12.46 mW in both, and the clock network 0.04 mW more in hold-1, with 14 more cells.
+
+Not run or unmet
+----------------
+
+Main is not signed off: hold-1 is the hold stage on release-9's ECO database, not a ``make signoff`` from a clean clone, and release 1.2 is not tagged. The hand-off views were not written from hold-1's database, so doc/integration.rst keeps release-8's figures. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.7 ps), which the clock plan aims to keep within. The ``clk`` arrival estimates miss their correlation at both stages and their offset at global route (signoff/pending). The ECO and hold stages together take 47.8 minutes against the 20 aimed at for the ECO, since the hold stage's router builds every tile in its first pass for 15 buffers.

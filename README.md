@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,880 cells and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Release 1.1 (tag release-1.1) is **signed off**, and its figures are in the section Release 1.1 below. Main is release 1.1 with the work towards release 1.2 (section Towards release 1.2 below): the flow's estimates fitted to extraction, an ECO that removes the hold buffers no corner needs, a faster ECO router schedule, a finish stage that aims setup at 20 ps, and a check of check_setup on the final database. Run cal-3f built main's flow (commit 7351338) from release 1.1's placement to GDS, and the sign-off command and the project checks passed on it, but no `make signoff` from a clean clone has been run at main, so main itself is not signed off. Release 1.0 (tag release-1.0, commit d3e419e) stays signed off at its tag, with the figures of this table. One `make signoff` from a clean clone of that commit (run release-5, runs/release-5.rst) rebuilt every stage from synthesis to GDS (2 h 54 min on this machine at 8 threads), then ran the sign-off command, which ended **SIGNOFF PASS teq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (the clone had no locked limits beside it), and passed the project checks, 3 h 45 min in all. `signoff run signoff/teq.toml --release` on the same database, with the locked limits in place, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. signoff/pending was empty for it. Every figure of that run equals run release-4's, whose database had been built stage by stage after the last closure change: the routed stages read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). The synthesized netlist, placed database, chain list and clock-tree database were the same bytes as release-4's, and the final layout picture the same as the committed one. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
+Release 1.1 (tag release-1.1) is **signed off**, and its figures are in the section Release 1.1 below. Main is release 1.1 with the work towards release 1.2 (section Towards release 1.2 below): the flow's estimates fitted to extraction, the kit's RVT delay cells for hold repair, an ECO that removes the hold buffers no corner needs, a hold stage on the ECO's extracted parasitics, a faster ECO router schedule, a finish stage that aims setup at 20 ps, and a check of check_setup on the final database. Run release-9, one `make signoff` from a clean clone of commit 1bccb98, failed sign-off on one hold path (-4.1 ps at FF), which the hold stage of commit 8e76b37 mends. Run hold-1 ran that stage on release-9's ECO database, then the finish stage and the GDS, and the sign-off command passed on it, but no `make signoff` from a clean clone has passed at main, so main itself is not signed off. Release 1.0 (tag release-1.0, commit d3e419e) stays signed off at its tag, with the figures of this table. One `make signoff` from a clean clone of that commit (run release-5, runs/release-5.rst) rebuilt every stage from synthesis to GDS (2 h 54 min on this machine at 8 threads), then ran the sign-off command, which ended **SIGNOFF PASS teq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (the clone had no locked limits beside it), and passed the project checks, 3 h 45 min in all. `signoff run signoff/teq.toml --release` on the same database, with the locked limits in place, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. signoff/pending was empty for it. Every figure of that run equals run release-4's, whose database had been built stage by stage after the last closure change: the routed stages read their SPEF before the constraints, so that the port budgets count from the same register as in sign-off (runs/release-4.rst). The synthesized netlist, placed database, chain list and clock-tree database were the same bytes as release-4's, and the final layout picture the same as the committed one. The block is one flat level, so its timing is the level's own flat timing. Each figure below names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -67,35 +67,35 @@ Release 1.0's clock, hold-buffer and clock-power figures come from its route sta
 
 ### Towards release 1.2
 
-This work recovers hold buffers, area and power on the same RTL, outline, macros, pins and spare cells. Run cal-3 (runs/calibration-2.rst) built release-8's placed database (the same bytes) through the tree, routing, the ECO and the finish stage with commit 81bf247's flow, at 8 threads, and the sign-off command ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults** on it, at +11.3 ps of setup. Run cal-3f ran commit 7351338's finish stage, which aims setup at 20 ps, on cal-3's ECO database, then the GDS, the sign-off command, which ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, and the project checks on the routed database, each run by its script (check-setup, gated share, SLVT, scan shift and idle power passed; the four-state reset check, which reads the RTL and the synthesized netlist, was not rerun, since both are release 1.1's). It is the column below, and runs/teq_routed_cal3f.png is its routed picture. Clock figures are scripts/clock_report.tcl's on the final SPEF, one corner a session.
+This work recovers hold buffers, area and power on the same RTL, outline, macros, pins and spare cells. Run release-9 (runs/release-9.rst) is one `make signoff` in a fresh clone of commit 1bccb98 with the locked files beside it, at 8 threads. It rebuilt synthesis and placement with release-8's bytes and ran the tree and global-route stages with the delay cells freed for hold repair (trial cal-4, runs/calibration-3.rst), then routing, the ECO, the finish stage and the GDS in 1 h 56 min. The sign-off command ended **SIGNOFF FAIL teq (not signed off): 27 passed; failed: slack, record**: hold missed by 4.1 ps at FF from `scan_in[1]` to its chain's first flop, behind a gate to which the ECO's clock balance had given a delay buffer, and the cell area had fallen by more than the 2% that the record allows. Run hold-1 ran commit 8e76b37's hold stage, which buffers what hold still misses on the ECO's extracted parasitics, on release-9's ECO database, then the finish stage, the GDS, the sign-off command, which ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, `signoff run --record`, which wrote runs/signoff.csv, and the project checks on the routed database, each run by its script (check-setup, gated share, SLVT, scan shift and idle power passed; the four-state reset check, which reads the RTL and the synthesized netlist, was not rerun, since both are release 1.1's). It is the column below, and runs/teq_routed_hold1.png is its routed picture. Clock figures are scripts/clock_report.tcl's on the final SPEF, one corner a session.
 
-| figure | target | release 1.1 (run release-8) | main (run cal-3f) |
+| figure | target | release 1.1 (run release-8) | main (run hold-1) |
 | --- | --- | --- | --- |
 | sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks |
-| setup at SS | met, +20 ps aimed at | +19.1 ps | +20.1 ps (sign-off slack, +20.071) |
-| hold at SS, TT, FF | met, +5 ps aimed at | +1.0 ps | +7.7 ps (+7.703, at FF, a scan link into the LLR store) |
-| hold buffers | at most 1,360 | 4,488 (3,245 tree, 704 global route, 539 ECO) | 3,005 (2,685 tree, 766 global route, 737 removed in the ECO, 291 added), missed |
-| `clk` skew at SS and FF | at most 80 ps | 55.1 ps SS | 54.2 ps SS, 45.3 ps FF |
-| port registers within 30 ps of the mean | all | worst +26.3 ps | worst +20.5 ps SS, +29.8 ps FF |
-| SRAM clocks 60 +- 25 ps ahead at SS | all 14 | 47.3 to 85.0 ps ahead | 51.0 to 74.6 ps ahead |
-| clock network | below release 1.1 aimed at | 1,609 cells, 4.91 mW | 1,464 cells, 4.38 mW (sign-off power) |
-| cells, standard-cell area | below release 1.1 aimed at | 58,259, 7,665.5 um2 | 56,578, 7,514.1 um2 |
+| setup at SS | met, +20 ps aimed at | +19.1 ps | +20.3 ps (sign-off slack, +20.325) |
+| hold at SS, TT, FF | met, +5 ps aimed at | +1.0 ps | +9.9 ps (+9.941, at FF, `scan_in[15]` to its chain's first flop) |
+| hold buffers | at most 1,360 | 4,488 (3,245 tree, 704 global route, 539 ECO) | 1,347 (1,158 tree, 283 global route, 232 removed and 123 added in the ECO, 15 in the hold stage), met |
+| `clk` skew at SS and FF | at most 80 ps | 55.1 ps SS | 36.1 ps SS, 50.9 ps FF |
+| port registers within 30 ps of the mean | all | `clk` worst +26.3 ps | `clk` worst +20.2 ps SS, +30.0 ps FF; `axi_clk` worst +30.7 ps SS, 5 registers beyond 30 ps, missed |
+| SRAM clocks 60 +- 25 ps ahead at SS | all 14 | 47.3 to 85.0 ps ahead | 38.1 to 69.2 ps ahead (5.4 to 22.2 at FF) |
+| clock network | below release 1.1 aimed at | 1,609 cells, 4.91 mW | 1,478 cells, 4.42 mW (sign-off power) |
+| cells, standard-cell area | below release 1.1 aimed at | 58,259, 7,665.5 um2 | 54,935, 7,432.1 um2 |
 | power on the workload at SS | below release 1.1 aimed at | 94.6 mW, 13.0 mW of it standard cells | 94.0 mW, 12.5 mW of it standard cells; IR drop 1.08% VDD, 1.24% VSS |
-| idle standard-cell power | at most 15% | 8.9% SS, 6.6% TT | 8.2% SS, 5.8% TT |
-| estimates, signal nets over 50 um | 0.9 to 1.1 of extraction | 0.77 C, 0.87 R at global route | 0.96 C, 1.03 R at global route, 1.00 and 1.00 in placement |
-| `clk` arrival estimates against routed | correlation 0.9, mean within 15 ps | 0.23 (tree stage), 0.31 (global route) | tree stage 0.42, -15.0 ps, spread 9.2 ps; global route 0.05, -63.4 ps, spread 15.1 ps; missed |
-| ECO stage at 8 threads | 20 minutes aimed at | 72.1 min, 2 DRT-1231 rounds | 41.1 min, no DRT-1231 round, missed |
+| idle standard-cell power | at most 15% | 8.9% SS, 6.6% TT | 8.1% SS, 5.8% TT |
+| estimates, signal nets over 50 um | 0.9 to 1.1 of extraction | 0.77 C, 0.87 R at global route | 0.96 C, 1.03 R at global route, 1.00 and 1.00 in placement (release-9) |
+| `clk` arrival estimates against routed | correlation 0.9, mean within 15 ps | 0.23 (tree stage), 0.31 (global route) | tree stage 0.44, -15.2 ps, spread 8.5 ps; global route 0.10, -63.4 ps, spread 14.2 ps (release-9); missed |
+| ECO at 8 threads | 20 minutes aimed at | 72.1 min, 2 DRT-1231 rounds | 27.5 min (release-9) and 20.3 min for the hold stage, no DRT-1231 round, missed |
 | unclocked and unconstrained pins | only the 20 spare flops | not checked on the final database | `make check-setup` passes |
 | flops behind clock gates, scan, SLVT | 90%, 16 chains, 0 | 98.5%, 16 of 16, 0 | 98.5%, 16 of 16, 0 |
 
-The hold-buffer target stays on signoff/pending: the recovery takes out what no corner needs, and what is left is needed at its 15 ps margin on the extracted wires. Run cal-1e, the ECO of main before this work on cal-1's routed database, failed sign-off on one pin's slew (place9394/A, 351.7 ps at SS for 320), which the ECO now mends before its hold buffers.
+The `axi_clk` port registers were not reported for release 1.1 (they are in cal-3f's report, worst +29.2 ps). The arrival estimates stay on signoff/pending. The hold-buffer row is gone from it: the delay cells took the tree stage's hold buffers from 2,685 to 1,158 (cal-3 against cal-4), and the macro inputs, which need 50 ps of hold at every corner while the SRAM clocks lead by 5 to 36 ps at FF, now take 467 buffers instead of 1,106 (scripts/hold_buffer_ends.tcl). Run cal-1e, the ECO of main before this work on cal-1's routed database, failed sign-off on one pin's slew (place9394/A, 351.7 ps at SS for 320), which the ECO now mends before its hold buffers.
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.3 minutes in run cal-3), and once few markers are left the router's guides flow ran one pass on about one core for 13.5 minutes. The stage took 41.1 minutes in cal-3, against 72.1 in release-8 and the 20 it aims at.
+- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 27.5 minutes in release-9, against 72.1 in release-8 and the 20 it aims at, and the hold stage that now follows it took 20.3 minutes more in run hold-1 for 15 buffers, most of it in the same first pass.
 - CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run.
-- The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the hold rounds that follow see those nets without wire. With the tree stage's clock wire set to extraction the ECO makes fewer edits (25 in run cal-3, 54 in release-8), and hold at FF ended at +7.7 ps in cal-3 against +1.0 ps in release 1.1. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 15.1 ps (run cal-3), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
-- The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The final database of run cal-3 holds 3,005 hold buffers (2,685 from the tree stage, 766 from global route, 737 of them removed and 291 added by the ECO), against release 1.1's 4,488 and the target of at most 1,360, which is missed. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free, so what is left is needed at that margin on the extracted wires. The recovery also joins nets onto their drivers after the ECO's LVT swaps, which took cal-3's setup to -5.5 ps at the ECO, and the finish stage's swaps then bring it back.
+- The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (15 buffers and +9.9 ps at FF in run hold-1), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 14.2 ps (run release-9), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
+- The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 38.1 to 69.2 ps ahead of the register mean at SS in run hold-1, lead by only 5.4 to 22.2 ps at FF, so each macro input still needs delay for its 50 ps of hold there (467 of hold-1's 1,347 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. Sign-off's own proof does not finish in its time, but the mutant is equivalent. `make mutant-proof`, which CI does not run, proves it on the reader alone by k-induction at depth 6 (13 s in run mutant-proof), and the same set-up gives counterexamples for copy 6 (the design review's closure finding C8). The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
