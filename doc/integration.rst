@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from release 1.1's final database (run release-8, runs/release-8.rst), with ``make views``, ``make check-views`` and ``make compare-model`` run in the clone of commit 1eb4b0d that built it, and from sign-off on the same database. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
+The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from the final database of run hold-1 (runs/release-9.rst, commit 8e76b37's hold stage on release-9's ECO database), with ``make views``, ``make check-views`` and ``make compare-model`` run on it, and from sign-off on the same database. That database is not a release. Release 1.1's figures stand in these notes at its tag. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
 
 Hand-off views
 --------------
@@ -80,30 +80,30 @@ The block's port budgets count from the mean clock arrival at its registers, whi
 ======  ==============  ===============  ==================  ===================
 corner  ``clk`` late    ``clk`` early    ``axi_clk`` late    ``axi_clk`` early
 ======  ==============  ===============  ==================  ===================
-SS      776.3 ps        680.9 ps         830.8 ps            732.5 ps
-TT      572.3 ps        500.2 ps         616.4 ps            544.7 ps
-FF      454.5 ps        401.1 ps         494.9 ps            439.0 ps
+SS      709.9 ps        616.8 ps         713.5 ps            627.7 ps
+TT      517.3 ps        456.1 ps         528.6 ps            466.8 ps
+FF      412.2 ps        361.7 ps         424.3 ps            375.8 ps
 ======  ==============  ===============  ==================  ===================
 
 These count from the clock edge at the input of the driving cell that the constraints put on each clock port, and include the 5% derates (late for maximum delays, early for minimum delays).
 
-The model was checked against the flat routed netlist (``make compare-model``). A wrapper holds the block as one instance with every port wired out, and is timed once with the models and once with ``teq.v`` and its SPEF, under the clocks, port delays, loads, drivers and derates of ``constraints/func.sdc``. For inputs the setup and hold slack are compared, whose difference is that of the required times, since both sides launch at the same time; for outputs the latest and earliest arrival at the pin. The tolerance, set before the first run, is 5 ps on every figure of every port, below the 8 ps hold uncertainty. Every figure agreed within it: the largest difference was 2.7 ps at SS, 2.0 ps at TT and 1.6 ps at FF. The model as ``write_timing_model`` writes it, without the derated checks and the earliest tables, failed the same comparison by up to 56.2 ps at SS, on 340 figures.
+The model was checked against the flat routed netlist (``make compare-model``). A wrapper holds the block as one instance with every port wired out, and is timed once with the models and once with ``teq.v`` and its SPEF, under the clocks, port delays, loads, drivers and derates of ``constraints/func.sdc``. For inputs the setup and hold slack are compared, whose difference is that of the required times, since both sides launch at the same time; for outputs the latest and earliest arrival at the pin. The tolerance, set before the first run, is 5 ps on every figure of every port, below the 8 ps hold uncertainty. Every figure agreed within it: the largest difference was 2.3 ps at SS, 1.7 ps at TT and 1.4 ps at FF. The model as ``write_timing_model`` writes it, without the derated checks and the earliest tables, failed the same comparison by up to 56.2 ps at SS, on 340 figures.
 
 Worst figure of each interface at SS (ps; inputs: setup and hold slack, outputs: latest and earliest arrival at the pin):
 
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model   largest difference
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
-sample input         in   25     200.9                     203.5   86.4                       85.9    +2.6
-equalized output     in   1      77.7                      80.3    37.1                       36.4    +2.6
-equalized output     out  41     1030.7                    1031.4  833.1                      835.4   +2.4
-LLR return           in   17     83.7                      86.1    43.2                       43.1    +2.5
-LLR return           out  1      1160.1                    1161.0  1022.5                     1024.9  +2.4
-AXI                  in   71     985.4                     986.5   60.2                       60.6    +1.1
-AXI                  out  42     1100.0                    1099.7  851.3                      851.7   +0.8
-resets               in   2      241.7                     244.3   76.4                       76.8    +2.7
-scan (func budgets)  in   16     267.2                     269.8   34.5                       33.9    +2.6
-scan (func budgets)  out  16     1139.3                    1139.9  832.8                      835.1   +2.4
+sample input         in   25     216.9                     219.0   99.2                       99.2    +2.3
+equalized output     in   1      68.4                      70.6    54.5                       54.0    +2.2
+equalized output     out  41     959.1                     959.8   775.7                      777.7   +2.0
+LLR return           in   17     90.6                      92.7    24.3                       24.3    +2.1
+LLR return           out  1      1107.6                    1108.3  977.3                      979.3   +2.0
+AXI                  in   71     940.6                     941.7   86.2                       87.1    +1.0
+AXI                  out  42     971.8                     971.5   746.6                      747.3   -0.9
+resets               in   2      256.8                     259.1   59.4                       60.3    +2.2
+scan (func budgets)  in   16     244.3                     246.5   28.5                       28.8    +2.2
+scan (func budgets)  out  16     1074.5                    1075.1  786.5                      788.4   +2.1
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 
 The same at FF:
@@ -111,19 +111,19 @@ The same at FF:
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model   largest difference
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
-sample input         in   25     404.8                     406.1   23.8                       22.8    +1.3
-equalized output     in   1      310.9                     312.3   10.8                       10.2    +1.4
-equalized output     out  41     584.3                     584.9   470.7                      471.8   +1.1
-LLR return           in   17     286.0                     287.2   15.6                       15.3    +1.3
-LLR return           out  1      671.8                     672.7   590.8                      592.2   +1.3
-AXI                  in   71     1174.2                    1174.7  13.7                       13.9    +0.5
-AXI                  out  42     628.2                     627.9   497.8                      497.5   -0.8
-resets               in   2      433.4                     435.0   16.7                       16.8    +1.6
-scan (func budgets)  in   16     398.3                     399.6   19.4                       18.8    +1.3
-scan (func budgets)  out  16     663.4                     663.8   471.6                      472.6   +1.1
+sample input         in   25     425.0                     426.1   20.5                       19.9    +1.2
+equalized output     in   1      309.6                     310.8   12.6                       12.1    +1.2
+equalized output     out  41     540.0                     540.4   433.4                      434.3   +0.9
+LLR return           in   17     294.6                     295.6   16.2                       16.0    +1.1
+LLR return           out  1      641.0                     641.7   563.6                      564.7   +1.1
+AXI                  in   71     1166.8                    1167.3  26.4                       26.8    +0.5
+AXI                  out  42     553.2                     552.9   434.4                      434.4   -0.9
+resets               in   2      453.2                     454.5   12.6                       13.0    +1.4
+scan (func budgets)  in   16     404.2                     405.4   11.6                       11.7    +1.2
+scan (func budgets)  out  16     618.5                     618.8   442.2                      443.1   +0.9
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 
-The netlist columns are also the slack that the routed block leaves within its port budgets. Every input meets setup and hold at every corner. The least hold slack is 10.8 ps at FF and 17.1 ps at TT, both at ``eq_ready``.
+The netlist columns are also the slack that the routed block leaves within its port budgets. Every input meets setup and hold at every corner. The least hold slack is 11.6 ps at FF and 19.0 ps at TT, both on the scan inputs under the functional budgets.
 
 Clocks
 ------
@@ -138,12 +138,12 @@ The register-to-register crossings of the routed block have this slack with the 
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 corner  clk to axi_clk setup  clk to axi_clk hold  axi_clk to clk setup  axi_clk to clk hold  axi_clk late by at most  axi_clk early by at most
 ======  ====================  ===================  ====================  ===================  =======================  ========================
-SS      464.8                 106.0                19.1                  139.5                49.1                     169.5
-TT      682.3                 51.8                 353.1                 91.8                 81.8                     121.8
-FF      798.6                 16.1                 541.9                 61.0                 46.1                     91.0
+SS      451.5                 111.9                69.2                  49.2                 99.2                     79.2
+TT      659.1                 54.7                 391.3                 28.9                 84.7                     58.9
+FF      775.8                 16.4                 573.1                 12.7                 46.4                     42.7
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 
-A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block gives the SoC its 30 ps at every corner. The least margin is at FF, where ``axi_clk`` may be late by 46.1 ps before the core-to-AXI paths miss hold. At SS a late ``axi_clk`` may reach 49.1 ps before the AXI-to-core paths miss setup.
+A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block gives the SoC its 30 ps at every corner. The least margin is at FF, where ``axi_clk`` may be early by 42.7 ps before the AXI-to-core paths miss hold, and late by 46.4 ps before the core-to-AXI paths miss hold.
 
 Resets
 ------
@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are VDD and VSS on M9, and M8 and M9 carry power only. The SoC feeds the block at those pins.
 
-Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 1.03% on VDD (6.5 mV) and 1.19% on VSS (7.5 mV) in run release-8, fed at the M9 pins, so the block uses a little over a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 1.96% (12.4 mV) on VDD and 1.81% (11.4 mV) on VSS. The block drew 94.6 mW on the workload at SS in the same run.
+Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 1.08% on VDD (6.8 mV) and 1.24% on VSS (7.8 mV) in run hold-1, fed at the M9 pins, so the block uses a little over a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 1.92% (12.1 mV) on VDD and 1.76% (11.1 mV) on VSS. The block drew 94.0 mW on the workload at SS in the same run.
 
 Test
 ----

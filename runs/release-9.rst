@@ -96,7 +96,17 @@ ECO and hold stage                   72.1 min            41.1 min            27.
 
 The delay cells left the total power where cal-3f had it: the standard cells draw 12.46 mW in both, and the clock network 0.04 mW more in hold-1, with 14 more cells.
 
+Hand-off views of hold-1
+------------------------
+
+The recipe of ``make views`` ran by hand on hold-1's final database, its sessions side by side, one corner a session as before. ``make check-views`` read every view with its tool, and ``make compare-model`` found the Liberty models within 2.3 ps of the flat routed netlist with its SPEF at SS, 1.7 ps at TT and 1.4 ps at FF, against the 5 ps tolerance::
+
+    PASS check_views: 16 views in .../build/views read by OpenROAD, KLayout and sta
+    PASS compare_model: largest difference 2.3 ps over SS, TT, FF, tolerance 5 ps, 0 figures beyond it
+
+doc/integration.rst now gives these figures. The pin skew that the crossings allow is at least 42.7 ps at every corner (``axi_clk`` early at FF, against the hold of the AXI-to-core paths), above the 30 ps that the constraints promise.
+
 Not run or unmet
 ----------------
 
-Main is not signed off: hold-1 is the hold stage on release-9's ECO database, not a ``make signoff`` from a clean clone, and release 1.2 is not tagged. The hand-off views were not written from hold-1's database, so doc/integration.rst keeps release-8's figures. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.7 ps), which the clock plan aims to keep within. The ``clk`` arrival estimates miss their correlation at both stages and their offset at global route (signoff/pending). The ECO and hold stages together take 47.8 minutes against the 20 aimed at for the ECO, since the hold stage's router builds every tile in its first pass for 15 buffers.
+Main is not signed off: hold-1 is the hold stage on release-9's ECO database, not a ``make signoff`` from a clean clone, and release 1.2 is not tagged. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.7 ps), which the clock plan aims to keep within. The ``clk`` arrival estimates miss their correlation at both stages and their offset at global route (signoff/pending). The ECO and hold stages together take 47.8 minutes against the 20 aimed at for the ECO, since the hold stage's router builds every tile in its first pass for 15 buffers.
