@@ -6,7 +6,7 @@ After run cal-3f the final database still held 3,005 hold buffers against the 1,
 Where the hold buffers sit
 --------------------------
 
-scripts/hold_buffer_ends.tcl follows each hold buffer back through buffers and inverters to the cell that starts its path, and forward through combinational cells to the endpoints that its output reaches. On the final databases of release-8, cal-3f and hold-1 (runs/release-9.rst) and on the global-route databases of cal-3 and cal-4:
+scripts/hold_buffer_ends.tcl follows each hold buffer back through buffers and inverters to the cell that starts its path, and forward through combinational cells to the endpoints that its output reaches. The script stops with an error where it cannot sort every buffer, and on a database without hold buffers, as on release-8's placed database (``hold_buffer_ends: no hold buffers in .../placed.odb``). On the final databases of release-8, cal-3f and hold-1 (runs/release-9.rst) and on the global-route databases of cal-3 and cal-4:
 
 ================================  =========  ==========  ==========  =========  ======
 start and endpoints reached       release-8  cal-3 grt   cal-3f      cal-4 grt  hold-1
