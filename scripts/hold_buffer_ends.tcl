@@ -121,22 +121,16 @@ proc endpoints {net} {
 # hold buffer nor a one-input cell (inverter or buffer)
 proc start_kind {net} {
   for {set depth 0} {$depth < 100} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "input port"
-      }
+    set kind [driver_kind $net]
+    if {$kind ne "logic"} {
+      return $kind
     }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return "undriven"
-    }
-    set inst [$driver getInst]
-    set inputs [lmap iterm [$inst getITerms] {
+    set inputs [lmap iterm [[[net_driver $net] getInst] getITerms] {
       if {![$iterm isInputSignal]} continue
       set iterm
     }]
-    if {[llength $inputs] != 1 || [string match *DFF* [[$inst getMaster] getName]]} {
-      return [driver_kind $net]
+    if {[llength $inputs] != 1} {
+      return $kind
     }
     set net [[lindex $inputs 0] getNet]
     if {$net eq "NULL"} {
