@@ -109,4 +109,4 @@ doc/integration.rst now gives these figures. The pin skew that the crossings all
 Not run or unmet
 ----------------
 
-Main is not signed off: hold-1 is the hold stage on release-9's ECO database, not a ``make signoff`` from a clean clone, and release 1.2 is not tagged. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.7 ps), which the clock plan aims to keep within, since the ECO balances the ``clk`` registers only. The SRAM clocks sat 47.4 to 91.2 ps ahead of the ``clk`` mean on the route stage's SPEF (scripts/clock_report.tcl at SS), beyond the window's 85 ps edge, and the ECO's SRAM step, not the tree stage, brought them inside: it gave the LLR pair two delay buffers, after its own gate balance had left that pair 100.9 ps ahead. The ``clk`` arrival estimates miss their correlation at both stages and their offset at global route (signoff/pending). The ECO and hold stages together take 47.8 minutes against the 20 aimed at for the ECO, since the hold stage's router builds every tile in its first pass for 15 buffers.
+Main is not signed off: hold-1 is the hold stage on release-9's ECO database, not a ``make signoff`` from a clean clone, and release 1.2 is not tagged. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.7 ps), which the clock plan aims to keep within, since the ECO balances the ``clk`` registers only. The SRAM clocks sat 47.4 to 91.2 ps ahead of the ``clk`` mean on the route stage's SPEF (scripts/clock_report.tcl at SS), beyond the window's 85 ps edge, and the ECO's SRAM step, not the tree stage, brought them inside: it predicted the LLR pair 100.9 ps ahead after its earlier edits and gave that pair's line two delay buffers. The ``clk`` arrival estimates miss their correlation at both stages and their offset at global route (signoff/pending). The ECO and hold stages together take 47.8 minutes against the 20 aimed at for the ECO, since the hold stage's router builds every tile in its first pass for 15 buffers.

@@ -97,7 +97,7 @@ The `axi_clk` port registers were not reported for release 1.1 (they are in cal-
 - The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (15 buffers and +9.9 ps at FF in run hold-1), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 14.2 ps (run release-9), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 38.1 to 69.2 ps ahead of the register mean at SS in run hold-1, lead by only 5.4 to 22.2 ps at FF, so each macro input still needs delay for its 50 ps of hold there (467 of hold-1's 1,347 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
 - The ECO's clock balance measures and moves the `clk` registers only (flow/eco.tcl reads `clock_arrivals clk`), so the `axi_clk` port registers keep what the tree stage and routing give them. In run hold-1 five of them lie more than 30 ps after the `axi_clk` mean at SS (worst +30.7 ps), beyond the 30 ps that the clock plan keeps the port registers to, where cal-3f's worst was +29.2 ps. Sign-off's clock check, which allows 5% of the period, passed.
-- The SRAM clocks are held in their window by the ECO, not by the tree stage alone. On the route stage's SPEF the macros sat 47.4 to 91.2 ps ahead of the `clk` mean at SS in run release-9 (47.5 to 88.6 ps in cal-3, on the same tree), beyond the window's 85 ps edge, and the ECO gave the LLR pair's line two delay buffers after its gate balance had moved it to 100.9 ps ahead. The final database of hold-1 has all 14 inside, 38.1 to 69.2 ps ahead.
+- The SRAM clocks are held in their window by the ECO, not by the tree stage alone. On the route stage's SPEF the macros sat 47.4 to 91.2 ps ahead of the `clk` mean at SS in run release-9 (47.5 to 88.6 ps in cal-3, on the same tree), beyond the window's 85 ps edge, and the ECO, which predicted the LLR pair 100.9 ps ahead after its earlier edits, gave that pair's line two delay buffers. The final database of hold-1 has all 14 inside, 38.1 to 69.2 ps ahead.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. Sign-off's own proof does not finish in its time, but the mutant is equivalent. `make mutant-proof`, which CI does not run, proves it on the reader alone by k-induction at depth 6 (13 s in run mutant-proof), and the same set-up gives counterexamples for copy 6 (the design review's closure finding C8). The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
