@@ -93,7 +93,7 @@ The `axi_clk` port registers were not reported for release 1.1 (they are in cal-
 ## Known weaknesses
 
 - The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 27.5 minutes in release-9, against 72.1 in release-8 and the 20 it aims at, and the hold stage that now follows it took 20.3 minutes more in run hold-1 for 15 buffers, most of it in the same first pass.
-- CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run.
+- CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run, on 1bccb98 36.3 minutes beside another, and on 7887717 16.6 minutes beside a placement and a clock tree stage.
 - The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (15 buffers and +9.9 ps at FF in run hold-1), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 14.2 ps (run release-9), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 38.1 to 69.2 ps ahead of the register mean at SS in run hold-1, lead by only 5.4 to 22.2 ps at FF, so each macro input still needs delay for its 50 ps of hold there (467 of hold-1's 1,347 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
 - The ECO's clock balance measures and moves the `clk` registers only (flow/eco.tcl reads `clock_arrivals clk`), so the `axi_clk` port registers keep what the tree stage and routing give them. In run hold-1 five of them lie more than 30 ps after the `axi_clk` mean at SS (worst +30.7 ps), beyond the 30 ps that the clock plan keeps the port registers to, where cal-3f's worst was +29.2 ps. Sign-off's clock check, which allows 5% of the period, passed.
