@@ -63,6 +63,10 @@ The sign-off command passed every check on hold-1's final database, and ``signof
     SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     record run: SIGNOFF PASS teq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/teq.toml --release -j 4`` on the same database, with the locked files and the committed runs/signoff.csv and signoff/pending beside it, passed too (about 50 minutes beside a detailed routing run)::
+
+    SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The worst hold path at FF runs from ``scan_in[15]`` to its chain's first flop (+9.9 ps), and the worst setup path at SS ends at ``s_axi_awready`` (+20.3 ps). The IR drop is 1.08% on VDD and 1.24% on VSS. The project checks ran on the final database by their scripts::
 
     CHECK SETUP PASS: 20 entries on build/route/final.odb, exactly the 20 spare flops' CLK pins unclocked

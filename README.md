@@ -67,7 +67,7 @@ Release 1.0's clock, hold-buffer and clock-power figures come from its route sta
 
 ### Towards release 1.2
 
-This work recovers hold buffers, area and power on the same RTL, outline, macros, pins and spare cells. Run release-9 (runs/release-9.rst) is one `make signoff` in a fresh clone of commit 1bccb98 with the locked files beside it, at 8 threads. It rebuilt synthesis and placement with release-8's bytes and ran the tree and global-route stages with the delay cells freed for hold repair (trial cal-4, runs/calibration-3.rst), then routing, the ECO, the finish stage and the GDS in 1 h 56 min. The sign-off command ended **SIGNOFF FAIL teq (not signed off): 27 passed; failed: slack, record**: hold missed by 4.1 ps at FF from `scan_in[1]` to its chain's first flop, behind a gate to which the ECO's clock balance had given a delay buffer, and the cell area had fallen by more than the 2% that the record allows. Run hold-1 ran commit 8e76b37's hold stage, which buffers what hold still misses on the ECO's extracted parasitics, on release-9's ECO database, then the finish stage, the GDS, the sign-off command, which ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, `signoff run --record`, which wrote runs/signoff.csv, and the project checks on the routed database, each run by its script (check-setup, gated share, SLVT, scan shift and idle power passed; the four-state reset check, which reads the RTL and the synthesized netlist, was not rerun, since both are release 1.1's). The hand-off views were written from its final database: `make check-views` read all 16, and `make compare-model` found the Liberty models within 2.3 ps of the flat routed netlist with its SPEF at SS, 1.7 ps at TT and 1.4 ps at FF (tolerance 5 ps), the figures that doc/integration.rst now gives. It is the column below, and runs/teq_routed_hold1.png is its routed picture. Clock figures are scripts/clock_report.tcl's on the final SPEF, one corner a session.
+This work recovers hold buffers, area and power on the same RTL, outline, macros, pins and spare cells. Run release-9 (runs/release-9.rst) is one `make signoff` in a fresh clone of commit 1bccb98 with the locked files beside it, at 8 threads. It rebuilt synthesis and placement with release-8's bytes and ran the tree and global-route stages with the delay cells freed for hold repair (trial cal-4, runs/calibration-3.rst), then routing, the ECO, the finish stage and the GDS in 1 h 56 min. The sign-off command ended **SIGNOFF FAIL teq (not signed off): 27 passed; failed: slack, record**: hold missed by 4.1 ps at FF from `scan_in[1]` to its chain's first flop, behind a gate to which the ECO's clock balance had given a delay buffer, and the cell area had fallen by more than the 2% that the record allows. Run hold-1 ran commit 8e76b37's hold stage, which buffers what hold still misses on the ECO's extracted parasitics, on release-9's ECO database, then the finish stage, the GDS, the sign-off command, which ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, `signoff run --record`, which wrote runs/signoff.csv, `signoff run --release`, which ended **SIGNOFF PASS teq: 29 passed** with the release bars, and the project checks on the routed database, each run by its script (check-setup, gated share, SLVT, scan shift and idle power passed; the four-state reset check, which reads the RTL and the synthesized netlist, was not rerun, since both are release 1.1's). The hand-off views were written from its final database: `make check-views` read all 16, and `make compare-model` found the Liberty models within 2.3 ps of the flat routed netlist with its SPEF at SS, 1.7 ps at TT and 1.4 ps at FF (tolerance 5 ps), the figures that doc/integration.rst now gives. It is the column below, and runs/teq_routed_hold1.png is its routed picture. Clock figures are scripts/clock_report.tcl's on the final SPEF, one corner a session.
 
 | figure | target | release 1.1 (run release-8) | main (run hold-1) |
 | --- | --- | --- | --- |
