@@ -33,7 +33,7 @@ proc input_net {inst} {
   return NULL
 }
 
-proc net_driver {net} {
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
@@ -72,7 +72,7 @@ proc driver_kind {net} {
       }
     }
   }
-  set driver [net_driver $net]
+  set driver [driver_iterm $net]
   if {$driver eq "NULL"} {
     return "undriven"
   }
@@ -125,7 +125,7 @@ proc start_kind {net} {
     if {$kind ne "logic"} {
       return $kind
     }
-    set inputs [lmap iterm [[[net_driver $net] getInst] getITerms] {
+    set inputs [lmap iterm [[[driver_iterm $net] getInst] getITerms] {
       if {![$iterm isInputSignal]} continue
       set iterm
     }]
