@@ -308,7 +308,7 @@ The ECO stage balances the ``clk`` tree again on the route stage's SPEF (Floorpl
      - The hold rounds that follow time the edited clock nets with the new pins outside the SPEF's networks, so a new pin arrives with its driver and adds no load. At FF the 37 free registers' clocks were seen 20.1 to 56.8 ps early. The session showed no hold endpoint under 0 ps at FF (worst +8.5 ps), and with each register's clock corrected by the estimate 10 endpoints fall under 0 (2 scaled), the worst ``u_sample_reader.phase[0]`` to ``u_llr_store.store_enable`` at -29.3 ps (-3.8 ps scaled). No hold repair follows the ECO's routing.
      - serious
      - Most of the error came from the long new wires of U1, which commit 4425005 no longer makes. Its edits put a delay buffer beside the pin it feeds or take one out of a chain, and a port register's new wire is at most 30 um. The ECO's own SPEF decides: the finish stage reports hold on it, and sign-off checks it. In run release-9 sign-off then failed on one path behind an edited gate (-4.1 ps at FF), so a hold stage now follows the ECO and buffers what hold misses on the ECO's SPEF (commit 8e76b37).
-     - trial eco-2; runs release-7a and release-7; release-9 and hold-1 (15 buffers, hold at FF from -5.8 to +9.9 ps)
+     - trial eco-2; runs release-7a and release-7; release-9 and hold-1 (15 buffers, hold at FF from -5.8 to +9.9 ps), release-10 (the same from a clean clone)
    * - U3
      - The delay step is the mean input-to-output delay of the tree's 399 delay buffers, 24.7 ps. A new buffer gives about 22 ps at its registers, since the driver it relieves gets faster, so a gate with one buffer lands 0.9 to 2.7 ps short and a delayed leaf up to 7.8 ps short.
      - minor

@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from the final database of run hold-1 (runs/release-9.rst, commit 8e76b37's hold stage on release-9's ECO database), with ``make views``, ``make check-views`` and ``make compare-model`` run on it, and from sign-off on the same database. That database is not a release. Release 1.1's figures stand in these notes at its tag. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
+The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from the final database of run release-10 (runs/release-10.rst, release 1.2, one ``make signoff`` from a clean clone of commit 26e3771), with ``make views``, ``make check-views`` and ``make compare-model`` run on it, and from sign-off on the same database. Release 1.1's figures stand in these notes at its tag. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
 
 Hand-off views
 --------------
@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are VDD and VSS on M9, and M8 and M9 carry power only. The SoC feeds the block at those pins.
 
-Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 1.08% on VDD (6.8 mV) and 1.24% on VSS (7.8 mV) in run hold-1, fed at the M9 pins, so the block uses a little over a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 1.92% (12.1 mV) on VDD and 1.76% (11.1 mV) on VSS. The block drew 94.0 mW on the workload at SS in the same run.
+Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 1.08% on VDD (6.8 mV) and 1.24% on VSS (7.8 mV) in run release-10, fed at the M9 pins, so the block uses a little over a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 1.92% (12.1 mV) on VDD and 1.76% (11.1 mV) on VSS. The block drew 94.0 mW on the workload at SS in the same run.
 
 Test
 ----

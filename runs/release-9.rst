@@ -67,7 +67,7 @@ The sign-off command passed every check on hold-1's final database, and ``signof
 
     SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The worst hold path at FF runs from ``scan_in[15]`` to its chain's first flop (+9.9 ps), and the worst setup path at SS ends at ``s_axi_awready`` (+20.3 ps). The IR drop is 1.08% on VDD and 1.24% on VSS. The project checks ran on the final database by their scripts::
+Sign-off's worst hold path at FF runs from ``u_llr_store.address[0][2]`` to its SRAM's ``addr_in[2]`` (+9.941 ps), and its worst setup path at SS from ``u_interp_b.offset_in_use[0]`` to ``u_interp_b.g_lane[3].partial_early[12]`` (+20.325 ps), as run release-10's sign-off of the same database printed them (runs/release-10.rst). The IR drop is 1.08% on VDD and 1.24% on VSS. The project checks ran on the final database by their scripts::
 
     CHECK SETUP PASS: 20 entries on build/route/final.odb, exactly the 20 spare flops' CLK pins unclocked
     GATED SHARE PASS: 98.5% of 5092 flops behind a clock gate (5017 gated, 75 ungated), target 90%
