@@ -156,4 +156,4 @@ The view GDS and SPEF are the final database's files. The crossings allow at lea
 Not run or unmet
 ----------------
 
-Three targets of the release stay missed, with their best figures in the README. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.7 ps), where the clock plan aims at 30, since the ECO balances the ``clk`` registers only; sign-off's clock check, which allows 5% of the period, passes. The ``clk`` arrival estimates miss their correlation of 0.9 at the tree stage and at global route, and their mean offset at global route (signoff/pending, measured on release-9's databases). The ECO took 22.9 minutes against the 20 aimed at, and the hold stage 18.0 more, most of both in the router's first pass over every tile. The SRAM clocks are brought into their window by the ECO, not by the tree stage, as in release-9. The four-state reset check ran on the RTL and the synthesized netlist, not on the routed netlist.
+Three targets of the release stay missed, with their best figures in the README and a row each in signoff/pending (axi_clk_port_registers, clock_arrivals, eco_time), and the SRAM window is held by the ECO rather than the tree stage (sram_clock_window). Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.7 ps), where the clock plan aims at 30, since the ECO balances the ``clk`` registers only; sign-off's clock check, which allows 5% of the period, passes. The ``clk`` arrival estimates miss their correlation of 0.9 at the tree stage and at global route, and their mean offset at global route (signoff/pending, measured on release-9's databases). The ECO took 22.9 minutes against the 20 aimed at, and the hold stage 18.0 more, most of both in the router's first pass over every tile. The SRAM clocks are brought into their window by the ECO, not by the tree stage, as in release-9. The four-state reset check ran on the RTL and the synthesized netlist, not on the routed netlist.

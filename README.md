@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,866 cells (sign-off's count) and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Release 1.2 (tag release-1.2) is **signed off**, and main is release 1.2. Run release-10 (runs/release-10.rst) is one `make signoff` in a fresh clone of commit 26e3771 on a new machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 0 min, with the databases of run release-9 up to the ECO and of run hold-1 after it, byte for byte but for the global-route database, whose route guides are the same, then ran the sign-off command, which ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, and `make checks`, which passed every project check (2 h 31 min in all). `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. The commits after 26e3771 up to the tag change only documents, runs/ and the README. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) stay signed off at their tags, with their figures in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits).
+Release 1.2 (tag release-1.2) is **signed off**, and main is release 1.2. Run release-10 (runs/release-10.rst) is one `make signoff` in a fresh clone of commit 26e3771 on a new machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 0 min, with the databases of run release-9 up to the ECO and of run hold-1 after it, byte for byte but for the global-route database, whose route guides are the same, then ran the sign-off command, which ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, and `make checks`, which passed every project check (2 h 31 min in all). `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. The commits after 26e3771 up to the tag change only documents, runs/, the README and signoff/pending, whose rows without a colon sign-off leaves to the project. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) stay signed off at their tags, with their figures in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -50,15 +50,15 @@ Release 1.2 recovers hold buffers, area and power on the same RTL, outline, macr
 | hold at SS, TT, FF | met, +5 ps aimed at | +1.0 ps (+0.972, at FF, an SRAM write enable) | +9.9 ps (+9.941, at FF, an SRAM address) |
 | hold buffers | at most 1,360 | 4,488 (3,245 tree, 704 global route, 539 ECO) | 1,347 (1,158 tree, 283 global route, 232 removed and 123 added in the ECO, 15 in the hold stage), met |
 | `clk` skew at SS and FF | at most 80 ps | 55.1 ps SS | 36.1 ps SS, 50.9 ps FF |
-| port registers within 30 ps of the mean | all | `clk` worst +26.3 ps | `clk` worst +20.2 ps SS, +30.0 ps FF; `axi_clk` worst +30.7 ps SS, 5 registers beyond 30 ps, missed; +21.9 ps FF |
-| SRAM clocks 60 +- 25 ps ahead at SS | all 14 | 47.3 to 85.0 ps ahead | 38.1 to 69.2 ps ahead (5.4 to 22.2 at FF) |
+| port registers within 30 ps of the mean | all | `clk` worst +26.3 ps | `clk` worst +20.2 ps SS, +30.0 ps FF; `axi_clk` worst +30.7 ps SS, 5 registers beyond 30 ps, missed, on signoff/pending; +21.9 ps FF |
+| SRAM clocks 60 +- 25 ps ahead at SS | all 14 | 47.3 to 85.0 ps ahead | 38.1 to 69.2 ps ahead (5.4 to 22.2 at FF), held by the ECO, not the tree stage, on signoff/pending |
 | clock network | below release 1.1 aimed at | 1,609 cells, 4.91 mW | 1,478 cells (104 gates, 1,374 buffers), 4.42 mW (sign-off power) |
 | cells, standard-cell area | below release 1.1 aimed at | 58,259, 7,665.5 um2 | 54,935, 7,432.1 um2 |
 | power on the workload at SS | below release 1.1 aimed at | 94.6 mW, 13.0 mW of it standard cells | 94.0 mW, 12.5 mW of it standard cells; IR drop 1.08% VDD, 1.24% VSS |
 | idle standard-cell power | at most 15% | 8.9% SS, 6.6% TT | 8.1% SS, 5.8% TT |
 | estimates, signal nets over 50 um | 0.9 to 1.1 of extraction | 0.77 C, 0.87 R at global route | 0.96 C, 1.03 R at global route, 1.00 and 1.00 in placement (release-9, whose route database release-10 repeated) |
 | `clk` arrival estimates against routed | correlation 0.9, mean within 15 ps | 0.23 (tree stage), 0.31 (global route) | tree stage 0.44, -15.2 ps, spread 8.5 ps; global route 0.10, -63.4 ps, spread 14.2 ps (release-9); missed, on signoff/pending |
-| ECO at 8 threads | 20 minutes aimed at | 72.1 min, 2 DRT-1231 rounds | 22.9 min and 18.0 min for the hold stage, no DRT-1231 round, missed |
+| ECO at 8 threads | 20 minutes aimed at | 72.1 min, 2 DRT-1231 rounds | 22.9 min and 18.0 min for the hold stage, no DRT-1231 round, missed, on signoff/pending |
 | unclocked and unconstrained pins | only the 20 spare flops | not checked on the final database | `make check-setup` passes |
 | flops behind clock gates, scan, SLVT | 90%, 16 chains, 0 | 98.5%, 16 of 16, 0 | 98.5%, 16 of 16, 0 |
 
