@@ -27,9 +27,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM Liberty is typical only, so its delays and checks carry 10%.
+# The SRAM Liberty is typical only, so its delays and its setup and hold
+# checks carry 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
 
 # DRIVERS AND LOADS

@@ -108,8 +108,8 @@ proc repair_both_modes {} {
 # Hold repair may use the kit's RVT delay cells, which the platform's cell
 # limits bar with every other *xp* cell. An HB4xp67 delays about four times
 # as much as a BUFx2 for a little more area, and the macro inputs need the
-# delay: their 50 ps hold is the same at every corner while the SRAM clocks'
-# lead shrinks at FF. The cells are freed for the hold repairs alone, so that
+# delay: their hold check, 55 ps with the typical-only model's 10%, is the
+# same at every corner while the SRAM clocks' lead shrinks at FF. The cells are freed for the hold repairs alone, so that
 # no setup or slew repair buffers a path with them.
 proc repair_hold {} {
   global hold_margin
