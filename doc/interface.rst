@@ -66,6 +66,7 @@ Outcomes where requests meet
 * A counter at 0xFFFF holds its value.
 * Back-to-back writes to COMMAND each act once.
 * Configuration written during a sector, MU, LLR_WATCHDOG and the INIT registers included, applies to the next sector that starts, and an AXI reset does not change the settings of a sector already taken. CTRL.PARITY_INVERT and IRQ_ENABLE act at once.
+* A write to CTRL, SECTOR_LEN, PASSES, MU, LLR_WATCHDOG or an INIT register applies to a sector if its handshake edge comes at most 2 ``clk`` edges after the edge at which that sector's first sample is sampled at the port. For a COMMAND write the limit is 1 edge.
 * An LLR word is always read by the pass that needs it before the next pass's LLRs overwrite it.
 * An LLR word that has arrived but still waits in the return write buffer is not read. The pass reads it after its macro write, whatever the timing of ``llr_valid``.
 
@@ -103,7 +104,7 @@ address  name              access  reset        fields
 0x100    STATUS            RO      0            1:0 slot 0 state, 3:2 slot 1 state (0 free, 1 filling, 2 full, 3 iterating), 4 pass running, 5 reload pending
 0x104    EVENTS            W1C     0            0 DONE, 1 DROPPED, 2 SHORT, 3 TIMEOUT, 4 PARITY, 5 LONG
 0x108    COMMAND           WO      0            0 RELOAD: request an INIT reload for the next sector that starts
-0x110    COUNT_DONE        RO/C    0            15:0 sectors whose last pass ended
+0x110    COUNT_DONE        RO/C    0            15:0 sectors whose last beat was taken
 0x114    COUNT_DROPPED     RO/C    0            15:0 sectors dropped for want of a slot
 0x118    COUNT_SHORT       RO/C    0            15:0 short sectors
 0x11C    COUNT_TIMEOUT     RO/C    0            15:0 passes aborted by the watchdog
@@ -117,13 +118,15 @@ address  name              access  reset        fields
 0x15C    COEF_TAPS_B1      RO      0            ``w_B[4..7]``
 =======  ================  ======  ===========  =========================================================================
 
+In STATUS, pass running is set from a pass's issue until the pass has drained, stalls included, and a slot is iterating until its last pass, or an aborted pass, has drained and is free from then on, although that pass's last beats may still wait at the output.
+
 RO/C registers are cleared by a write. COMMAND reads as 0. The COEF registers show the live coefficient state (reset from the INIT registers' current values) and are read while no pass runs. Events:
 
-* DONE: a sector's last pass has sent its last beat.
+* DONE: the last beat of a sector's last pass has been taken.
 * DROPPED: a sector started while no slot was free.
-* SHORT: a run of ``smp_valid`` ended before the sector length.
+* SHORT: the run of a taken sector ended before its sector length.
 * TIMEOUT: a pass was aborted by the LLR watchdog. The pass still sends all of its beats, and its sector gets no further pass.
 * PARITY: a sample or LLR word was read with a parity error.
-* LONG: a run of ``smp_valid`` was longer than the sector length (the extra samples were ignored).
+* LONG: the run of a taken sector was longer than its sector length (the extra samples were ignored).
 
 ``irq`` is registered on ``axi_clk`` and is high while ``EVENTS & IRQ_ENABLE`` is not zero.

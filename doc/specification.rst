@@ -55,7 +55,7 @@ With ``eq_ready`` high and the decoder returning LLR beat ``h`` within 9,200 cyc
 Aborted passes
 ~~~~~~~~~~~~~~
 
-The watchdog counts the cycles in which the pipeline waits on the interlock and the output holds no beat of an earlier pass, that is once the decoder has taken every beat sent before the waiting pass started. A beat taken at a rising edge is no longer held in the cycle after that edge. While a beat of an earlier pass waits at the output, the count holds its value, because the decoder owes no LLRs for beats that it has not taken. The count returns to zero after every cycle in which the pipeline does not wait. When the count passes LLR_WATCHDOG, the pass is aborted: the TIMEOUT event is raised and COUNT_TIMEOUT counts once. We call the group that was waiting ``g0``. The pass is not cut short, so the output stays aligned with the decoder:
+The watchdog counts the cycles in which the pipeline waits on the interlock, whether or not the output FIFO is also full, and the output holds no beat of an earlier pass, that is once the decoder has taken every beat sent before the waiting pass started. A beat taken at a rising edge is no longer held in the cycle after that edge. While a beat of an earlier pass waits at the output, the count holds its value, because the decoder owes no LLRs for beats that it has not taken. The count returns to zero after every cycle in which the pipeline does not wait. When the count passes LLR_WATCHDOG, the pass is aborted: the TIMEOUT event is raised and COUNT_TIMEOUT counts once. We call the group that was waiting ``g0``. The pass is not cut short, so the output stays aligned with the decoder:
 
 * Groups before ``g0`` entered with their LLRs. They finish as usual, and their coefficient updates are applied, including those still in the pipeline when the watchdog fires.
 * Group ``g0`` and every later group of the pass enter without the interlock, with ``ref_llr`` zero, and update none of the taps, gains and delays, whatever the slot's adaptation enables. The states ``C_h`` for ``h >= g0`` are therefore all equal to ``C_(g0-1)``.
@@ -77,7 +77,7 @@ Data path
 Pass pipeline
 ~~~~~~~~~~~~~
 
-The pass pipeline (sample reader, interpolators, FIR, reference and LMS) advances as a whole or not at all. It advances in a cycle when the output FIFO has room for every beat in flight and, for a group that needs one, the interlock LLR word has been written. A stall freezes every stage, so equalized samples and coefficients depend only on the samples, the LLRs and the configuration, never on the timing of ``eq_ready`` or ``llr_valid``. In the formulas below a step is an advancing cycle.
+The pass pipeline (sample reader, interpolators, FIR, reference and LMS) advances as a whole or not at all. It advances in a cycle when the 16-beat output FIFO has room for every beat in flight and, for a group that needs one, the interlock LLR word has been written. A stall freezes every stage, so equalized samples and coefficients depend only on the samples, the LLRs and the configuration, never on the timing of ``eq_ready`` or ``llr_valid``. In the formulas below a step is an advancing cycle.
 
 Group ``h`` of a pass (samples ``4h`` to ``4h+3``, lanes 0 to 3) enters the interpolator in step ``h`` of the pass. The steps of group ``h``:
 
@@ -178,7 +178,7 @@ Adaptation runs in passes ``p >= 1`` only (in an aborted pass, for groups before
 
 Both readers adapt with one error. All three right-hand sides use the values of ``y`` and ``q`` that group ``h`` produced, so they are exactly those that the pass sent. MU is the copy of the sector being iterated.
 
-Coefficient state carries over from pass to pass and from sector to sector. When a slot's copy holds a reload request, its pass 0 starts from the INIT values of the same copy: ``G_r = INIT_GAIN.r << 8``, ``D_r = INIT_DELAY_r``, ``W_r[k] = INIT_TAPS.r[k] << 14``. Software can write the INIT registers for the next sector as soon as the current one has started, and neither a later write nor an AXI reset reaches a sector already taken. A core reset loads the coefficient state from the INIT registers themselves, as they are during the reset.
+Coefficient state carries over from pass to pass and from sector to sector. When a slot's copy holds a reload request, its pass 0 starts from the INIT values of the same copy: ``G_r = INIT_GAIN.r << 8``, ``D_r = INIT_DELAY_r``, ``W_r[k] = INIT_TAPS.r[k] << 14``. Software can write the INIT registers for the next sector as soon as the current one has started, and neither a later write nor an AXI reset reaches a sector already taken. A core reset loads the coefficient state from the INIT registers themselves, as they are one ``clk`` edge after ``rst_n`` is first sampled high.
 
 Memories
 --------
@@ -193,7 +193,7 @@ A fill writes one word per reader every three cycles. A pass reads two words per
 LLR store
 ~~~~~~~~~
 
-Two macros hold one pass of LLRs, word ``w`` (0 to 4,088) in macro ``w mod 2`` at address ``w / 2``. A word holds nine LLRs, ``llr[9w + j]`` in bits ``4j + 3`` to ``4j``, and three even-parity bits, one over each group of three LLRs (bits 11:0, 23:12, 35:24). The last word of a pass is padded with zeros. A word is complete once all of its LLRs have arrived (for the last word, at the pass's last LLR beat), and it then waits in the return write buffer until its macro write. Per macro the rate is at most two reads and two writes in nine cycles. Every pass after the first reads each word of the previous pass exactly once. When a read and a write want one macro in one cycle, the read goes first and the write waits in the buffer. A parity error on a read LLR word sets the PARITY event.
+Two macros hold one pass of LLRs, word ``w`` (0 to 4,088) in macro ``w mod 2`` at address ``w / 2``. A word holds nine LLRs, ``llr[9w + j]`` in bits ``4j + 3`` to ``4j``, and three even-parity bits, one over each group of three LLRs (bits 11:0, 23:12, 35:24). The last word of a pass is padded with zeros. A word is complete once all of its LLRs have arrived (for the last word, at the pass's last LLR beat), and it then waits in the return write buffer until its macro write. Per macro the rate is at most two reads and two writes in nine cycles. Every pass after the first reads each word of the previous pass exactly once, except that an aborted pass reads no further word. When a read and a write want one macro in one cycle, the read goes first and the write waits in the buffer. A parity error on a read LLR word sets the PARITY event.
 
 The read-ahead for the reference issues the read of a word only after that word's macro write has been done. A complete word that still waits in the write buffer does not count, so the interlock never lets a group use the word that the same address held before. The test is made when the read is issued, not when the group uses the word. Because every word is read after its write, the equalized output and the coefficients do not depend on the timing of ``llr_valid``.
 
