@@ -11,6 +11,7 @@ These scripts measure the targets that `signoff` does not judge. Each one prints
 | idle power | `scripts/idle_power.sh [DATABASE] [SPEF]` | a placed or routed database (default `build/flow/placed.odb`), and its SPEF when there is one, else parasitics estimated from placement | standard-cell power (total less macros) in the idle run is at most 15% of that in the workload run, at SS and at TT |
 | scan shift | `scripts/scan_shift.sh [DATABASE or NETLIST] [CHAIN_LIST]` | the scan-stitched database (default `build/flow/placed.odb`) or its netlist, and the flow's chain list (default `build/flow/scan_chains.tsv`) | with `scan_en` and `test_mode` high, a pseudo-random pattern on each of the 16 `scan_in` bits comes out of its `scan_out` after exactly the listed chain length, inverted as the listing says, and the chains hold every scan flop of the netlist |
 | cell counts | `DATABASE=build/route/final.odb openroad -no_init -no_splash -exit scripts/count_cells.tcl` | a database after the tree | prints the hold buffers that repair (`hold*`) and the ECO stage (`eco_hold_*`) inserted, and the cells that drive a clock net (gates and buffers) with the tree builder's dummy loads; it fails where no cell drives a clock net, as in a database before the tree |
+| macro hold | `DATABASE=... SPEF=... [CORNER=fast] [PIN=...] openroad -no_init -no_splash -exit scripts/macro_hold.tcl` | a routed database and its SPEF | prints, at one corner, the worst hold slack over the SRAM macros' inputs and the number under 10 ps, once with `constraints/func.sdc` as read and once with the macros' check derate set to 1.0 (the typical model's bare hold time), each with the full path report of one pin (default `u_llr_store.u_sram_0.u_macro/addr_in[2]`) and its library hold time; it fails where no macro input or no hold path is found; a report, with no pass rule |
 | boundary pins | `DATABASE=build/route/route.odb openroad -no_init -no_splash -exit scripts/boundary_pins.tcl` | a routed database | prints the nets whose kept wires end without extension on one of their own pins exactly at a worker boundary of the detailed router's first pass (7 gcells, offset 0), which stopped the ECO's router with DRT-1231; a report, with no pass rule |
 | clock arrivals | `DB=... OUT=... [SPEF=... \| MODE=grt \| WIRE="R C"] [RC_FILE=...] openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl`, then `scripts/compare_arrivals.py A.tsv B.tsv` | a database after the tree, with its SPEF, its global-route estimate or a placement estimate (the clock wire at release 1.1's M5 values, or at WIRE's kohm/um and fF/um), and RC_FILE's layer and wire values in place of the flow's if given | writes the late SS arrival of every clk register; the comparison prints both lists' mean and skew, the mean, spread and range of their difference and their correlation, and fails where the two lists hold different registers; a report, with no pass rule |
 | estimate against extraction | `DB=... OUT=NAME [MODE=placement] [RC_FILE=...] openroad -no_init -no_splash -exit scripts/estimate_spef.tcl`, `DATABASE=... OUT=... openroad -no_init -no_splash -exit scripts/clock_nets.tcl`, then `scripts/spef_ratio.py NAME_slow.spef EXTRACTED.spef CLOCK_NETS [LAYER_LENGTHS]` | a routed database and its SPEF; the estimate is the global-route one, or the placement one with MODE=placement, at the flow's values or RC_FILE's | prints the extracted over estimated capacitance and resistance of the clock nets and of the others, net by net, and the extracted resistance and capacitance per um of the clock nets over 50 um, which the tree stage's clock wire estimate uses; with the table of `scripts/layer_lengths.tcl` it prints the same ratios for the nets routed over 50 um. A placement estimate holds no clock net, which gets a line of its own. It fails on a file without units or nets, an unparsed line, or no clock net in the list; a report, with no pass rule |
