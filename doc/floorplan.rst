@@ -74,7 +74,7 @@ Clocking
 
 The coarse gates see their clock well before the registers behind them, since the gated trees are deep. Each coarse gate's enable is therefore a register of its own, set one cycle ahead by the unit it serves, so the gating check at the root has a whole cycle less the tree's depth for one register and a wire. Before the tree exists, placement gives the coarse gates' clock pins 600 ps and the other gates' 240 ps ahead of the registers, so that the enables of the fine gates are repaired against the arrivals the tree will give.
 
-The SRAM clocks are planned rather than left to the tree builder. The macros' clock pins sit at the north end of their pin faces, 260 to 440 um of wire from the gates at the root, and a macro hung on the nearest leaf arrived 18 to 151 ps after the register mean. That made hold at the macro inputs the worst in the block (-194 ps at an address pin before repair). The macro paths have setup slack to give: the interface registers sit in the pin channels a few um from the pins, and the macros' 50 ps setup and 218 ps clock-to-output leave most of the cycle on both sides. We clock the macros 60 ps ahead of the register mean, which turns that much of the input paths' setup slack into hold margin and leaves the output paths more time still.
+The SRAM clocks are planned rather than left to the tree builder. The macros' clock pins sit at the north end of their pin faces, 260 to 440 um of wire from the gates at the root, and a macro hung on the nearest leaf arrived 18 to 151 ps after the register mean. That made hold at the macro inputs the worst in the block (-194 ps at an address pin before repair). The macro paths have setup slack to give: the interface registers sit in the pin channels a few um from the pins, and the macros' setup and clock-to-output, 55 and 240 ps with the 10% that their typical-only Liberty carries, leave most of the cycle on both sides. We clock the macros 60 ps ahead of the register mean, which turns that much of the input paths' setup slack into hold margin and leaves the output paths more time still. Every SRAM clock arrival and every hold figure at a macro input in these notes rests on that typical-only model, so each is an estimate.
 
 * The clock pins come off before the tree is built, so the tree builder does not put the macros on a tree of their own.
 * After the tree, each facing pair gets a line from its gate's output (the sample store's gate for the twelve sample macros, the LLR store's gate for the LLR pair): up from the gate to just below the macro row, along the band to the pair's channel and up the channel to the pins, with a BUFx16f every 100 um. The last buffer drives both macros of the pair.
@@ -115,7 +115,7 @@ What the structure leaves is trimmed in order, with every arrival judged at SS:
 
 The trimming targets are fixed at the mean that the first round measures, so that the rounds converge. Setup is then repaired, hold twice, and a last repair runs with ``scan_en`` and ``test_mode`` left free, so that the ``scan_en`` tree and the paths that only shift mode enables are mended too.
 
-The hold repairs of the tree and global-route stages may use the kit's RVT delay cells (HB1xp67 to HB4xp67), which the platform bars with every other ``*xp*`` cell, and only they may. Every input of fakeram7_2048x39 needs 50 ps of hold at every corner, while the SRAM clocks' 60 ps lead at SS shrinks to 5 to 36 ps at FF (run cal-3f), so each macro input needs delay at FF. One HB4xp67 gives 106 to 147 ps at SS where a BUFx2 gives 12 to 70 ps. In trial cal-4 the two stages inserted 1,441 hold buffers against cal-3's 3,451 (runs/calibration-3.rst).
+The hold repairs of the tree and global-route stages may use the kit's RVT delay cells (HB1xp67 to HB4xp67), which the platform bars with every other ``*xp*`` cell, and only they may. Every input of fakeram7_2048x39 needs 55 ps of hold at every corner, the model's 50 ps with its 10%, while the SRAM clocks' 60 ps lead at SS shrinks to 5 to 36 ps at FF (run cal-3f), so each macro input needs delay at FF. One HB4xp67 gives 106 to 147 ps at SS where a BUFx2 gives 12 to 70 ps. In trial cal-4 the two stages inserted 1,441 hold buffers against cal-3's 3,451 (runs/calibration-3.rst), then timed against the bare 50 ps, and in run release-11, against 55 ps, 1,502.
 
 In run release-6 the tree stage met the plan's targets on placement estimates (58.0 ps of skew at SS, one port register 41.3 ps late, the macros 52.1 to 67.7 ps ahead), but the routed tree did not (133.2 ps, six port registers beyond 30 ps, the LLR pair 101 ps ahead), because the estimate overstates the routed clock wires and the wire-heavy branches come out early (runs/release-6.rst). Extraction gives the long routed clock nets 0.0211 kohm/um and 0.1156 fF/um, against the M5 values of 0.0193 kohm/um and 0.1716 fF/um that the estimate used, and with the M5 values the estimated arrivals correlated with the routed ones by 0.23 only (runs/calibration-1.rst). The tree stage now estimates the clock nets with the extracted values. In run cal-1 the routed tree then came out 68.9 ps apart at SS before the ECO, against 136.5 ps.
 

@@ -120,7 +120,7 @@ hold stage      1,347         138            1,478           403
 final database  1,347         138            1,478           403
 ==============  ============  =============  ==============  ===========
 
-The ECO removed 232 of the 1,441 hold buffers that the repairs before routing had put in, and added 123, and the hold stage 15. The clock network is 104 gates and 1,374 buffers in the final database, 22 more than before the ECO, whose 35 clock edits added and removed delay buffers. The 180 spare cells have, in the final database, exactly the names, cells, places, orientations and FIRM status that they have in the placed database, which is release-8's bytes. The layout picture of the final database (``make picture``) is the committed runs/teq_routed.png, byte for byte.
+The ECO removed 232 of the 1,441 hold buffers that the repairs before routing had put in, and added 123, and the hold stage 15. The clock network is 104 gates and 1,374 buffers in the final database, 22 more than before the ECO, whose 35 clock edits added and removed delay buffers. The 180 spare cells have, in the final database, exactly the names, cells, places, orientations and FIRM status that they have in the placed database, which is release-8's bytes. The layout picture of the final database (``make picture``) is the committed runs/teq_routed_release12.png, byte for byte.
 
 Against release 1.1
 -------------------

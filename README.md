@@ -4,7 +4,7 @@ Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read c
 
 ![routed teq](runs/teq_routed.png)
 
-The picture is the final database of release 1.2 (run release-10, the same bytes as run hold-1): the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black, and the small grey groups of spare cells in the pin channels and along the band. Release 1.1's is runs/teq_routed_release11.png.
+The picture is the final database of run release-11: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black, and the small grey groups of spare cells in the pin channels and along the band. Release 1.2's is runs/teq_routed_release12.png and release 1.1's runs/teq_routed_release11.png.
 
 ## Status
 
@@ -12,32 +12,54 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,866 cells (sign-off's count) and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Release 1.2 (tag release-1.2) is **signed off**, and main is release 1.2. Run release-10 (runs/release-10.rst) is one `make signoff` in a fresh clone of commit 26e3771 on a new machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 0 min, with the databases of run release-9 up to the ECO and of run hold-1 after it, byte for byte but for the global-route database, whose route guides are the same, then ran the sign-off command, which ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, and `make checks`, which passed every project check (2 h 31 min in all). `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. The commits after 26e3771 up to the tag change only documents, runs/, the README and signoff/pending, whose rows without a colon sign-off leaves to the project. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) stay signed off at their tags, with their figures in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits).
+Main is release 1.2 with the SRAM hold derate: both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps. Run release-11 (runs/release-11.rst) is one `make signoff` in a fresh clone of commit a6ace64 on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 23 min, with the synthesized netlist and the placed database of release 1.2 byte for byte and the hold repairs of every later stage working to the 55 ps. The sign-off command then ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**. Every check of the design passed, and `make checks` passed every project check. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one", because the locked files hold both lists. The project keeps signoff/pending, copied from the locked one, whose one row (sram_hold_derate) is taken out now that the derate is in and every check of the design passes with it. The locked tb/pending is not copied, since its one row, keyed `*`, would leave every item of every check open, and the command refuses a pending row for the lock itself ("the lock can't be left open"). **Main is therefore not signed off** until the locked files hold one list. `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended the same way: 28 checks passed with the release bars, and the lock failed.
+
+Release 1.2 (tag release-1.2, run release-10) was signed off with the macros' hold checks at the bare 50 ps. The model's hold table is 50 ps throughout, so the 10% takes exactly 5.0 ps from every macro input's hold slack, and release 1.2's worst hold path, which ends at an SRAM address pin, would come to +4.9 ps at FF. That figure is computed from release-10's sign-off report and was not run on its database. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) were timed the same way. Their figures stand in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits). Figures that rest on the typical-only SRAM model are marked as estimates.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | met in func and shift mode, +20.3 ps worst slack (+20.325, `u_interp_b.offset_in_use[0]` to `u_interp_b.g_lane[3].partial_early[12]`) | release-10 sign-off slack |
-| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty, and allow 42.7 ps at every corner | release-10 sign-off slack, `make compare-model` |
-| hold at SS, TT, FF | 8 ps uncertainty | met in func and shift mode, +9.9 ps worst slack (+9.941, at FF, `u_llr_store.address[0][2]` to its SRAM's `addr_in[2]`) | release-10 sign-off slack |
-| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-10 sign-off bench |
-| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists, each from four initial states | release-10 sign-off bench and gatesim |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches (473 of 474), 99.6% by the design's own bench alone, which binds at a release | release-10 sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), 20 of 20 control, 19 of 20 by the design's own bench alone; one survivor, itself equivalent (below) | release-10 sign-off mutants |
-| size | about 50,000 cells | 50,866 cells at synthesis; 54,935 in the final database, 180 spare cells among them | release-10 sign-off size and placement |
-| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make checks`, release-10 |
-| flops behind clock gates | at least 90% | 98.5% of 5,092 flops on the routed database, the 20 spare flops counted ungated | `make checks`, release-10 |
-| idle standard-cell power | at most 15% of full load | 8.1% at SS, 5.8% at TT on the routed database with extracted parasitics | `make checks`, release-10 |
-| power | (no limit) | 94.0 mW on the workload at SS, 12.5 mW of it standard cells (4.42 mW clock network), macros counted at 3.5 mW each | release-10 sign-off power |
-| static IR drop | at most 3% per rail | 1.08% on VDD, 1.24% on VSS at SS, fed at the M9 pins | release-10 sign-off ir |
-| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst `clk` port register 30.0 ps after its mean at FF (58.8 ps allowed), the worst `axi_clk` one 30.7 ps at SS (117.6 ps allowed), clock-pin slew 33.0 ps at TT | release-10 sign-off clocks |
-| DRC, LVS | no class beyond a stock block's | router 0 markers; the DRC deck's 258 rules on 211 of the die's 1,053 windows, 0 violations, with markers (69,251) only in the 16 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-10 sign-off |
-| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist; the 20 spare flops lie off the chains | `make checks`, release-10 |
-| unclocked and unconstrained pins | only the 20 spare flops | exactly the 20 spare flops' clock pins, on the final database | `make checks` (check-setup), release-10 |
+| sign-off | SIGNOFF PASS | not signed off: 28 checks pass and the lock check stops on the locked files' two lists of open items | release-11 |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | met in func and shift mode, +20.4 ps worst slack (+20.358, `u_interp_b.offset_in_use[0]` to `u_interp_b.g_lane[1].partial_early[11]`) | release-11 sign-off slack |
+| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty, and allow 42.6 ps at every corner | release-11 sign-off slack, `make compare-model` |
+| hold at SS, TT, FF | 8 ps uncertainty | met in func and shift mode, +9.9 ps worst slack (+9.903, at FF, `u_sample_store.write_addr[6]` to `u_sample_store.g_macro[7].address[6]`) | release-11 sign-off slack |
+| hold at the SRAM inputs | 8 ps uncertainty, the model's 50 ps hold time with 10% | estimate: +10.7 ps at FF (`u_sample_store.u_sram_b1_2.u_macro/wd_in[11]`), +104.2 ps at SS, against 55 ps; +15.7 ps at FF against the bare 50 ps | release-11, scripts/macro_hold.tcl on the final SPEF |
+| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-11 sign-off bench |
+| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists, each from four initial states | release-11 sign-off bench and gatesim |
+| coverage | 90% lines and branches | 100% lines, 99.8% branches (473 of 474), 99.6% by the design's own bench alone, which binds at a release | release-11 sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), 20 of 20 control, 19 of 20 by the design's own bench alone; one survivor, itself equivalent (below) | release-11 sign-off mutants |
+| size | about 50,000 cells | 50,866 cells at synthesis; 55,035 in the final database, 180 spare cells among them | release-11 sign-off size and placement |
+| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make checks`, release-11 |
+| flops behind clock gates | at least 90% | 98.5% of 5,092 flops on the routed database, the 20 spare flops counted ungated | `make checks`, release-11 |
+| idle standard-cell power | at most 15% of full load | 8.2% at SS, 5.8% at TT on the routed database with extracted parasitics | `make checks`, release-11 |
+| power | (no limit) | estimate: 94.0 mW on the workload at SS, 12.4 mW of it standard cells, macros counted at 3.5 mW each | release-11 sign-off power |
+| static IR drop | at most 3% per rail | estimate: 1.08% on VDD, 1.24% on VSS at SS, fed at the M9 pins, macros counted at 3.5 mW each | release-11 sign-off ir |
+| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst `clk` port register 29.4 ps after its mean at FF (58.8 ps allowed), the worst `axi_clk` one 30.9 ps at SS (117.6 ps allowed), clock-pin slew 33.1 ps at TT | release-11 sign-off clocks |
+| SRAM clocks | 60 +- 25 ps ahead of the `clk` mean at SS | estimate: 49.4 to 79.5 ps ahead at SS (6.4 to 41.1 ps at FF), brought inside by the ECO, not the tree stage | release-11, `make clock-report` |
+| DRC, LVS | no class beyond a stock block's | router 0 markers; the DRC deck's 258 rules on 211 of the die's 1,053 windows, 0 violations, with markers (69,298) only in the 17 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-11 sign-off |
+| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist; the 20 spare flops lie off the chains | `make checks`, release-11 |
+| unclocked and unconstrained pins | only the 20 spare flops | exactly the 20 spare flops' clock pins, on the final database | `make checks` (check-setup), release-11 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% at freeze | doc/floorplan.rst |
 
 The closure flow behind these figures (doc/floorplan.rst): placement, tree and global-route estimates fitted per layer to extraction (`make fit-rc`); the SRAM clocks on lines of their own, planned 60 ps before the register mean; late port registers moved up the tree or given a copy of their gate; scan chains stitched by clock gate; the kit's RVT delay cells freed for hold repair only; setup repaired at global route to 10 ps; an ECO on the routed database with its SPEF that balances the `clk` tree again, swaps cells to LVT, removes the hold buffers that no corner needs any more and adds those that routing needs; a hold stage that judges hold again on the ECO's extracted parasitics; and a finish stage that swaps cells to LVT for setup. Only the nets that an edit touches are routed again after detailed routing.
 
-The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-10's final database in its clone, by flow/views.tcl with one session a view as `make views` runs them, the sessions side by side. `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 2.3 ps of the flat routed netlist with its SPEF at SS, 1.7 ps at TT and 1.4 ps at FF (tolerance 5 ps). doc/integration.rst explains them, with these figures.
+The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-11's final database in its clone, by flow/views.tcl with one session a view as `make views` runs them, the sessions side by side. `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 2.3 ps of the flat routed netlist with its SPEF at SS, 1.7 ps at TT and 1.4 ps at FF (tolerance 5 ps). doc/integration.rst explains them, with these figures.
+
+### SRAM hold derate
+
+The constraints set the SRAM's 10% on its delays both ways and on its setup check, but not on its hold check, since OpenSTA derates a hold check by the early check factor and none was set. Hold at the macro inputs, which binds this block at FF, was therefore judged against the typical model's bare 50 ps at every corner. `set_timing_derate -early 1.10 -cell_check` on the macro cells in both modes now gives 55 ps (scripts/macro_hold.tcl prints "55.00 library hold time" on `u_llr_store.u_sram_0.u_macro/addr_in[2]`, and 50.00 with the derate set back to 1.0). No other instance has only a typical view. Every stage from the tree on repaired hold to the 55 ps in run release-11:
+
+| figure | release 1.2 (run release-10) | run release-11 |
+| --- | --- | --- |
+| SRAM hold time at every corner | 50 ps (no check derate) | 55 ps |
+| worst hold at FF, sign-off | +9.9 ps (+9.941), at an SRAM address pin; +4.9 ps with the 10%, computed | +9.9 ps (+9.903), flop to flop |
+| worst hold at the SRAM inputs, FF (estimate) | +9.9 ps against 50 ps | +10.7 ps against 55 ps (+15.7 against 50) |
+| hold buffers, final | 1,347 (467 at SRAM inputs) | 1,456 (580 at SRAM inputs) |
+| setup at SS | +20.3 ps | +20.4 ps |
+| cells, standard-cell area | 54,935, 7,432.1 um2 | 55,035, 7,438.9 um2 |
+| power on the workload at SS (estimate) | 94.0 mW | 94.0 mW (93.98) |
+| spare cells | 180 | the same 180, by name, cell, place and orientation |
+
+The placed database, which places and fixes the spare cells, is release 1.2's bytes, and the final database holds every spare cell as placed.
 
 ### Release 1.2 against release 1.1
 
@@ -50,19 +72,19 @@ Release 1.2 recovers hold buffers, area and power on the same RTL, outline, macr
 | hold at SS, TT, FF | met, +5 ps aimed at | +1.0 ps (+0.972, at FF, an SRAM write enable) | +9.9 ps (+9.941, at FF, an SRAM address) |
 | hold buffers | at most 1,360 | 4,488 (3,245 tree, 704 global route, 539 ECO) | 1,347 (1,158 tree, 283 global route, 232 removed and 123 added in the ECO, 15 in the hold stage), met |
 | `clk` skew at SS and FF | at most 80 ps | 55.1 ps SS | 36.1 ps SS, 50.9 ps FF |
-| port registers within 30 ps of the mean | all | `clk` worst +26.3 ps | `clk` worst +20.2 ps SS, +30.0 ps FF; `axi_clk` worst +30.7 ps SS, 5 registers beyond 30 ps, missed, on signoff/pending; +21.9 ps FF |
-| SRAM clocks 60 +- 25 ps ahead at SS | all 14 | 47.3 to 85.0 ps ahead | 38.1 to 69.2 ps ahead (5.4 to 22.2 at FF), held by the ECO, not the tree stage, on signoff/pending |
+| port registers within 30 ps of the mean | all | `clk` worst +26.3 ps | `clk` worst +20.2 ps SS, +30.0 ps FF; `axi_clk` worst +30.7 ps SS, 5 registers beyond 30 ps, missed; +21.9 ps FF |
+| SRAM clocks 60 +- 25 ps ahead at SS | all 14 | 47.3 to 85.0 ps ahead | 38.1 to 69.2 ps ahead (5.4 to 22.2 at FF), held by the ECO, not the tree stage |
 | clock network | below release 1.1 aimed at | 1,609 cells, 4.91 mW | 1,478 cells (104 gates, 1,374 buffers), 4.42 mW (sign-off power) |
 | cells, standard-cell area | below release 1.1 aimed at | 58,259, 7,665.5 um2 | 54,935, 7,432.1 um2 |
 | power on the workload at SS | below release 1.1 aimed at | 94.6 mW, 13.0 mW of it standard cells | 94.0 mW, 12.5 mW of it standard cells; IR drop 1.08% VDD, 1.24% VSS |
 | idle standard-cell power | at most 15% | 8.9% SS, 6.6% TT | 8.1% SS, 5.8% TT |
 | estimates, signal nets over 50 um | 0.9 to 1.1 of extraction | 0.77 C, 0.87 R at global route | 0.96 C, 1.03 R at global route, 1.00 and 1.00 in placement (release-9, whose route database release-10 repeated) |
-| `clk` arrival estimates against routed | correlation 0.9, mean within 15 ps | 0.23 (tree stage), 0.31 (global route) | tree stage 0.44, -15.2 ps, spread 8.5 ps; global route 0.10, -63.4 ps, spread 14.2 ps (release-9); missed, on signoff/pending |
-| ECO at 8 threads | 20 minutes aimed at | 72.1 min, 2 DRT-1231 rounds | 22.9 min and 18.0 min for the hold stage, no DRT-1231 round, missed, on signoff/pending |
+| `clk` arrival estimates against routed | correlation 0.9, mean within 15 ps | 0.23 (tree stage), 0.31 (global route) | tree stage 0.44, -15.2 ps, spread 8.5 ps; global route 0.10, -63.4 ps, spread 14.2 ps (release-9); missed |
+| ECO at 8 threads | 20 minutes aimed at | 72.1 min, 2 DRT-1231 rounds | 22.9 min and 18.0 min for the hold stage, no DRT-1231 round, missed |
 | unclocked and unconstrained pins | only the 20 spare flops | not checked on the final database | `make check-setup` passes |
 | flops behind clock gates, scan, SLVT | 90%, 16 chains, 0 | 98.5%, 16 of 16, 0 | 98.5%, 16 of 16, 0 |
 
-The `axi_clk` port registers were not reported for release 1.1 (they are in cal-3f's report, worst +29.2 ps). The hold-buffer row is gone from signoff/pending: the delay cells took the tree stage's hold buffers from 2,685 to 1,158 (cal-3 against cal-4), and the macro inputs, which need 50 ps of hold at every corner while the SRAM clocks lead by 5 to 22 ps at FF, now take 467 buffers instead of 1,106 (scripts/hold_buffer_ends.tcl). Run cal-1e, the ECO of main before this work on cal-1's routed database, failed sign-off on one pin's slew (place9394/A, 351.7 ps at SS for 320), which the ECO now mends before its hold buffers.
+The `axi_clk` port registers were not reported for release 1.1 (they are in cal-3f's report, worst +29.2 ps). The delay cells took the tree stage's hold buffers from 2,685 to 1,158 (cal-3 against cal-4), and the macro inputs, then timed against 50 ps of hold at every corner while the SRAM clocks lead by 5 to 22 ps at FF, took 467 buffers instead of 1,106 (scripts/hold_buffer_ends.tcl). Run cal-1e, the ECO of main before this work on cal-1's routed database, failed sign-off on one pin's slew (place9394/A, 351.7 ps at SS for 320), which the ECO now mends before its hold buffers.
 
 ### Release 1.1
 
@@ -121,12 +143,13 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 22.9 minutes in run release-10, against 72.1 in release-8 and the 20 it aims at, and the hold stage that now follows it took 18.0 minutes more for 15 buffers, most of it in the same first pass.
+- Sign-off cannot pass while the locked files hold two lists of open items: the lock check stops with SIGNOFF ERROR on its own and fails a whole run, whatever the project's copies hold. With a copy of the locked files that lacks tb/pending, `signoff lock` passes on the project (76 files unchanged, no pending row beyond the locked list); that was tried outside the project and is no sign-off.
+- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 24.3 minutes in run release-11 (22.9 in release-10, 72.1 in release-8) against the 20 it aims at, and the hold stage that now follows it took 21.9 minutes more for 8 buffers, most of it in the same first pass. This target is missed.
 - CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run, on 1bccb98 36.3 minutes beside another, and on 7887717 16.6 minutes beside a placement and a clock tree stage.
-- The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (15 buffers and +9.9 ps at FF in run release-10), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 14.2 ps (run release-9), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
-- The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 38.1 to 69.2 ps ahead of the register mean at SS in run release-10, lead by only 5.4 to 22.2 ps at FF, so each macro input still needs delay for its 50 ps of hold there (467 of release-10's 1,347 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
-- The ECO's clock balance measures and moves the `clk` registers only (flow/eco.tcl reads `clock_arrivals clk`), so the `axi_clk` port registers keep what the tree stage and routing give them. In run release-10 five of them lie more than 30 ps after the `axi_clk` mean at SS (worst +30.7 ps), beyond the 30 ps that the clock plan keeps the port registers to, where cal-3f's worst was +29.2 ps. Sign-off's clock check, which allows 5% of the period, passed.
-- The SRAM clocks are held in their window by the ECO, not by the tree stage alone. On the route stage's SPEF the macros sat 47.4 to 91.2 ps ahead of the `clk` mean at SS in run release-9 (47.5 to 88.6 ps in cal-3, on the same tree), beyond the window's 85 ps edge, and the ECO, which predicted the LLR pair 100.9 ps ahead after its earlier edits, gave that pair's line two delay buffers. The final database of release-10 has all 14 inside, 38.1 to 69.2 ps ahead.
+- The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (8 buffers and +9.9 ps at FF in run release-11), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 14.2 ps and a correlation of 0.10 with the routed ones, and the tree stage's 15.2 ps late with a correlation of 0.44 (run release-9, against the 0.9 and 15 ps aimed at, missed), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower. These were not measured again on release-11's databases.
+- The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 49.4 to 79.5 ps ahead of the register mean at SS in run release-11, lead by only 6.4 to 41.1 ps at FF (estimates on the typical-only SRAM model), so each macro input still needs delay for its 55 ps of hold there (580 of release-11's 1,456 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
+- The ECO's clock balance measures and moves the `clk` registers only (flow/eco.tcl reads `clock_arrivals clk`), so the `axi_clk` port registers keep what the tree stage and routing give them. In run release-11 five of them lie more than 30 ps after the `axi_clk` mean at SS (worst +30.9 ps, `u_regfile.ar_valid_q`), beyond the 30 ps that the clock plan keeps the port registers to (missed), where cal-3f's worst was +29.2 ps. Sign-off's clock check, which allows 5% of the period, passed.
+- The SRAM clocks are held in their window by the ECO, not by the tree stage alone. On the route stage's SPEF the macros sat 45.6 to 97.4 ps ahead of the `clk` mean at SS in run release-11 (47.4 to 91.2 ps in release-9), beyond the window's 85 ps edge. The ECO's clock edits, which move the registers and with them the mean, brought all 14 inside: the ECO predicted 60.5 to 82.1 ps and its SRAM step added no delay buffer, and the final database has 49.4 to 79.5 ps. These figures are estimates on the typical-only SRAM model, whose clock pin load they carry.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. Sign-off's own proof does not finish in its time, but the mutant is equivalent. `make mutant-proof`, which CI does not run, proves it on the reader alone by k-induction at depth 6 (13 s in run mutant-proof), and the same set-up gives counterexamples for copy 6 (the design review's closure finding C8). The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
 - The kit's fakeram7_2048x39 model ORs each write into the old word. Our own simulations use a copy with a plain write, and sign-off corrects the model itself.
