@@ -66,7 +66,7 @@ The sign-off command, which ``make signoff`` runs after the GDS, passed every ch
     figures: bench_pass_cycles=9221 synth_cells=50866 die_area_um2=99704 core_area_um2=98216 cell_area_um2=7438.9 wire_length_um=3.1266e+05 power_mw=93.976 period_ns=1.176 setup_slack_ns=0.020358 hold_slack_ns=0.009903 timed_endpoints=22130 exceptions=4 excepted_endpoints=0
     SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The locked files hold two lists of open items, tb/pending and signoff/pending, and the command stops its lock check on that whatever the project holds. The project keeps signoff/pending, the locked copy, whose one row (sram_hold_derate) names the miss that this run closes. The locked tb/pending, whose one row is keyed ``*``, would leave every item of every check open, and was not copied. A pending row for the lock is refused (``signoff/pending: teq:lock: the lock can't be left open``). In a copy of the locked files without tb/pending, tried outside the project, ``signoff lock`` passed on the project. ``make signoff`` stopped after the command, so ``make checks`` was run on its own.
+The locked files hold two lists of open items, tb/pending and signoff/pending, and the command stops its lock check on that whatever the project holds. The project keeps signoff/pending. Its locked row (sram_hold_derate) names the miss that this run closes and is taken out, and its four project rows (clock_arrivals, axi_clk_port_registers, sram_clock_window, eco_time) carry this run's figures, although the locked list holds none of them. The locked tb/pending, whose one row is keyed ``*``, would leave every item of every check open, and was not copied. A pending row for the lock is refused (``signoff/pending: teq:lock: the lock can't be left open``). In a copy of the locked files without tb/pending, tried outside the project, ``signoff lock`` found every locked file unchanged, and passed with signoff/pending empty; with the four project rows it fails them as rows beyond the locked list. ``make signoff`` stopped after the command, so ``make checks`` was run on its own.
 
 The worst paths, from the items of sign-off's report::
 
@@ -181,4 +181,4 @@ The crossings allow 42.6 ps of pin skew at every corner (``axi_clk`` early at FF
 Not run or unmet
 ----------------
 
-The block is not signed off, because the lock check stops on the locked files' two lists of open items. Every other check passed, with the derate. The SRAM window is reached by the ECO's clock edits, not by the tree stage. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.9 ps) where the clock plan aims at 30, and the ECO and the hold stage took 24.3 and 21.9 minutes against the 20 aimed at for the ECO. The clock arrival estimates were not measured again on this run's databases. Release 1.2's database was not rebuilt, so its figures with the derate are computed, not run. The four-state reset check ran on the RTL and the synthesized netlist, not on the routed netlist. Why detailed routing took 13 minutes longer than in release-10 was not traced.
+The block is not signed off, because the lock check stops on the locked files' two lists of open items. Every other check passed, with the derate. Each missed project target below has its row in signoff/pending. The SRAM window is reached by the ECO's clock edits, not by the tree stage. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.9 ps) where the clock plan aims at 30, and the ECO and the hold stage took 24.3 and 21.9 minutes against the 20 aimed at for the ECO. The clock arrival estimates were not measured again on this run's databases. Release 1.2's database was not rebuilt, so its figures with the derate are computed, not run. The four-state reset check ran on the RTL and the synthesized netlist, not on the routed netlist. Why detailed routing took 13 minutes longer than in release-10 was not traced.

@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,866 cells (sign-off's count) and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Main is release 1.2 with the SRAM hold derate: both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps. Run release-11 (runs/release-11.rst) is one `make signoff` in a fresh clone of commit a6ace64 on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 23 min, with the synthesized netlist and the placed database of release 1.2 byte for byte and the hold repairs of every later stage working to the 55 ps. The sign-off command then ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**. Every check of the design passed, and `make checks` passed every project check. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one", because the locked files hold both lists. The project keeps signoff/pending, copied from the locked one, whose one row (sram_hold_derate) is taken out now that the derate is in and every check of the design passes with it. The locked tb/pending is not copied, since its one row, keyed `*`, would leave every item of every check open, and the command refuses a pending row for the lock itself ("the lock can't be left open"). **Main is therefore not signed off** until the locked files hold one list. `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended the same way: 28 checks passed with the release bars, and the lock failed.
+Main is release 1.2 with the SRAM hold derate: both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps. Run release-11 (runs/release-11.rst) is one `make signoff` in a fresh clone of commit a6ace64 on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 23 min, with the synthesized netlist and the placed database of release 1.2 byte for byte and the hold repairs of every later stage working to the 55 ps. The sign-off command then ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**. Every check of the design passed, and `make checks` passed every project check. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one", because the locked files hold both lists. The project keeps signoff/pending. Its locked row (sram_hold_derate) is taken out now that the derate is in and every check of the design passes with it, and it holds a row for each of the four project targets that release-11 misses (clock_arrivals, axi_clk_port_registers, sram_clock_window, eco_time), although the locked list carries none of them. The locked tb/pending is not copied, since its one row, keyed `*`, would leave every item of every check open, and the command refuses a pending row for the lock itself ("the lock can't be left open"). **Main is therefore not signed off** until the locked files hold one list. `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended the same way: 28 checks passed with the release bars, and the lock failed.
 
 Release 1.2 (tag release-1.2, run release-10) was signed off with the macros' hold checks at the bare 50 ps. The model's hold table is 50 ps throughout, so the 10% takes exactly 5.0 ps from every macro input's hold slack, and release 1.2's worst hold path, which ends at an SRAM address pin, would come to +4.9 ps at FF. That figure is computed from release-10's sign-off report and was not run on its database. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) were timed the same way. Their figures stand in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits). Figures that rest on the typical-only SRAM model are marked as estimates.
 
@@ -34,7 +34,7 @@ Release 1.2 (tag release-1.2, run release-10) was signed off with the macros' ho
 | power | (no limit) | estimate: 94.0 mW on the workload at SS, 12.4 mW of it standard cells, macros counted at 3.5 mW each | release-11 sign-off power |
 | static IR drop | at most 3% per rail | estimate: 1.08% on VDD, 1.24% on VSS at SS, fed at the M9 pins, macros counted at 3.5 mW each | release-11 sign-off ir |
 | clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst `clk` port register 29.4 ps after its mean at FF (58.8 ps allowed), the worst `axi_clk` one 30.9 ps at SS (117.6 ps allowed), clock-pin slew 33.1 ps at TT | release-11 sign-off clocks |
-| SRAM clocks | 60 +- 25 ps ahead of the `clk` mean at SS | estimate: 49.4 to 79.5 ps ahead at SS (6.4 to 41.1 ps at FF), brought inside by the ECO, not the tree stage | release-11, `make clock-report` |
+| SRAM clocks | 60 +- 25 ps ahead of the `clk` mean at SS | estimate: 49.4 to 79.5 ps ahead at SS (6.4 to 41.1 ps at FF), brought inside by the ECO, not the tree stage, on signoff/pending | release-11, `make clock-report` |
 | DRC, LVS | no class beyond a stock block's | router 0 markers; the DRC deck's 258 rules on 211 of the die's 1,053 windows, 0 violations, with markers (69,298) only in the 17 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-11 sign-off |
 | scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist; the 20 spare flops lie off the chains | `make checks`, release-11 |
 | unclocked and unconstrained pins | only the 20 spare flops | exactly the 20 spare flops' clock pins, on the final database | `make checks` (check-setup), release-11 |
@@ -143,12 +143,12 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 
 ## Known weaknesses
 
-- Sign-off cannot pass while the locked files hold two lists of open items: the lock check stops with SIGNOFF ERROR on its own and fails a whole run, whatever the project's copies hold. With a copy of the locked files that lacks tb/pending, `signoff lock` passes on the project (76 files unchanged, no pending row beyond the locked list); that was tried outside the project and is no sign-off.
-- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 24.3 minutes in run release-11 (22.9 in release-10, 72.1 in release-8) against the 20 it aims at, and the hold stage that now follows it took 21.9 minutes more for 8 buffers, most of it in the same first pass. This target is missed.
+- Sign-off cannot pass while the locked files hold two lists of open items: the lock check stops with SIGNOFF ERROR on its own and fails a whole run, whatever the project's copies hold. With a copy of the locked files that lacks tb/pending, tried outside the project, `signoff lock` finds the 76 locked files unchanged and fails on the four project rows of signoff/pending, which the locked list does not carry and which stand because each missed target keeps its row until it is met.
+- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 24.3 minutes in run release-11 (22.9 in release-10, 72.1 in release-8) against the 20 it aims at, and the hold stage that now follows it took 21.9 minutes more for 8 buffers, most of it in the same first pass. This target is missed, on signoff/pending.
 - CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run, on 1bccb98 36.3 minutes beside another, on 7887717 16.6 minutes beside a placement and a clock tree stage, and on 308eb1d 19.5 minutes in a clean clone with an empty HOME, alone on the machine.
-- The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (8 buffers and +9.9 ps at FF in run release-11), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 14.2 ps and a correlation of 0.10 with the routed ones, and the tree stage's 15.2 ps late with a correlation of 0.44 (run release-9, against the 0.9 and 15 ps aimed at, missed), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower. These were not measured again on release-11's databases.
+- The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (8 buffers and +9.9 ps at FF in run release-11), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.4 ps late on average with a spread of 14.2 ps and a correlation of 0.10 with the routed ones, and the tree stage's 15.2 ps late with a correlation of 0.44 (run release-9, against the 0.9 and 15 ps aimed at, missed, on signoff/pending), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower. These were not measured again on release-11's databases.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 49.4 to 79.5 ps ahead of the register mean at SS in run release-11, lead by only 6.4 to 41.1 ps at FF (estimates on the typical-only SRAM model), so each macro input still needs delay for its 55 ps of hold there (580 of release-11's 1,456 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
-- The ECO's clock balance measures and moves the `clk` registers only (flow/eco.tcl reads `clock_arrivals clk`), so the `axi_clk` port registers keep what the tree stage and routing give them. In run release-11 five of them lie more than 30 ps after the `axi_clk` mean at SS (worst +30.9 ps, `u_regfile.ar_valid_q`), beyond the 30 ps that the clock plan keeps the port registers to (missed), where cal-3f's worst was +29.2 ps. Sign-off's clock check, which allows 5% of the period, passed.
+- The ECO's clock balance measures and moves the `clk` registers only (flow/eco.tcl reads `clock_arrivals clk`), so the `axi_clk` port registers keep what the tree stage and routing give them. In run release-11 five of them lie more than 30 ps after the `axi_clk` mean at SS (worst +30.9 ps, `u_regfile.ar_valid_q`), beyond the 30 ps that the clock plan keeps the port registers to (missed, on signoff/pending), where cal-3f's worst was +29.2 ps. Sign-off's clock check, which allows 5% of the period, passed.
 - The SRAM clocks are held in their window by the ECO, not by the tree stage alone. On the route stage's SPEF the macros sat 45.6 to 97.4 ps ahead of the `clk` mean at SS in run release-11 (47.4 to 91.2 ps in release-9), beyond the window's 85 ps edge. The ECO's clock edits, which move the registers and with them the mean, brought all 14 inside: the ECO predicted 60.5 to 82.1 ps and its SRAM step added no delay buffer, and the final database has 49.4 to 79.5 ps. These figures are estimates on the typical-only SRAM model, whose clock pin load they carry.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. Sign-off's own proof does not finish in its time, but the mutant is equivalent. `make mutant-proof`, which CI does not run, proves it on the reader alone by k-induction at depth 6 (13 s in run mutant-proof), and the same set-up gives counterexamples for copy 6 (the design review's closure finding C8). The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
 - After more than 65,535 owed LLR beats the decoder stays out of step until a core reset, as the specification states; the discard_limit run checks that behaviour, not a recovery.
