@@ -168,6 +168,16 @@ IR drop VDD, VSS                        1.08%, 1.24%         1.08%, 1.24%
 ECO, hold stage at 8 threads            22.9, 18.0 min       24.3, 21.9 min
 ======================================  ===================  ===================
 
+Clock arrival estimates
+-----------------------
+
+Measured after the run on its tree, global-route and route databases (scripts/clock_arrivals.tcl, then scripts/compare_arrivals.py against the route stage's SPEF). The tree stage's estimate is the placement one with the tree's clock wire value, and the global-route one reads the fitted layer values (RC_FILE=flow/estimate_rc.tcl)::
+
+    tree stage:   routed - estimate: mean -15.2 ps, standard deviation 8.7 ps, -48.2 to 9.0 ps, correlation 0.427
+    global route: routed - estimate: mean -63.6 ps, standard deviation 14.5 ps, -106.3 to -25.4 ps, correlation 0.075
+
+Both miss the correlation of 0.9, and global route misses the 15 ps offset, within a few tenths of release-9's figures. At the platform's layer values the global-route estimate was 109.2 ps late.
+
 Hand-off views
 --------------
 
@@ -181,4 +191,4 @@ The crossings allow 42.6 ps of pin skew at every corner (``axi_clk`` early at FF
 Not run or unmet
 ----------------
 
-The block is not signed off, because the lock check stops on the locked files' two lists of open items. Every other check passed, with the derate. Each missed project target below has its row in signoff/pending. The SRAM window is reached by the ECO's clock edits, not by the tree stage. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.9 ps) where the clock plan aims at 30, and the ECO and the hold stage took 24.3 and 21.9 minutes against the 20 aimed at for the ECO. The clock arrival estimates were not measured again on this run's databases. Release 1.2's database was not rebuilt, so its figures with the derate are computed, not run. The four-state reset check ran on the RTL and the synthesized netlist, not on the routed netlist. Why detailed routing took 13 minutes longer than in release-10 was not traced.
+The block is not signed off, because the lock check stops on the locked files' two lists of open items. Every other check passed, with the derate. Each missed project target below has its row in signoff/pending. The SRAM window is reached by the ECO's clock edits, not by the tree stage. Five ``axi_clk`` port registers lie beyond 30 ps of their mean at SS (worst +30.9 ps) where the clock plan aims at 30, and the ECO and the hold stage took 24.3 and 21.9 minutes against the 20 aimed at for the ECO. Release 1.2's database was not rebuilt, so its figures with the derate are computed, not run. The four-state reset check ran on the RTL and the synthesized netlist, not on the routed netlist. Why detailed routing took 13 minutes longer than in release-10 was not traced.
