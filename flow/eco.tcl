@@ -275,75 +275,141 @@ incr clock_edits [expr {$delayed + $dropped}]
 puts "eco: $delayed leaf nets delayed, $dropped without their delay buffer"
 set mean [report_predicted "leaf balance"]
 
-# Port registers, as in the tree stage: an early one gets delay buffers of its
-# own, a late one moves to the nearest leaf net behind the same gate whose
-# registers are predicted near the mean, if one is near enough that the new
-# wire adds little.
-set leaves {}
-foreach net [leaf_nets] {
-  set names [lmap iterm [register_loads $net] {string map {\\ {}} "[[$iterm getInst] getName]/CLK"}]
-  set leaf [mean_of $measured $names]
-  set driver [net_driver $net]
-  if {$leaf ne "" && $driver ne "NULL"} {
-    lappend leaves [list $net [gate_above $net] [expr {$leaf + [delay_above $net] - $mean}] {*}[$driver getLocation]]
+# A late port register's own leaf buffer (clkleaf_*) with no leaf near the
+# mean within reach moves up a level, from its driver's output to that driver's
+# input. It moves once, and only where the driver keeps other loads and the
+# new driver stands within raise_reach. The prediction leaves out the new wire
+# and load (design review, row U1); over 41.3 um in run axi-1 it gave -29.1 ps
+# at SS against -32.4 ps predicted. Returns the change of arrival, or nothing
+# where no edit was made.
+set raise_reach 50.0                    ;# um, from the new driver to the leaf buffer
+set raised [dict create]
+proc raise_leaf_buffer {net now} {
+  global added_delay raised raise_reach dbu
+  set leaf [net_driver $net]
+  if {$leaf eq "NULL" || ![string match clkleaf_* [$leaf getName]] || [dict exists $raised [$leaf getName]]} {
+    return ""
   }
+  set input [$leaf findITerm A]
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength [net_loads [$input getNet]]] < 2} {
+    return ""
+  }
+  set upper [[$driver findITerm A] getNet]
+  set upper_driver [net_driver $upper]
+  if {$upper_driver eq "NULL"} {
+    return ""
+  }
+  lassign [$upper_driver getLocation] x y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  if {abs($leaf_x - $x) + abs($leaf_y - $y) > $raise_reach * $dbu} {
+    return ""
+  }
+  set change [expr {[arrival_at [string map {\\ {}} [$driver getName]/A]] - [arrival_at [string map {\\ {}} [$leaf getName]/A]]}]
+  if {abs($now + $change) > abs($now) - 5.0} {
+    return ""
+  }
+  touch [$input getNet] $upper
+  $input disconnect
+  $input connect $upper
+  dict set raised [$leaf getName] 1
+  set before [expr {[dict exists $added_delay [$leaf getName]] ? [dict get $added_delay [$leaf getName]] : 0.0}]
+  dict set added_delay [$leaf getName] [expr {$before + $change}]
+  return $change
 }
 
+# Port registers of one clock, as in the tree stage: an early one gets delay
+# buffers of its own, a late one moves to the nearest leaf net behind the same
+# gate whose registers are predicted near the mean, if one is near enough that
+# the new wire adds little.
 set port_limit 25.0
 set port_reach 30.0                     ;# um, from a leaf's driver to the register
-set moved 0
-foreach pin [lsort -unique $port_pins] {
-  if {![dict exists $measured $pin]} {
-    continue
-  }
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: port register pin $pin not found"
-  }
-  set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  set now [expr {[dict get $measured $pin] + [delay_above $net] - $mean}]
-  if {$now < -$port_limit} {
-    set count [expr {max(1, int(round(-$now / $delay_step)))}]
-    touch $net
-    insert_delay $net $count [list $iterm] [$inst getLocation]
-    dict set added_delay ${delay_prefix}_[expr {$delay_count - 1}] [expr {$count * $delay_step}]
-    puts [format "eco: port register %s at %+.1f ps, %d delay buffers" $pin $now $count]
-    incr moved
-  } elseif {$now > $port_limit} {
-    set gate [gate_above $net]
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf candidate candidate_gate offset leaf_x leaf_y
-      if {$candidate_gate ne $gate || abs($offset) > 10.0 || $candidate eq $net} {
-        continue
-      }
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance > $port_reach * $dbu} {
-        continue
-      }
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $candidate $offset]
-      }
+proc balance_port_registers {clock arrivals mean pins} {
+  global block dbu delay_step delay_prefix delay_count added_delay port_limit port_reach
+  set leaves {}
+  foreach net [leaf_nets] {
+    set names [lmap iterm [register_loads $net] {string map {\\ {}} "[[$iterm getInst] getName]/CLK"}]
+    set leaf [mean_of $arrivals $names]
+    set driver [net_driver $net]
+    if {$leaf ne "" && $driver ne "NULL"} {
+      lappend leaves [list $net [gate_above $net] [expr {$leaf + [delay_above $net] - $mean}] {*}[$driver getLocation]]
     }
-    if {$best eq ""} {
-      puts [format "eco: port register %s at %+.1f ps, no leaf net near the mean within %.0f um behind its gate" $pin $now $port_reach]
+  }
+
+  set moved 0
+  foreach pin $pins {
+    if {![dict exists $arrivals $pin]} {
       continue
     }
-    lassign $best distance candidate offset
-    touch $net $candidate
-    $iterm disconnect
-    $iterm connect $candidate
-    puts [format "eco: port register %s at %+.1f ps, moved to %s at %+.1f ps, %.1f um away" $pin $now \
-      [$candidate getName] $offset [expr {double($distance) / $dbu}]]
-    incr moved
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: port register pin $pin not found"
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set now [expr {[dict get $arrivals $pin] + [delay_above $net] - $mean}]
+    if {$now < -$port_limit} {
+      set count [expr {max(1, int(round(-$now / $delay_step)))}]
+      touch $net
+      insert_delay $net $count [list $iterm] [$inst getLocation]
+      dict set added_delay ${delay_prefix}_[expr {$delay_count - 1}] [expr {$count * $delay_step}]
+      puts [format "eco: %s port register %s at %+.1f ps, %d delay buffers" $clock $pin $now $count]
+      incr moved
+    } elseif {$now > $port_limit} {
+      set gate [gate_above $net]
+      lassign [$inst getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign $leaf candidate candidate_gate offset leaf_x leaf_y
+        if {$candidate_gate ne $gate || abs($offset) > 10.0 || $candidate eq $net} {
+          continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance > $port_reach * $dbu} {
+          continue
+        }
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $candidate $offset]
+        }
+      }
+      if {$best eq ""} {
+        set change [raise_leaf_buffer $net $now]
+        if {$change ne ""} {
+          puts [format "eco: %s port register %s at %+.1f ps, its leaf buffer %s with %d registers moved up a level, %+.1f ps" \
+            $clock $pin $now [[net_driver $net] getName] [llength [register_loads $net]] $change]
+          incr moved
+          continue
+        }
+        puts [format "eco: %s port register %s at %+.1f ps, no leaf net near the mean within %.0f um behind its gate" \
+          $clock $pin $now $port_reach]
+        continue
+      }
+      lassign $best distance candidate offset
+      touch $net $candidate
+      $iterm disconnect
+      $iterm connect $candidate
+      puts [format "eco: %s port register %s at %+.1f ps, moved to %s at %+.1f ps, %.1f um away" $clock $pin $now \
+        [$candidate getName] $offset [expr {double($distance) / $dbu}]]
+      incr moved
+    }
   }
+  return $moved
 }
+
+# The axi_clk tree has no edit above, so its registers keep their measured
+# arrivals.
+set moved [balance_port_registers clk $measured $mean [lsort -unique $port_pins]]
+set axi_measured [dict create]
+dict for {pin time} [clock_arrivals axi_clk] {
+  dict set axi_measured [string map {\\ {}} $pin] $time
+}
+set axi_mean [mean_of $axi_measured [dict keys $axi_measured]]
+puts [format "eco: axi_clk register mean %.1f ps at SS" $axi_mean]
+incr moved [balance_port_registers axi_clk $axi_measured $axi_mean [lsort -unique $port_pins]]
 incr clock_edits $moved
 puts "eco: $moved port registers moved"
 
