@@ -290,6 +290,8 @@ ECO clock balance review
 
 The ECO stage balances the ``clk`` tree again on the route stage's SPEF (Floorplan, power grid and clocking, section Clock balance at the ECO). Its first form, commit 252374d, was checked case by case on run release-6's route database and SPEF, with the clock edits, hold buffers and legalization of that commit applied and nothing routed yet (trial eco-2 in runs/release-7.rst). Arrivals after the edits were judged on the SPEF plus the change that placement estimates (``set_wire_rc -clock -layer M5``) give between the two databases. The estimate overstates routed clock wire, 47.0 ps of wire delay on ``clknet_0_clk_regs`` against 25.2 ps in the SPEF, so each such figure is also given with the estimate's change scaled by 0.55. Offsets are from the ``clk`` register mean, at SS by the late arrival unless FF is named.
 
+Rows U9 to U11 check the later port step for ``axi_clk`` (commit 217069a) in the same way, on release-11's route database and on the ECO and final databases of run axi-1, whose figures come from their SPEF.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 32 15
@@ -339,3 +341,18 @@ The ECO stage balances the ``clk`` tree again on the route stage's SPEF (Floorpl
      - none found
      - None. An early port register's delay buffers were not recorded for later predictions, which nothing read. Commit 4425005 records them.
      - trial eco-2
+   * - U9
+     - The port step balanced ``clk`` alone. On release-11's route SPEF five ``axi_clk`` port registers on ``clkleaf_3`` sat 29.4 to 29.8 ps after their mean, and no ungated leaf within 30 um lay near the mean, so moving registers between leaves could not reach them (+30.9 ps and 5 beyond 30 ps in the final database).
+     - minor
+     - The port step also runs for ``axi_clk`` on its own mean, and a late port register's leaf buffer moves up a level where no leaf is in reach (commit 217069a). ``clkleaf_3`` went onto ``clknet_0_axi_clk_regs``, predicted -32.4 ps; on the ECO's SPEF its registers came 29.1 ps earlier at SS and 15.6 ps at FF. The net's other branch came 3.5 ps later, and ``axi_clk`` skew fell only from 42.2 to 41.6 ps.
+     - run axi-1
+   * - U10
+     - The raise as first written had no distance limit and could repeat. On release-11's route database ``clkleaf_13`` (``clk``, +30.9 ps on placement estimates) would go 175.1 um onto ``clknet_0_clk_regs``, predicted -77.7 ps against -40.7 ps on the estimate, with 35 registers 3.25 ps later. With ``clkleaf_3``'s registers made 50 ps later, the leaf was raised five times and its record kept only the last change. A raise past a driver that feeds the leaf alone would leave that driver without a load. Not triggered in run axi-1.
+     - serious
+     - A leaf moves once, only within 50 um of its new driver and only where its old driver keeps other loads, and its change adds to what is recorded (commit 217069a). Run axi-1b repeats axi-1's ECO with these limits and makes the same edit.
+     - constructed cases on release-11's route database; run axi-1b
+   * - U11
+     - ``port_registers`` (scripts/clock_report.tcl) takes a path's startpoint, which for a path to an output is the flop's QN pin, so registers that drive outputs are never port registers. The tree stage's and the ECO's lists and the clock report miss 55 ``clk`` and 35 ``axi_clk`` such registers (``irq``, ``s_axi_arready`` and ``s_axi_awready`` among them), and ``crossing_registers`` finds no launch register, so the crossings line averages capture registers only.
+     - minor
+     - Open. Taking the clock pin of the startpoint's cell lists 130 ``clk`` and 98 ``axi_clk`` port registers. On run axi-1's final SPEF all lie within 30 ps of their mean (worst +16.2 ps ``clk`` and +25.2 ps ``axi_clk``, ``irq``, at SS; +29.5 and +17.9 ps at FF), so no target is missed. The fix changes the tree stage's input and waits for the next rebuild.
+     - run axi-1, the corrected list in a session of its own

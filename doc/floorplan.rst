@@ -149,10 +149,10 @@ The ECO stage balances the tree once more on the route stage's SPEF, ahead of it
 1. each delay chain that the tree builder put on a shorter branch loses buffers at its head or gets more at its tail, upstream chains first, until the registers below it sit within 12 ps of the ``clk`` register mean;
 2. each gate more than 12 ps early gets delay buffers ahead of its clock pin, and a late one loses a delay buffer that feeds it alone;
 3. the same for each leaf net beyond 15 ps, whose delay buffers go in beside its registers;
-4. a port register more than 25 ps early gets delay buffers of its own, and a late one moves to the nearest leaf net behind the same gate whose registers sit within 10 ps of the mean, if that leaf's driver is within 30 um;
+4. a port register more than 25 ps early gets delay buffers of its own, and a late one moves to the nearest leaf net behind the same gate whose registers sit within 10 ps of the mean, if that leaf's driver is within 30 um, or else its own leaf buffer (``clkleaf_*``) moves up a level, once, if the new driver is within 50 um and the old one keeps other loads; this step runs for ``clk`` and then for ``axi_clk``, each against its own register mean;
 5. an SRAM pair outside its window gets delay buffers ahead of its pins.
 
-The edits split nets whose new pins the SPEF does not cover, so arrivals are not measured again in the session. Each edit records the delay it adds, one delay buffer counting as the mean of the tree's own (24.7 ps on release-6's SPEF), and the steps below predict their registers from the sum over the cells above. Moving a late cell up to a net that feeds other loads is left out, because its new wire and load go uncounted: in trial eco-2 such moves were predicted 32.6 ps earlier on average where placement estimates gave 11.1 ps (Design review, section ECO clock balance review, U1). The nets that the edits change lose their wires and are routed with those of the hold buffers.
+The edits split nets whose new pins the SPEF does not cover, so arrivals are not measured again in the session. Each edit records the delay it adds, one delay buffer counting as the mean of the tree's own (24.7 ps on release-6's SPEF), and the steps below predict their registers from the sum over the cells above. Moving a late gate or leaf up to a net that feeds other loads is left out, because its new wire and load go uncounted: in trial eco-2 such moves were predicted 32.6 ps earlier on average where placement estimates gave 11.1 ps (Design review, section ECO clock balance review, U1). The port registers' own leaf buffers are the exception, with the limits of rows U9 and U10, since they carry few registers and no other step reaches them. The nets that the edits change lose their wires and are routed with those of the hold buffers.
 
 Cases that the plan must hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from the final database of run release-11 (runs/release-11.rst, one ``make signoff`` from a clean clone of commit a6ace64, with the SRAM hold derate), with ``make views``, ``make check-views`` and ``make compare-model`` run on it, and from sign-off on the same database. Releases 1.1 and 1.2 have their own figures in these notes at their tags. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
+The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from the final database of run axi-1 (runs/axi-1.rst: release-11's route database, from one ``make signoff`` in a clean clone of commit a6ace64 with the SRAM hold derate, taken through the ECO of commit 217069a, the hold and finish stages), with ``make views``, ``make check-views`` and ``make compare-model`` run on it, and from sign-off on the same database. Releases 1.1 and 1.2 have their own figures in these notes at their tags. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
 
 Hand-off views
 --------------
@@ -80,9 +80,9 @@ The block's port budgets count from the mean clock arrival at its registers, whi
 ======  ==============  ===============  ==================  ===================
 corner  ``clk`` late    ``clk`` early    ``axi_clk`` late    ``axi_clk`` early
 ======  ==============  ===============  ==================  ===================
-SS      712.5 ps        618.8 ps         713.2 ps            627.4 ps
-TT      520.4 ps        456.2 ps         528.7 ps            466.3 ps
-FF      413.1 ps        363.2 ps         424.1 ps            375.6 ps
+SS      710.6 ps        620.4 ps         712.5 ps            626.9 ps
+TT      520.8 ps        455.5 ps         528.2 ps            465.9 ps
+FF      412.9 ps        363.3 ps         423.9 ps            375.1 ps
 ======  ==============  ===============  ==================  ===================
 
 These count from the clock edge at the input of the driving cell that the constraints put on each clock port, and include the 5% derates (late for maximum delays, early for minimum delays).
@@ -94,16 +94,16 @@ Worst figure of each interface at SS (ps; inputs: setup and hold slack, outputs:
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model   largest difference
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
-sample input         in   25     216.6                     218.8   101.1                      101.1   +2.3
-equalized output     in   1      63.9                      66.1    56.0                       55.5    +2.2
-equalized output     out  41     959.8                     960.5   775.9                      777.8   +2.0
-LLR return           in   17     86.3                      88.4    26.7                       26.8    +2.1
-LLR return           out  1      1107.3                    1108.0  977.2                      979.3   +2.0
-AXI                  in   71     940.7                     941.7   87.0                       87.9    +1.0
-AXI                  out  42     972.7                     972.4   746.6                      747.2   +0.8
-resets               in   2      254.8                     257.1   59.2                       60.1    +2.2
-scan (func budgets)  in   16     240.1                     242.3   28.1                       28.4    +2.2
-scan (func budgets)  out  16     1089.5                    1090.0  787.9                      789.9   +2.1
+sample input         in   25     218.5                     220.7   102.8                      102.8   +2.3
+equalized output     in   1      65.5                      67.7    58.0                       57.5    +2.2
+equalized output     out  41     959.5                     960.2   775.6                      777.6   +2.0
+LLR return           in   17     88.4                      90.5    29.5                       29.6    +2.1
+LLR return           out  1      1107.3                    1108.0  977.2                      979.2   +2.0
+AXI                  in   71     941.3                     942.3   77.4                       78.2    +1.0
+AXI                  out  42     961.6                     961.3   746.5                      747.2   +0.8
+resets               in   2      256.8                     259.0   61.9                       62.8    +2.2
+scan (func budgets)  in   16     241.6                     243.8   27.8                       28.2    +2.2
+scan (func budgets)  out  16     1098.3                    1098.9  785.3                      786.1   +2.1
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 
 The same at FF:
@@ -111,19 +111,19 @@ The same at FF:
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 interface            dir  ports  setup or latest, netlist  model   hold or earliest, netlist  model   largest difference
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
-sample input         in   25     425.2                     426.3   21.4                       20.9    +1.2
-equalized output     in   1      308.1                     309.3   13.8                       13.2    +1.2
-equalized output     out  41     540.4                     540.8   433.4                      434.3   +0.9
-LLR return           in   17     293.1                     294.1   17.9                       17.7    +1.1
+sample input         in   25     425.3                     426.5   21.5                       20.9    +1.2
+equalized output     in   1      308.1                     309.3   13.9                       13.4    +1.2
+equalized output     out  41     540.2                     540.6   433.3                      434.2   +0.9
+LLR return           in   17     293.3                     294.3   18.6                       18.4    +1.1
 LLR return           out  1      641.0                     641.7   563.5                      564.6   +1.1
-AXI                  in   71     1166.8                    1167.3  26.3                       26.7    +0.5
-AXI                  out  42     553.5                     553.2   434.4                      434.4   -0.7
-resets               in   2      452.8                     454.2   12.6                       12.9    +1.4
-scan (func budgets)  in   16     403.1                     404.3   11.3                       11.4    +1.2
-scan (func budgets)  out  16     627.0                     627.3   443.0                      443.8   +0.9
+AXI                  in   71     1167.1                    1167.5  19.6                       19.9    +0.5
+AXI                  out  42     550.3                     550.0   434.4                      434.4   -0.7
+resets               in   2      453.1                     454.4   14.1                       14.4    +1.4
+scan (func budgets)  in   16     403.2                     404.4   10.8                       10.9    +1.2
+scan (func budgets)  out  16     632.4                     632.7   443.0                      443.9   +0.9
 ===================  ===  =====  ========================  ======  =========================  ======  ==================
 
-The netlist columns are also the slack that the routed block leaves within its port budgets. Every input meets setup and hold at every corner. The least hold slack is 11.3 ps at FF and 18.4 ps at TT, both on the scan inputs under the functional budgets.
+The netlist columns are also the slack that the routed block leaves within its port budgets. Every input meets setup and hold at every corner. The least hold slack is 10.8 ps at FF and 18.1 ps at TT, both on the scan inputs under the functional budgets.
 
 Clocks
 ------
@@ -138,12 +138,12 @@ The register-to-register crossings of the routed block have this slack with the 
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 corner  clk to axi_clk setup  clk to axi_clk hold  axi_clk to clk setup  axi_clk to clk hold  axi_clk late by at most  axi_clk early by at most
 ======  ====================  ===================  ====================  ===================  =======================  ========================
-SS      450.3                 104.4                75.3                  46.6                 105.3                    76.6
-TT      672.3                 47.7                 395.3                 27.3                 77.7                     57.3
-FF      788.2                 14.8                 576.1                 12.6                 44.8                     42.6
+SS      448.6                 93.5                 78.1                  47.0                 108.1                    77.0
+TT      671.6                 43.9                 397.5                 27.6                 73.9                     57.6
+FF      794.6                 14.7                 578.0                 12.3                 44.7                     42.3
 ======  ====================  ===================  ====================  ===================  =======================  ========================
 
-A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block gives the SoC its 30 ps at every corner. The least margin is at FF, where ``axi_clk`` may be early by 42.6 ps before the AXI-to-core paths miss hold, and late by 44.8 ps before the core-to-AXI paths miss hold.
+A late ``axi_clk`` eats into the hold of core-to-AXI paths and the setup of AXI-to-core paths, an early one into the other two. The routed block gives the SoC its 30 ps at every corner. The least margin is at FF, where ``axi_clk`` may be early by 42.3 ps before the AXI-to-core paths miss hold, and late by 44.7 ps before the core-to-AXI paths miss hold.
 
 Resets
 ------
@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are VDD and VSS on M9, and M8 and M9 carry power only. The SoC feeds the block at those pins.
 
-Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 1.08% on VDD (6.8 mV) and 1.24% on VSS (7.8 mV) in run release-11, fed at the M9 pins, so the block uses a little over a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 1.92% (12.1 mV) on VDD and 1.76% (11.1 mV) on VSS. The block drew 94.0 mW on the workload at SS in the same run. Both figures are estimates, since the macros' power is the 3.5 mW each that the specification counts, not a model of their own.
+Its static IR drop is held to 3% of the supply at SS (18.9 mV of 0.63 V), with every macro counted at 3.5 mW. Sign-off measured 1.08% on VDD (6.8 mV) and 1.24% on VSS (7.8 mV) in run axi-1, fed at the M9 pins, so the block uses a little over a third of the limit on each rail. In a hierarchy the limit is shared between the levels, since their drops add. For the total from the bumps to the cells to stay within 3%, the SoC's grid down to the block's pins may drop at most 1.92% (12.1 mV) on VDD and 1.76% (11.1 mV) on VSS. The block drew 94.0 mW on the workload at SS in the same run. Both figures are estimates, since the macros' power is the 3.5 mW each that the specification counts, not a model of their own.
 
 Test
 ----
