@@ -18,7 +18,7 @@ hold stage     bfe9acfd    30.4
 final          dd3f20ed    6.1
 =============  ==========  ========
 
-These times are longer than release-11's 24.3, 21.9 and 5.3 minutes, because up to three other OpenROAD sessions of 2 threads and a CI run shared the machine. Axi-1b's ECO took 33.5 minutes beside the sign-off command and the project checks.
+These times are longer than release-11's 24.3, 21.9 and 5.3 minutes. Up to three other OpenROAD sessions of 2 threads shared the machine, and the difference was not traced further. Axi-1b's ECO took 33.5 minutes beside the sign-off command and the project checks.
 
 The ECO's port step::
 
@@ -26,7 +26,7 @@ The ECO's port step::
     eco: axi_clk port register s_axi_bvalid$_SDFFE_PN0P_/CLK at +29.4 ps, its leaf buffer clkleaf_3 moved up a level, -32.4 ps
     eco: 1 port registers moved
 
-``clkleaf_3`` now hangs on ``clknet_0_axi_clk_regs``, 41.3 um from its new driver. On the ECO's SPEF its seven registers came 29.1 ps earlier at SS and 15.6 ps earlier at FF. The new load made the other branch of that net 3.5 ps later. The rest of the ECO made release-11's edits: 30 ``clk`` clock edits, 56 LVT swaps, 254 hold buffers removed and 198 added. The hold stage added 8 buffers and the finish stage swapped 111 cells to LVT.
+``clkleaf_3`` now hangs on ``clknet_0_axi_clk_regs``, 41.3 um from its new driver. On the ECO's SPEF its seven registers came 29.1 ps earlier at SS and 15.6 ps earlier at FF. The new load made the other branch of that net 3.5 ps later. The rest of the ECO made release-11's 30 ``clk`` clock edits and 56 LVT swaps, and removed 254 hold buffers and added 198 (251 and 197 in release-11). The hold stage added 8 buffers and the finish stage swapped 111 cells to LVT.
 
 Sign-off
 --------
@@ -87,7 +87,8 @@ Before and after
 =========================================  ===================  ===================
 figure                                     release-11           axi-1
 =========================================  ===================  ===================
-``axi_clk`` port registers beyond 30 ps    5 (worst +30.9)      0 (worst +25.2, ``irq``)
+``axi_clk`` port registers beyond 30 ps    5 (worst +30.9)      0 (worst +24.2)
+the same, all 98 counted                   not measured         0 (worst +25.2)
 ``axi_clk`` skew at SS                     42.2 ps              41.6 ps
 setup at SS                                +20.36 ps            +20.32 ps
 hold at FF, sign-off                       +9.90 ps             +10.00 ps
