@@ -12,9 +12,9 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,866 cells (sign-off's count) and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Main also balances the `axi_clk` port registers at the ECO (commit 217069a). Run axi-1 (runs/axi-1.rst) ran that change's ECO, hold and finish stages on release-11's route database, in a copy of its clone at 8 threads, and run axi-1b wrote the same ECO database byte for byte with the committed script. The sign-off command on axi-1's final database ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**, with every check of the design passed, and `make checks` passed every project check. No port register now lies more than 30 ps from its clock's mean, where release-11 left five `axi_clk` ones beyond it. Axi-1 is not a `make signoff` from a clean clone, but every stage up to detailed routing is release-11's bytes. The table below gives axi-1's figures.
-
 Main is release 1.2 with the SRAM hold derate: both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps. Run release-11 (runs/release-11.rst) is one `make signoff` in a fresh clone of commit a6ace64 on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 23 min, with the synthesized netlist and the placed database of release 1.2 byte for byte and the hold repairs of every later stage working to the 55 ps. The sign-off command then ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**. Every check of the design passed, and `make checks` passed every project check. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one", because the locked files hold both lists. The project keeps signoff/pending. Its locked row (sram_hold_derate) is taken out now that the derate is in and every check of the design passes with it, and it held a row for each of the four project targets that release-11 misses (clock_arrivals, axi_clk_port_registers, sram_clock_window, eco_time), although the locked list carries none of them. Run axi-1 meets the port-register target, so that row is gone. The locked tb/pending is not copied, since its one row, keyed `*`, would leave every item of every check open, and the command refuses a pending row for the lock itself ("the lock can't be left open"). **Main is therefore not signed off** until the locked files hold one list. `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended the same way: 28 checks passed with the release bars, and the lock failed.
+
+Main also balances the `axi_clk` port registers at the ECO (commit 217069a). Run axi-1 (runs/axi-1.rst) ran that change's ECO, hold and finish stages on release-11's route database, in a copy of its clone at 8 threads, and run axi-1b wrote the same ECO database byte for byte with the committed script. The sign-off command on axi-1's final database ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**, with every check of the design passed, and `make checks` passed every project check. No port register now lies more than 30 ps from its clock's mean, where release-11 left five `axi_clk` ones beyond it. Axi-1 is not a `make signoff` from a clean clone, but every stage up to detailed routing is release-11's bytes. The table below gives axi-1's figures.
 
 Release 1.2 (tag release-1.2, run release-10) was signed off with the macros' hold checks at the bare 50 ps. The model's hold table is 50 ps throughout, so the 10% takes exactly 5.0 ps from every macro input's hold slack, and release 1.2's worst hold path, which ends at an SRAM address pin, would come to +4.9 ps at FF. That figure is computed from release-10's sign-off report and was not run on its database. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) were timed the same way. Their figures stand in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits). Figures that rest on the typical-only SRAM model are marked as estimates.
 
