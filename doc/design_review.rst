@@ -354,5 +354,5 @@ Rows U9 to U11 check the later port step for ``axi_clk`` (commit 217069a) in the
    * - U11
      - ``port_registers`` (scripts/clock_report.tcl) takes a path's startpoint, which for a path to an output is the flop's QN pin, so registers that drive outputs are never port registers. The tree stage's and the ECO's lists and the clock report miss 55 ``clk`` and 35 ``axi_clk`` such registers (``irq``, ``s_axi_arready`` and ``s_axi_awready`` among them), and ``crossing_registers`` finds no launch register, so the crossings line averages capture registers only.
      - minor
-     - Open. Taking the clock pin of the startpoint's cell lists 130 ``clk`` and 98 ``axi_clk`` port registers. On run axi-1's final SPEF all lie within 30 ps of their mean (worst +16.2 ps ``clk`` and +25.2 ps ``axi_clk``, ``irq``, at SS; +29.5 and +17.9 ps at FF), so no target is missed. The fix changes the tree stage's input and waits for the next rebuild.
+     - Open. Taking the clock pin of the startpoint's cell lists 130 ``clk`` and 98 ``axi_clk`` port registers. On run axi-1's final SPEF all lie within 30 ps of their mean (worst +16.2 ps ``clk`` and +25.2 ps ``axi_clk``, ``irq``, at SS; +29.5 and +17.9 ps at FF), so no target is missed. With the fix, the tree stage moved the same 24 registers and wrote the same database byte for byte (a trial at 4 threads on release-11's placement), so it needs the ECO and the stages after it again, and waits for the next layout run.
      - run axi-1, the corrected list in a session of its own

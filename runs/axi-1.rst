@@ -54,7 +54,7 @@ Clock tree and SRAM inputs
     fast: clock axi_clk  registers   284  insertion min  393.6 mean  399.5 max  420.7 ps  skew   27.1 ps  port registers   63, worst  +17.9 ps (axi_reset_port$_DFF_P_/CLK), 0 beyond 30 ps
     fast: macros      14  insertion min  347.1 max  382.0 ps,  -41.0 to   -6.2 ps from the clk mean
 
-The report's port-register list misses every register that drives an output, because it takes a path's startpoint, which there is the flop's QN pin (row U11). The same report with the clock pin of the startpoint's cell, in a session of its own, lists 130 ``clk`` and 98 ``axi_clk`` port registers, as sign-off does, and finds none beyond 30 ps: ``clk`` worst +16.2 ps at SS and +29.5 ps at FF, ``axi_clk`` worst +25.2 ps (``irq``) at SS and +17.9 ps at FF. The five registers on ``clkleaf_3`` sit at +3.5 to +3.9 ps at SS. The flow's own lists still miss these registers, and the fix waits for the next rebuild, since the tree stage reads the same procedure.
+The report's port-register list misses every register that drives an output, because it takes a path's startpoint, which there is the flop's QN pin (row U11). The same report with the clock pin of the startpoint's cell, in a session of its own, lists 130 ``clk`` and 98 ``axi_clk`` port registers, as sign-off does, and finds none beyond 30 ps: ``clk`` worst +16.2 ps at SS and +29.5 ps at FF, ``axi_clk`` worst +25.2 ps (``irq``) at SS and +17.9 ps at FF. The five registers on ``clkleaf_3`` sit at +3.5 to +3.9 ps at SS. The flow's own lists still miss these registers. With the fix, a trial of the tree stage at 4 threads on release-11's placement moved the same 24 registers and wrote the same database (c4d9bd00), so the fix needs the ECO and the stages after it again, and waits for the next layout run.
 
 scripts/macro_hold.tcl on the final SPEF: the worst macro input has +11.5 ps at FF against 55 ps (``u_sample_store.u_sram_b1_1.u_macro/wd_in[12]``, +16.5 ps against the bare 50 ps) and +104.6 ps at SS, with the tool's "55.00 library hold time". scripts/count_cells.tcl: 1,454 hold buffers (1,248 from repair, 206 from the ECO stages) and 1,468 clock cells. The SRAM figures rest on the typical-only model and are estimates.
 

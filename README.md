@@ -151,7 +151,7 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 - CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run, on 1bccb98 36.3 minutes beside another, on 7887717 16.6 minutes beside a placement and a clock tree stage, on 308eb1d 19.5 minutes in a clean clone with an empty HOME, alone on the machine, on c08abab 19.6 minutes (5 passed, 0 failed) in a clean clone with the locked files beside it and an empty HOME, beside an ECO stage, and on c5933d9 15.4 minutes (5 passed, 0 failed) the same way, beside the synthesis and placement of a full run.
 - The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (8 buffers and +9.9 ps at FF in run release-11), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.6 ps late on average with a spread of 14.5 ps and a correlation of 0.08 with the routed ones, and the tree stage's 15.2 ps late with a spread of 8.7 ps and a correlation of 0.43 (release-11's databases, against the 0.9 and 15 ps aimed at, missed, on signoff/pending), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 49.4 to 79.5 ps ahead of the register mean at SS in run release-11, lead by only 6.4 to 41.1 ps at FF (estimates on the typical-only SRAM model), so each macro input still needs delay for its 55 ps of hold there (580 of release-11's 1,456 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
-- The port-register lists that the tree stage, the ECO and scripts/clock_report.tcl build miss every register that drives an output (55 `clk` and 35 `axi_clk` ones, `irq` among them), because they take a path's startpoint, which there is the flop's QN pin. So the flow never moves those registers, and the clock report's port and crossing figures leave them out. With the clock pin of the startpoint's cell, as sign-off counts them, run axi-1 has none beyond 30 ps (worst `axi_clk` +25.2 ps, `irq`, at SS). The fix changes the tree stage's input, so it waits for the next rebuild (Design review, section ECO clock balance review, U11).
+- The port-register lists that the tree stage, the ECO and scripts/clock_report.tcl build miss every register that drives an output (55 `clk` and 35 `axi_clk` ones, `irq` among them), because they take a path's startpoint, which there is the flop's QN pin. So the flow never moves those registers, and the clock report's port and crossing figures leave them out. With the clock pin of the startpoint's cell, as sign-off counts them, run axi-1 has none beyond 30 ps (worst `axi_clk` +25.2 ps, `irq`, at SS). With the fix the tree stage wrote the same database in a trial, so it needs the ECO and the stages after it again, and it waits for the next layout run (Design review, section ECO clock balance review, U11).
 - The ECO's port step moves a late port register's own leaf buffer up a level where no leaf near the mean is in reach, as for the five `axi_clk` registers on `clkleaf_3` in run axi-1. Such a move is predicted without its new wire and load, so it is held to 50 um and one move a leaf. In axi-1 it was predicted at -32.4 ps and gave -29.1 ps at SS, and the new load made the other branch of the same net 3.5 ps later.
 - The SRAM clocks are held in their window by the ECO, not by the tree stage alone. On the route stage's SPEF the macros sat 45.6 to 97.4 ps ahead of the `clk` mean at SS in run release-11 (47.4 to 91.2 ps in release-9), beyond the window's 85 ps edge. The ECO's clock edits, which move the registers and with them the mean, brought all 14 inside: the ECO predicted 60.5 to 82.1 ps and its SRAM step added no delay buffer, and the final database has 49.4 to 79.5 ps (49.3 to 79.2 ps in run axi-1). These figures are estimates on the typical-only SRAM model, whose clock pin load they carry.
 - One mutant survives the bench: `u_sample_reader.g_select[7].take_later` stuck at 1, one of the kept select copies. Sign-off's own proof does not finish in its time, but the mutant is equivalent. `make mutant-proof`, which CI does not run, proves it on the reader alone by k-induction at depth 6 (13 s in run mutant-proof), and the same set-up gives counterexamples for copy 6 (the design review's closure finding C8). The control survivor of release-2, `group_index[12]` stuck at 0, is caught by the long_backpressure run, which sits in the directed bench, so a release, which counts the design's own bench alone, still sees 95.0% control (19 of 20, runs/mutants-1.rst).
