@@ -14,7 +14,7 @@ Three RTL changes followed freeze, each with its reason: the sample reader's pul
 
 Main is release 1.2 with the SRAM hold derate: both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps. Run release-11 (runs/release-11.rst) is one `make signoff` in a fresh clone of commit a6ace64 on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 23 min, with the synthesized netlist and the placed database of release 1.2 byte for byte and the hold repairs of every later stage working to the 55 ps. The sign-off command then ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**. Every check of the design passed, and `make checks` passed every project check. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one", because the locked files hold both lists. The project keeps signoff/pending. Its locked row (sram_hold_derate) is taken out now that the derate is in and every check of the design passes with it, and it held a row for each of the four project targets that release-11 misses (clock_arrivals, axi_clk_port_registers, sram_clock_window, eco_time), although the locked list carries none of them. Run axi-1 meets the port-register target, so that row is gone. The locked tb/pending is not copied, since its one row, keyed `*`, would leave every item of every check open, and the command refuses a pending row for the lock itself ("the lock can't be left open"). **Main is therefore not signed off** until the locked files hold one list. `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended the same way: 28 checks passed with the release bars, and the lock failed.
 
-Main also balances the `axi_clk` port registers at the ECO (commit 217069a). Run axi-1 (runs/axi-1.rst) ran that change's ECO, hold and finish stages on release-11's route database, in a copy of its clone at 8 threads, and run axi-1b wrote the same ECO database byte for byte with the committed script. The sign-off command on axi-1's final database ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**, with every check of the design passed, and `make checks` passed every project check. No port register now lies more than 30 ps from its clock's mean, where release-11 left five `axi_clk` ones beyond it. Axi-1 is not a `make signoff` from a clean clone, but every stage up to detailed routing is release-11's bytes. The table below gives axi-1's figures.
+Main also balances the `axi_clk` port registers at the ECO (commit 217069a). Run axi-1 (runs/axi-1.rst) ran that change's ECO, hold and finish stages on release-11's route database, in a copy of its clone at 8 threads, and run axi-1b wrote the same ECO database byte for byte with the committed script. The sign-off command on axi-1's final database ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**, with every check of the design passed, and `make checks` passed every project check. No port register now lies more than 30 ps from its clock's mean, where release-11 left five `axi_clk` ones beyond it. Run release-12 (runs/release-12.rst), one `make signoff` in a fresh clone of commit c5933d9 with the locked files beside it, at 8 threads, then built every stage again in 2 h 25 min: release-11's bytes through detailed routing and axi-1's from the ECO on, to the final database. Its sign-off ended the same way (28 passed, lock failed), and `make checks` passed. The table below gives the figures of those databases, under axi-1's name.
 
 Release 1.2 (tag release-1.2, run release-10) was signed off with the macros' hold checks at the bare 50 ps. The model's hold table is 50 ps throughout, so the 10% takes exactly 5.0 ps from every macro input's hold slack, and release 1.2's worst hold path, which ends at an SRAM address pin, would come to +4.9 ps at FF. That figure is computed from release-10's sign-off report and was not run on its database. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) were timed the same way. Their figures stand in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits). Figures that rest on the typical-only SRAM model are marked as estimates.
 
@@ -147,7 +147,7 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 ## Known weaknesses
 
 - Sign-off cannot pass while the locked files hold two lists of open items. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one" whatever the project's copies hold, and so fails every whole run and every early run, which always includes it. Its files item passes (0 of 76 locked files missing or changed). The command refuses a pending row for the lock itself, so the miss stands in signoff/pending under the project's key lock_lists, with a reason that starts with 'tool:'. CI runs scripts/locked_copies.py in place of `signoff lock`, which compares the 76 copies with the checksums taken from the locked files when they were copied, and it leaves the early run out, so until the lock holds one list the constraints are held to their limits by a whole run only. With a copy of the locked files that lacks tb/pending, tried outside the project, `signoff lock` finds the 76 locked files unchanged and fails on the three project rows of signoff/pending (clock_arrivals, sram_clock_window, eco_time), which the locked list does not carry, and notes the lock_lists row as a fault of the command not yet confirmed on the locked list. With a copy that lacks signoff/pending instead, it passes, since the locked row `*` lets the project list any item.
-- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 24.3 minutes in run release-11 (22.9 in release-10, 72.1 in release-8) against the 20 it aims at, and the hold stage that now follows it took 21.9 minutes more for 8 buffers, most of it in the same first pass. In run axi-1, on a machine shared with other sessions, the two took 33.3 and 30.4 minutes. This target is missed, on signoff/pending.
+- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 24.3 minutes in run release-11 (22.9 in release-10, 72.1 in release-8) against the 20 it aims at, and the hold stage that now follows it took 21.9 minutes more for 8 buffers, most of it in the same first pass. In run axi-1, on a machine shared with other sessions, the two took 33.3 and 30.4 minutes, and in run release-12, alone on the machine, 27.4 and 23.4. This target is missed, on signoff/pending.
 - CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run, on 1bccb98 36.3 minutes beside another, on 7887717 16.6 minutes beside a placement and a clock tree stage, on 308eb1d 19.5 minutes in a clean clone with an empty HOME, alone on the machine, on c08abab 19.6 minutes (5 passed, 0 failed) in a clean clone with the locked files beside it and an empty HOME, beside an ECO stage, and on c5933d9 15.4 minutes (5 passed, 0 failed) the same way, beside the synthesis and placement of a full run.
 - The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (8 buffers and +9.9 ps at FF in run release-11), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.6 ps late on average with a spread of 14.5 ps and a correlation of 0.08 with the routed ones, and the tree stage's 15.2 ps late with a spread of 8.7 ps and a correlation of 0.43 (release-11's databases, against the 0.9 and 15 ps aimed at, missed, on signoff/pending), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 49.4 to 79.5 ps ahead of the register mean at SS in run release-11, lead by only 6.4 to 41.1 ps at FF (estimates on the typical-only SRAM model), so each macro input still needs delay for its 55 ps of hold there (580 of release-11's 1,456 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
