@@ -25,17 +25,12 @@ for tool in signoff openroad yosys verilator iverilog python3 make; do
   command -v "$tool" > /dev/null || { echo "FAIL missing tool $tool"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# LOCKED COPIES
-# The lock check and the early run, which always includes it, stop on the locked
-# files' two lists of open items, whatever the project holds. The checksums taken
-# when the files were copied stand in until the lock holds one list.
-step locked python3 scripts/locked_copies.py check
-
 # FUNCTION
 # The simulations run beside synthesis and placement, which use the other
 # cores; their result is collected after the flow.
-echo "=== function: signoff run signoff/teq.toml -j 6 --only design,bench,coverage,mutants --out build/ci/function"
-signoff run signoff/teq.toml -j 6 --only design,bench,coverage,mutants --out build/ci/function \
+step lock signoff lock
+echo "=== function: signoff run signoff/teq.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/function"
+signoff run signoff/teq.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/function \
   > build/ci/function.log 2>&1 &
 function_job=$!
 
@@ -43,6 +38,7 @@ function_job=$!
 step flow make place
 step slvt make check-slvt
 step floorplan make check-floorplan
+step early signoff run signoff/teq.toml --early build/flow/placed.odb --out build/ci/early
 
 if wait "$function_job"; then
   echo "PASS function"

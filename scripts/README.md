@@ -4,7 +4,6 @@ These scripts measure the targets that `signoff` does not judge. Each one prints
 
 | script | command | input | pass rule |
 | --- | --- | --- | --- |
-| locked copies | `scripts/locked_copies.py check` (`make ci`) | the project's copies of the locked files, and `signoff/locked.sha256`, which `scripts/locked_copies.py write DIR` generates from the locked files in DIR | every listed copy is there with its checksum, and `signoff/teq.toml` includes each locked limits file; a missing or empty list, or an unparsed line, fails. It stands in for `signoff lock` in CI while the locked files hold two lists of open items |
 | floorplan and scan | `make check-floorplan` (`scripts/check_floorplan.tcl`) | the placed database (`build/flow/placed.odb`) | aspect 1 to 2, utilization 45 to 70%, 14 macros in seven facing pairs along the north edge with 12 um channels and 2 um halos that no cell enters, ports on their edges and layers, no signal wire above M7, and every flop a scan flop with SE on `scan_en` on one of 16 chains (15 on clk, one on axi_clk), where a plain flop stands only as a spare (named `spare_*`, dont-touch, clock and data on a tie cell) |
 | four-state reset | `scripts/four_state_reset.sh [NETLIST]` | the RTL of design.json, or a netlist (for example `build/flow/synth.v`), with the kit's cell and SRAM models | no control output (`eq_valid`, `eq_last`, `eq_final`, `eq_sector`, `eq_pass`, `llr_ready`, the AXI ready, valid and response outputs, `irq`) is X or Z at any of 264 clk cycles, from the ninth AXI cycle of reset on and after both resets end |
 | clock-gated share | `DATABASE=build/flow/placed.odb openroad -no_init -no_splash -threads 3 -exit scripts/gated_share.tcl` | a placed or routed database | at least 90% of flops are clocked through buffers and inverters only from the GCLK of an ICG whose enable is not tied high |
