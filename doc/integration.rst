@@ -3,7 +3,7 @@ Integration notes
 
 ``teq`` is one hard block with 14 fakeram7_2048x39 macros inside. It is delivered as routed GDS, a LEF abstract, a Liberty timing model for each corner, the final netlist, SPEF, the SDC of each mode and the technology set-up script, all written into ``build/views`` by ``make views``. These notes list what the SoC must provide around the block and how the views are read.
 
-The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from the final database of run axi-1 (runs/axi-1.rst: release-11's route database, from one ``make signoff`` in a clean clone of commit a6ace64 with the SRAM hold derate, taken through the ECO of commit 217069a, the hold and finish stages), with ``make views``, ``make check-views`` and ``make compare-model`` run on it, and from sign-off on the same database. Releases 1.1 and 1.2 have their own figures in these notes at their tags. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
+The tables of clock offsets, port slack, model agreement and crossings, and the power figures, come from the final database of run axi-1 (runs/axi-1.rst: release-11's route database, from one ``make signoff`` in a clean clone of commit a6ace64 with the SRAM hold derate, taken through the ECO of commit 217069a, the hold and finish stages), with ``make views``, ``make check-views`` and ``make compare-model`` run on it, and from sign-off on the same database. Release 1.3 (run release-13) built the same final database from a clean clone, and its views hold the same Liberty models, LEF and netlist byte for byte. Releases 1.1 and 1.2 have their own figures in these notes at their tags. The figures that explain the model's derates and its earliest tables, and the raw model's error, were measured on run rerun-1 (commit 15be65f) and were not measured again.
 
 Hand-off views
 --------------

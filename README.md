@@ -4,7 +4,7 @@ Dushanbe-TEQ is the equalization and alignment engine of a two-reader HDD read c
 
 ![routed teq](runs/teq_routed.png)
 
-The picture is the final database of run release-11, which axi-1 changed by one clock buffer's input: the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black, and the small grey groups of spare cells in the pin channels and along the band. Release 1.2's is runs/teq_routed_release12.png and release 1.1's runs/teq_routed_release11.png.
+The picture is the final database of run release-11. Release 1.3's final database (runs axi-1, release-12 and release-13, the same bytes) differs from it by one clock buffer's input. It shows the 14 macros in seven facing pairs along the north edge, the datapath under the LLR pair in the middle, flops coloured by unit, clock cells black, and the small grey groups of spare cells in the pin channels and along the band. Release 1.2's is runs/teq_routed_release12.png and release 1.1's runs/teq_routed_release11.png.
 
 ## Status
 
@@ -12,40 +12,38 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,866 cells (sign-off's count) and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Main is release 1.2 with the SRAM hold derate: both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps. Run release-11 (runs/release-11.rst) is one `make signoff` in a fresh clone of commit a6ace64 on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 23 min, with the synthesized netlist and the placed database of release 1.2 byte for byte and the hold repairs of every later stage working to the 55 ps. The sign-off command then ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**. Every check of the design passed, and `make checks` passed every project check. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one", because the locked files hold both lists. The project keeps signoff/pending. Its locked row (sram_hold_derate) is taken out now that the derate is in and every check of the design passes with it, and it held a row for each of the four project targets that release-11 misses (clock_arrivals, axi_clk_port_registers, sram_clock_window, eco_time), although the locked list carries none of them. Run axi-1 meets the port-register target, so that row is gone. The locked tb/pending is not copied, since its one row, keyed `*`, would leave every item of every check open, and the command refuses a pending row for the lock itself ("the lock can't be left open"). **Main is therefore not signed off** until the locked files hold one list. `signoff run signoff/teq.toml --release` on the same database, with the locked files beside the clone, ended the same way: 28 checks passed with the release bars, and the lock failed.
-
-Main also balances the `axi_clk` port registers at the ECO (commit 217069a). Run axi-1 (runs/axi-1.rst) ran that change's ECO, hold and finish stages on release-11's route database, in a copy of its clone at 8 threads, and run axi-1b wrote the same ECO database byte for byte with the committed script. The sign-off command on axi-1's final database ended **SIGNOFF FAIL teq (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults**, with every check of the design passed, and `make checks` passed every project check. No port register now lies more than 30 ps from its clock's mean, where release-11 left five `axi_clk` ones beyond it. Run release-12 (runs/release-12.rst), one `make signoff` in a fresh clone of commit c5933d9 with the locked files beside it, at 8 threads, then built every stage again in 2 h 25 min: release-11's bytes through detailed routing and axi-1's from the ECO on, to the final database. Its sign-off ended the same way (28 passed, lock failed), and `make checks` passed. The table below gives the figures of those databases, under axi-1's name.
+Main is release 1.3 (tag release-1.3): release 1.2 with the SRAM hold derate and the ECO's port step for both clocks. Both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps (section SRAM hold derate below), and the ECO balances the `axi_clk` port registers as it does the `clk` ones (commit 217069a, runs/axi-1.rst). Run release-13 (runs/release-13.rst) is one `make signoff` in a fresh clone of commit 9f4d16f on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 57 min, with the bytes of run release-12 at every stage but the global-route database, whose route guides are release-12's file, and the sign-off command ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. `signoff run signoff/teq.toml --release` on the same database ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults** as well, and `make checks` passed every project check. The table gives release-13's figures. Those of our own scripts on the final SPEF (hold at the SRAM inputs, port registers, SRAM clocks) were measured on run axi-1's final database, which release-12 and release-13 repeated byte for byte.
 
 Release 1.2 (tag release-1.2, run release-10) was signed off with the macros' hold checks at the bare 50 ps. The model's hold table is 50 ps throughout, so the 10% takes exactly 5.0 ps from every macro input's hold slack, and release 1.2's worst hold path, which ends at an SRAM address pin, would come to +4.9 ps at FF. That figure is computed from release-10's sign-off report and was not run on its database. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) were timed the same way. Their figures stand in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits). Figures that rest on the typical-only SRAM model are marked as estimates.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | not signed off: 28 checks pass and the lock check stops on the locked files' two lists of open items | axi-1 |
-| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | met in func and shift mode, +20.3 ps worst slack (+20.32, `u_interp_b.offset_in_use[0]` to `u_interp_b.g_lane[1].partial_early[11]`) | axi-1 sign-off slack |
-| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty, and allow 42.3 ps at every corner | axi-1 sign-off slack, `make compare-model` |
-| hold at SS, TT, FF | 8 ps uncertainty | met in func and shift mode, +10.0 ps worst slack (+9.999, at FF, `u_sample_store.write_addr[6]` to `u_sample_store.g_macro[7].address[6]`) | axi-1 sign-off slack |
+| sign-off | SIGNOFF PASS | signed off: SIGNOFF PASS, 29 checks, and with the release bars | release-13 |
+| core clock | 850 MHz (1.176 ns) at SS, 35 ps setup uncertainty | met in func and shift mode, +20.3 ps worst slack (+20.32, `u_interp_b.offset_in_use[0]` to `u_interp_b.g_lane[1].partial_early[11]`) | release-13 sign-off slack |
+| AXI clock | 425 MHz (2.352 ns) | met; crossings carry 30 ps of pin skew on top of the uncertainty, and allow 42.3 ps at every corner | release-13 sign-off slack, `make compare-model` |
+| hold at SS, TT, FF | 8 ps uncertainty | met in func and shift mode, +10.0 ps worst slack (+9.999, at FF, `u_sample_store.write_addr[6]` to `u_sample_store.g_macro[7].address[6]`) | release-13 sign-off slack |
 | hold at the SRAM inputs | 8 ps uncertainty, the model's 50 ps hold time with 10% | estimate: +11.5 ps at FF (`u_sample_store.u_sram_b1_1.u_macro/wd_in[12]`), +104.6 ps at SS, against 55 ps; +16.5 ps at FF against the bare 50 ps | axi-1, scripts/macro_hold.tcl on the final SPEF |
-| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | axi-1 sign-off bench |
-| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists, each from four initial states | axi-1 sign-off bench and gatesim |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches (473 of 474), 99.6% by the design's own bench alone, which binds at a release | axi-1 sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), 20 of 20 control, 19 of 20 by the design's own bench alone; one survivor, itself equivalent (below) | axi-1 sign-off mutants |
-| size | about 50,000 cells | 50,866 cells at synthesis; 55,033 in the final database, 180 spare cells among them | axi-1 sign-off size and placement |
-| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make checks`, axi-1 |
-| flops behind clock gates | at least 90% | 98.5% of 5,092 flops on the routed database, the 20 spare flops counted ungated | `make checks`, axi-1 |
-| idle standard-cell power | at most 15% of full load | 8.2% at SS, 5.8% at TT on the routed database with extracted parasitics | `make checks`, axi-1 |
-| power | (no limit) | estimate: 94.0 mW on the workload at SS, 12.4 mW of it standard cells, macros counted at 3.5 mW each | axi-1 sign-off power |
-| static IR drop | at most 3% per rail | estimate: 1.08% on VDD, 1.24% on VSS at SS, fed at the M9 pins, macros counted at 3.5 mW each | axi-1 sign-off ir |
-| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst of 130 `clk` port registers 29.5 ps after its mean at FF (58.8 ps allowed), the worst of 98 `axi_clk` ones 25.2 ps at SS (117.6 ps allowed), clock-pin slew 33.0 ps at TT | axi-1 sign-off clocks |
+| full-length pass | at most 9,300 cycles | 9,221 cycles (`FIGURE pass_cycles`, workload run) | release-13 sign-off bench |
+| bench | 12 runs pass | 12 of 12 on RTL, 24 of 24 on the synthesized and routed netlists, each from four initial states | release-13 sign-off bench and gatesim |
+| coverage | 90% lines and branches | 100% lines, 99.8% branches (473 of 474), 99.6% by the design's own bench alone, which binds at a release | release-13 sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (one more equivalent), 20 of 20 control, 19 of 20 by the design's own bench alone; one survivor, itself equivalent (below) | release-13 sign-off mutants |
+| size | about 50,000 cells | 50,866 cells at synthesis; 55,033 in the final database, 180 spare cells among them | release-13 sign-off size and placement |
+| SLVT instances | 0 | 0 in the synthesized netlist, the routed DEF and the GDS | `make checks`, release-13 |
+| flops behind clock gates | at least 90% | 98.5% of 5,092 flops on the routed database, the 20 spare flops counted ungated | `make checks`, release-13 |
+| idle standard-cell power | at most 15% of full load | 8.2% at SS, 5.8% at TT on the routed database with extracted parasitics | `make checks`, release-13 |
+| power | (no limit) | estimate: 94.0 mW on the workload at SS, 12.4 mW of it standard cells, macros counted at 3.5 mW each | release-13 sign-off power |
+| static IR drop | at most 3% per rail | estimate: 1.08% on VDD, 1.24% on VSS at SS, fed at the M9 pins, macros counted at 3.5 mW each | release-13 sign-off ir |
+| clock tree | port registers within 5% of the period, clock-pin slew 60 ps at TT | met, 16 of 16 items; the worst of 130 `clk` port registers 29.5 ps after its mean at FF (58.8 ps allowed), the worst of 98 `axi_clk` ones 25.2 ps at SS (117.6 ps allowed), clock-pin slew 33.0 ps at TT | release-13 sign-off clocks |
 | port registers | within 30 ps of their clock's mean, by the clock plan | met: none beyond 30 ps; `clk` worst +16.2 ps at SS, +29.5 ps at FF; `axi_clk` worst +25.2 ps at SS (`irq`), +17.9 ps at FF | axi-1, scripts/clock_report.tcl with the corrected list |
 | SRAM clocks | 60 +- 25 ps ahead of the `clk` mean at SS | estimate: 49.3 to 79.2 ps ahead at SS (6.2 to 41.0 ps at FF), brought inside by the ECO, not the tree stage, on signoff/pending | axi-1, `make clock-report` |
-| DRC, LVS | no class beyond a stock block's | router 0 markers; the DRC deck's 258 rules on 211 of the die's 1,053 windows, 0 violations, with markers (69,234) only in the 17 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | axi-1 sign-off |
-| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist; the 20 spare flops lie off the chains | `make checks`, axi-1 |
-| unclocked and unconstrained pins | only the 20 spare flops | exactly the 20 spare flops' clock pins, on the final database | `make checks` (check-setup), axi-1 |
+| DRC, LVS | no class beyond a stock block's | router 0 markers; the DRC deck's 258 rules on 211 of the die's 1,053 windows, 0 violations, with markers (69,234) only in the 17 rules that stock blocks break too; LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | release-13 sign-off |
+| scan | 16 chains shift | 16 of 16 chains of 284 to 320 flops (5,072) shift on the routed netlist; the 20 spare flops lie off the chains | `make checks`, release-13 |
+| unclocked and unconstrained pins | only the 20 spare flops | exactly the 20 spare flops' clock pins, on the final database | `make checks` (check-setup), release-13 |
 | outline | aspect 1:1 to 2:1, 54% starting utilization | 382.3 x 260.8 um (1.47), 54.0% at freeze | doc/floorplan.rst |
 
 The closure flow behind these figures (doc/floorplan.rst): placement, tree and global-route estimates fitted per layer to extraction (`make fit-rc`); the SRAM clocks on lines of their own, planned 60 ps before the register mean; late port registers moved up the tree or given a copy of their gate; scan chains stitched by clock gate; the kit's RVT delay cells freed for hold repair only; setup repaired at global route to 10 ps; an ECO on the routed database with its SPEF that balances the `clk` tree and both clocks' port registers again, swaps cells to LVT, removes the hold buffers that no corner needs any more and adds those that routing needs; a hold stage that judges hold again on the ECO's extracted parasitics; and a finish stage that swaps cells to LVT for setup. Only the nets that an edit touches are routed again after detailed routing.
 
-The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from axi-1's final database in its copy of the clone, by flow/views.tcl with one session a view as `make views` runs them, the sessions side by side. `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 2.3 ps of the flat routed netlist with its SPEF at SS, 1.7 ps at TT and 1.4 ps at FF (tolerance 5 ps). doc/integration.rst explains them, with these figures.
+The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC per mode) were written from release-13's final database in its clone, with one session a view. `make check-views` read all 16 with their tools, and `make compare-model` found the Liberty models within 2.3 ps of the flat routed netlist with its SPEF at SS, 1.7 ps at TT and 1.4 ps at FF (tolerance 5 ps). doc/integration.rst explains them, with these figures.
 
 ### SRAM hold derate
 
@@ -146,9 +144,8 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 
 ## Known weaknesses
 
-- Sign-off cannot pass while the locked files hold two lists of open items. The lock check stops with "there are two lists of open items, tb/pending and signoff/pending; keep one" whatever the project's copies hold, and so fails every whole run and every early run, which always includes it. Its files item passes (0 of 76 locked files missing or changed). The command refuses a pending row for the lock itself, so the miss stands in signoff/pending under the project's key lock_lists, with a reason that starts with 'tool:'. CI runs scripts/locked_copies.py in place of `signoff lock`, which compares the 76 copies with the checksums taken from the locked files when they were copied, and it leaves the early run out, so until the lock holds one list the constraints are held to their limits by a whole run only. With a copy of the locked files that lacks tb/pending, tried outside the project, `signoff lock` finds the 76 locked files unchanged and fails on the three project rows of signoff/pending (clock_arrivals, sram_clock_window, eco_time), which the locked list does not carry, and notes the lock_lists row as a fault of the command not yet confirmed on the locked list. With a copy that lacks signoff/pending instead, it passes, since the locked row `*` lets the project list any item.
-- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 24.3 minutes in run release-11 (22.9 in release-10, 72.1 in release-8) against the 20 it aims at, and the hold stage that now follows it took 21.9 minutes more for 8 buffers, most of it in the same first pass. In run axi-1, on a machine shared with other sessions, the two took 33.3 and 30.4 minutes, and in run release-12, alone on the machine, 27.4 and 23.4. This target is missed, on signoff/pending.
-- CI took 30 to 35 minutes in earlier runs, over the 20 minutes it aims at, and 16.2 and 14.0 minutes on commits f32fd3b and 1eb4b0d. On commit 81bf247 it took 21.0 minutes at low priority beside a detailed routing run, on 1bccb98 36.3 minutes beside another, on 7887717 16.6 minutes beside a placement and a clock tree stage, on 308eb1d 19.5 minutes in a clean clone with an empty HOME, alone on the machine, on c08abab 19.6 minutes (5 passed, 0 failed) in a clean clone with the locked files beside it and an empty HOME, beside an ECO stage, and on c5933d9 15.4 minutes (5 passed, 0 failed) the same way, beside the synthesis and placement of a full run.
+- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 27.4 minutes in run release-12 and 34.1 in run release-13, at 8 threads with nothing else running, against the 20 it aims at, and the hold stage that follows it took 23.4 and 25.7 minutes more for 8 buffers, most of it in the same first pass. This target is missed, on signoff/pending.
+- CI aims at 20 minutes. On commit 9f4d16f it took 17.6 minutes (6 passed, 0 failed) in a clean clone with the locked files beside it and an empty HOME, beside the synthesis and placement of a full run. Earlier commits took 14.0 to 19.6 minutes alone or beside one flow stage, and up to 36.3 minutes beside a detailed routing run (commit 1bccb98).
 - The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (8 buffers and +9.9 ps at FF in run release-11), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.6 ps late on average with a spread of 14.5 ps and a correlation of 0.08 with the routed ones, and the tree stage's 15.2 ps late with a spread of 8.7 ps and a correlation of 0.43 (release-11's databases, against the 0.9 and 15 ps aimed at, missed, on signoff/pending), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 49.4 to 79.5 ps ahead of the register mean at SS in run release-11, lead by only 6.4 to 41.1 ps at FF (estimates on the typical-only SRAM model), so each macro input still needs delay for its 55 ps of hold there (580 of release-11's 1,456 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
 - The port-register lists that the tree stage, the ECO and scripts/clock_report.tcl build miss every register that drives an output (55 `clk` and 35 `axi_clk` ones, `irq` among them), because they take a path's startpoint, which there is the flop's QN pin. So the flow never moves those registers, and the clock report's port and crossing figures leave them out. With the clock pin of the startpoint's cell, as sign-off counts them, run axi-1 has none beyond 30 ps (worst `axi_clk` +25.2 ps, `irq`, at SS). With the fix the tree stage wrote the same database in a trial, so it needs the ECO and the stages after it again, and it waits for the next layout run (Design review, section ECO clock balance review, U11).
@@ -179,7 +176,7 @@ make congestion # global-route demand picture from the router's guides
 make mutant-proof  # equivalence proof of the surviving mutant, outside CI
 ```
 
-`make ci` runs scripts/locked_copies.py (the locked copies against their checksums, in place of `signoff lock`), `signoff run signoff/teq.toml --only design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the SLVT count, and the floorplan and scan check. It prints `N passed, N failed`. The lock check and `make early` (`signoff run --early` on the placed database) stay out of it while the locked files hold two lists of open items, on which both fail.
+`make ci` runs `signoff lock`, `signoff run signoff/teq.toml --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the SLVT count, the floorplan and scan check, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
 
 Every stage restarts only when the content of its inputs changes, and each saves a database under `build/` (a link to a folder outside the checkout is fine).
 
