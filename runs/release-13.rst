@@ -1,7 +1,7 @@
 Release run 13: release 1.3 from a clean clone
 ==============================================
 
-Run release-13 is one ``make signoff`` in a fresh clone of commit 9f4d16f on this machine, with the locked files beside it and an empty build folder, at 8 threads. The RTL, constraints and flow are those of run release-12 (commit c5933d9). The commits between them change documents, runs/, signoff/pending and CI. The locked files now hold one list of open items, tb/pending, so the lock check runs to its end. The run was followed in the same clone by ``signoff run --release``, ``signoff run --record`` and the hand-off views.
+Run release-13 is one ``make signoff`` in a fresh clone of commit 9f4d16f, on the machine that was replaced before run release-13b, with the locked files beside it and an empty build folder, at 8 threads. The RTL, constraints and flow are those of run release-12 (commit c5933d9). The commits between them change documents, runs/, signoff/pending and CI. The locked files now hold one list of open items, tb/pending, so the lock check runs to its end. The run was followed in the same clone by ``signoff run --release``, ``signoff run --record`` and the hand-off views.
 
 Stages
 ------
@@ -19,7 +19,7 @@ hold stage         bfe9acfd    release-12, axi-1      25.7
 final database     dd3f20ed    release-12, axi-1      5.0
 =================  ==========  =====================  ========
 
-From the clone to GDS took 2 h 57 min. The global-route database is not release-12's bytes (6dc0d573), while its route guides are the same file (md5 0728bb41), and the routed database built on them is release-12's, as in run release-10. The cause of the difference was not traced. Every later database is release-12's and axi-1's, so the figures of runs/axi-1.rst that our own scripts measured on the final SPEF hold for this run too.
+From the clone to GDS took 2 h 57 min. The global-route database is not release-12's bytes (6dc0d573), while its route guides are the same file (md5 0728bb41), and the routed database built on them is release-12's, as in run release-10. The cause of the difference was not traced. Every later database is release-12's and axi-1's, so the figures of runs/axi-1.rst that the project's own scripts measured on the final SPEF hold for this run too.
 
 Every stage took longer than in release-12: 1.5 times for the tree, 1.7 for global route, 1.2 for the route, the ECO and the hold stage. A CI run shared the machine during synthesis and placement only. From the tree on nothing else ran until the GDS was written. The cause was not traced. The ECO's router took 29.4 minutes (23.7 in release-12) with the same markers after each pass::
 

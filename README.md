@@ -12,7 +12,7 @@ RTL freeze is declared at commit 3421cf3. The outline follows from it: 49,119 ce
 
 Three RTL changes followed freeze, each with its reason: the sample reader's pull, step and first-group selects are registers decoded a cycle early, one kept copy per reader and three samples (release-1's worst setup paths ran from its phase register through a 148-load select); registers keep their RTL names through synthesis (sign-off's equivalence check found 88 merged and 19 unnamed registers); and the LLR watchdog holds its count while a beat of an earlier pass waits at the output (the held_output run failed before). Synthesis now gives 50,866 cells (sign-off's count) and 5,936 um2 of standard cells, on the same outline (54.3% starting utilization).
 
-Main is release 1.3 (tag release-1.3): release 1.2 with the SRAM hold derate and the ECO's port step for both clocks. Both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps (section SRAM hold derate below), and the ECO balances the `axi_clk` port registers as it does the `clk` ones (commit 217069a, runs/axi-1.rst). Run release-13 (runs/release-13.rst) is one `make signoff` in a fresh clone of commit 9f4d16f on this machine, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 57 min, with the bytes of run release-12 at every stage but the global-route database, whose route guides are release-12's file, and the sign-off command ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. `signoff run signoff/teq.toml --release` on the same database ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults** as well, and `make checks` passed every project check. runs/signoff.csv, against which the record check compares, still holds run release-11's figures (setup +20.36 ps, hold +9.9 ps, 93.976 mW), within 0.1 ps and 0.01 mW of release-13's, so the record checks passed; the `--record` run on release-13's database was lost with its machine, and run release-13b, the same flow on the machine that replaced it, rebuilt release-13's databases through the ECO byte for byte before it was stopped for time. Recording release 1.3's own figures is open. The table gives release-13's figures. Those of our own scripts on the final SPEF (hold at the SRAM inputs, port registers, SRAM clocks) were measured on run axi-1's final database, which release-12 and release-13 repeated byte for byte.
+Main is release 1.3 (tag release-1.3): release 1.2 with the SRAM hold derate and the ECO's port step for both clocks. Both modes' constraints give the macros' hold checks the 10% that their typical-only Liberty calls for, so each macro input is timed against a 55 ps hold time where release 1.2 used the bare 50 ps (section SRAM hold derate below), and the ECO balances the `axi_clk` port registers as it does the `clk` ones (commit 217069a, runs/axi-1.rst). Run release-13 (runs/release-13.rst) is one `make signoff` in a fresh clone of commit 9f4d16f on the machine that was replaced before run release-13b, with the locked files beside it and an empty build folder, at 8 threads. It rebuilt every stage from synthesis to GDS in 2 h 57 min, with the bytes of run release-12 at every stage but the global-route database, whose route guides are release-12's file, and the sign-off command ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. `signoff run signoff/teq.toml --release` on the same database ended **SIGNOFF PASS teq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults** as well, and `make checks` passed every project check. runs/signoff.csv, against which the record check compares, still holds run release-11's figures (setup +20.36 ps, hold +9.9 ps, 93.976 mW), within 0.1 ps and 0.01 mW of release-13's, so the record checks passed; the `--record` run on release-13's database was lost with its machine, and run release-13b, the same flow on the machine that replaced it, rebuilt release-13's databases through the ECO byte for byte before it was stopped for time. Recording release 1.3's own figures is open. The table gives release-13's figures. Those of the project's own scripts on the final SPEF (hold at the SRAM inputs, port registers, SRAM clocks) were measured on run axi-1's final database, which release-12 and release-13 repeated byte for byte.
 
 Release 1.2 (tag release-1.2, run release-10) was signed off with the macros' hold checks at the bare 50 ps. The model's hold table is 50 ps throughout, so the 10% takes exactly 5.0 ps from every macro input's hold slack, and release 1.2's worst hold path, which ends at an SRAM address pin, would come to +4.9 ps at FF. That figure is computed from release-10's sign-off report and was not run on its database. Releases 1.1 (tag release-1.1) and 1.0 (tag release-1.0) were timed the same way. Their figures stand in the sections below. The block is one flat level, so its timing is the level's own flat timing. Each figure names its run (runs/README.rst lists them with their commits). Figures that rest on the typical-only SRAM model are marked as estimates.
 
