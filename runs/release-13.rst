@@ -103,18 +103,18 @@ Run release-13b: the same flow on a new machine
 
 The machine was replaced after run release-13, with the clone and the record run's output. Run release-13b is one ``make signoff`` in a fresh clone of commit cc44315 (this record's first form, whose flow inputs are 9f4d16f's) on the new machine, with the locked files beside it and an empty build folder, at 8 threads, started to record the release database again. It wrote the GDS after 5 h 7 min and was stopped in its sign-off step for time: at its pace sign-off and the record would have taken more than another hour.
 
-=================  ==========  =====================  ========
-stage              md5         same as                minutes
-=================  ==========  =====================  ========
-synthesis netlist  d1fdb529    release-12, release-13 \-
-placed database    29d53aed    release-12, release-13 \-
-tree               c4d9bd00    release-12, release-13 24.2
-global route       6dc0d573    release-12             14.1
-route              88ff0042    release-12, release-13 129.2
-ECO                a295bdbc    release-12, release-13 55.2
-hold stage         bfe9acfd    release-12, release-13 48.2
-final database     dd3f20ed    release-12, release-13 6.2
-=================  ==========  =====================  ========
+=================  ==========  ========================  ========
+stage              md5         same as                   minutes
+=================  ==========  ========================  ========
+synthesis netlist  d1fdb529    release-12, release-13    \-
+placed database    29d53aed    release-12, release-13    \-
+tree               c4d9bd00    release-12, release-13    24.2
+global route       6dc0d573    release-12                14.1
+route              88ff0042    release-12, release-13    129.2
+ECO                a295bdbc    release-12, release-13    55.2
+hold stage         bfe9acfd    release-12, release-13    48.2
+final database     dd3f20ed    release-12, release-13    6.2
+=================  ==========  ========================  ========
 
 The global-route database is release-12's bytes here, where release-13's differed from both; the route guides and every later database are the same in all three runs. Each stage took 1.5 to 1.8 times as long as in release-13 and 2.0 to 2.6 times as long as in release-12 at the same 8 threads, with nothing else running from the tree stage on but the CI run below, which ended during the tree stage. Detailed routing used 14 h 52 min of processor time in 2 h 3 min. The ECO wrote the same figures as in release-13 (setup -7.1 ps, hold +0.7 ps, 198 hold buffers, 403 nets stripped, passes 1260/1260/122/2/0), its router taking 49.8 of its 55.2 minutes against 29.4 of 34.1, and the hold stage and the finish stage wrote release-13's figures too (setup +20.3 ps at SS, hold +10.0 ps at FF, 55,033 cells, 111 LVT swaps).
 
@@ -123,4 +123,4 @@ The global-route database is release-12's bytes here, where release-13's differe
 Not run or unmet
 ----------------
 
-``make clock-report``, scripts/macro_hold.tcl and the corrected port-register list were not run again, since the final database and SPEF are axi-1's. The record run's output was lost with the machine, so runs/signoff.csv stays run release-11's record, and release-13b, whose final database is release-13's, was stopped before its sign-off and record ended. The misses that signoff/pending lists stand: the clock arrival estimates, the SRAM window held by the ECO rather than the tree stage, and the ECO and hold stage times (34.1 and 25.7 minutes here).
+``make clock-report``, scripts/macro_hold.tcl and the corrected port-register list were not run again, since the final database and SPEF are axi-1's. The record is not taken on release 1.3's database (section Release bars and record), since release-13b was stopped before its sign-off. The misses that signoff/pending lists stand: the clock arrival estimates, the SRAM window held by the ECO rather than the tree stage, and the ECO and hold stage times (34.1 and 25.7 minutes here).

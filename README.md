@@ -144,7 +144,7 @@ The hand-off views (`make views`: GDS, LEF, a Liberty model per corner, netlist,
 
 ## Known weaknesses
 
-- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 27.4 minutes in run release-12 and 34.1 in run release-13, at 8 threads with nothing else running, and 55.2 in run release-13b on the slower machine that replaced release-13's (hold stage 48.2), against the 20 it aims at, and the hold stage that follows it took 23.4 and 25.7 minutes more for 8 buffers, most of it in the same first pass. This target is missed, on signoff/pending.
+- The ECO stage (flow/eco.tcl) edits the routed database with clock edits, LVT swaps, drive buffers, hold buffer removal and hold buffers instead of calling repair_timing, which stopped in the global router on a routed database read from disk in run release-1. It strips only the nets that its edits touch, and the nets whose kept wires end on their own pin at a worker boundary, and steps the detailed router through one incremental pass on 14-gcell tiles, an empty pass and passes that mend markers. The router has no option that limits a pass to a region or to a list of nets, so the incremental pass still builds every tile (10.2 minutes in run release-9). The stage took 27.4 minutes in run release-12 and 34.1 in run release-13, at 8 threads with nothing else running, and 55.2 in run release-13b on the slower machine that replaced release-13's, against the 20 it aims at, and the hold stage that follows it took 23.4, 25.7 and 48.2 minutes more for 8 buffers, most of it in the same first pass. This target is missed, on signoff/pending.
 - CI aims at 20 minutes. On commit 9f4d16f it took 17.6 minutes (6 passed, 0 failed) in a clean clone with the locked files beside it and an empty HOME, beside the synthesis and placement of a full run, and on commit cc44315 30.6 minutes (6 passed, 0 failed), over the aim, the same way on the machine that replaced it, with its placement beside the full run's placement and tree stage. Earlier commits took 14.0 to 19.6 minutes alone or beside one flow stage, and up to 36.3 minutes beside a detailed routing run (commit 1bccb98).
 - The clock tree is balanced twice: at the tree stage on placement estimates, and at the ECO on the route stage's SPEF. The ECO's edits are predicted, not measured, since their new nets have no parasitics until they are routed, and the ECO's hold rounds see those nets without wire: in run release-9 one of its 35 edits left a path 4.1 ps short of hold at FF in sign-off. The hold stage after the ECO now judges hold again on the routed and extracted edits (8 buffers and +9.9 ps at FF in run release-11), but the clock balance itself is still not measured after its edits. Balancing on global-route parasitics, before detailed routing, would let the steps measure again after each edit, but the global-route estimate of the `clk` arrivals is 63.6 ps late on average with a spread of 14.5 ps and a correlation of 0.08 with the routed ones, and the tree stage's 15.2 ps late with a spread of 8.7 ps and a correlation of 0.43 (release-11's databases, against the 0.9 and 15 ps aimed at, missed, on signoff/pending), because one set of layer values serves clock and signal nets alike and the clock nets, spaced twice as wide, extract lower.
 - The tree is balanced at SS, and the design review's rows T1, T2 and T4 show how it parts at FF, where hold is judged. The SRAM clocks, 49.4 to 79.5 ps ahead of the register mean at SS in run release-11, lead by only 6.4 to 41.1 ps at FF (estimates on the typical-only SRAM model), so each macro input still needs delay for its 55 ps of hold there (580 of release-11's 1,456 hold buffers). The hold repairs use the kit's HB4xp67 delay cells, about 120 ps each at SS, so a path that gets one loses that much setup slack at SS; release-9's worst setup path at global route was such a crossing, 1.5 ps short before the ECO's swaps. The ECO's recovery removes a buffer only where the worst hold path through its chain keeps 15 ps at SS and FF with the scan ports free. It also joins nets onto their drivers after the ECO's LVT swaps, and the finish stage's swaps then restore setup.
